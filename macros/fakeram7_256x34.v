@@ -1,0 +1,25 @@
+// Simulation model of the kit's fakeram7_256x34: a write stores the word as given, a
+// read returns it one edge later, and the output is unknown after any other cycle.
+module fakeram7_256x34 (
+  output reg  [33:0] rd_out,
+  input  wire [7:0] addr_in,
+  input  wire        we_in,
+  input  wire [33:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [33:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= {34{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {34{1'bx}};
+    end
+  end
+
+endmodule
