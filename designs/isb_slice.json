@@ -1,0 +1,91 @@
+{
+  "top": "isb_slice",
+  "files": [
+    "rtl/isb_pkg.sv",
+    "rtl/isb_clock_gate.sv",
+    "rtl/isb_sram_256x64.sv",
+    "rtl/isb_sram_256x34.sv",
+    "rtl/isb_fill_fifo.sv",
+    "rtl/isb_fill.sv",
+    "rtl/isb_merge_node.sv",
+    "rtl/isb_merge_subtree.sv",
+    "rtl/isb_merge_tree.sv",
+    "rtl/isb_leaf.sv",
+    "rtl/isb_bank_arbiter.sv",
+    "rtl/isb_return_xbar.sv",
+    "rtl/isb_tile_seq.sv",
+    "rtl/isb_raster_out.sv",
+    "rtl/isb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "isb_tb",
+    "files": [
+      "rtl/isb_sync2.sv",
+      "rtl/isb_reset_sync.sv",
+      "rtl/isb_rf_128x64.sv",
+      "rtl/isb_ingress.sv",
+      "rtl/isb_run_former.sv",
+      "rtl/isb_run_leaf.sv",
+      "rtl/isb_run_merger.sv",
+      "rtl/isb_seg_alloc.sv",
+      "rtl/isb_scatter_queue.sv",
+      "rtl/isb_fill_stream.sv",
+      "rtl/isb_fill_channel.sv",
+      "rtl/isb_scatter.sv",
+      "rtl/isb_event_counter.sv",
+      "rtl/isb_core_regs.sv",
+      "rtl/isb_apb_regs.sv",
+      "rtl/isb_top.sv",
+      "model/isb_ref_model.sv",
+      "tb/isb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=frames",
+      "+test=stalls",
+      "+test=leafrate",
+      "+test=resets",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/isb_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/settings.tcl",
+    "sdc": [
+      "constraints/isb_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_tile_start_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,386 @@
+Isbergues-BIN specification
+===========================
+
+Isbergues-BIN is the depth-sort and tile binner of the Gaussian-splatting
+accelerator. It takes projected Gaussians from the front end as 48-bit records,
+sorts them by depth in chunks of 128, bins them into the 64 tiles of an 8 x 8 screen
+region, and feeds four raster cores with each tile's entries in depth order. It is
+built in ASAP7 at 900 MHz as two levels: the top (``isb_top``), which holds the
+record port, the chunk sorter, the segment allocator, the scatter unit and the APB
+registers, and four copies of one hardened slice (``isb_slice``). Each slice owns 16
+tiles and one raster port.
+
+The port-level behaviour, the register map and the outcome of every conflict are
+given in :doc:`interface`. This document gives the function, the structure and the
+physical plan.
+
+Data formats
+------------
+
+A record is 48 bits and an entry is 32 bits. An entry is the upper half of a record
+without the rectangle, so entries compare on their upper 16 bits.
+
+=====================================  ===========  ==========
+Field                                  Record bits  Entry bits
+=====================================  ===========  ==========
+Gaussian ID                            15:0         15:0
+Depth key, unsigned, smaller is nearer 31:16        31:16
+x0, first tile column                  34:32
+x1, last tile column                   37:35
+y0, first tile row                     40:38
+y1, last tile row                      43:41
+Reserved, ignored                      47:44
+=====================================  ===========  ==========
+
+A record covers the tiles (tx, ty) with x0 <= tx <= x1 and y0 <= ty <= y1. A record
+with x0 > x1 or y0 > y1 is invalid. It is dropped at the input and counted, and it
+has no other effect, except that its ``rec_last`` still ends the frame.
+
+Tile (tx, ty) belongs to slice 2 ty[0] + tx[0], where it is local tile
+{ty[2:1], tx[2:1]}. Going back, local tile t of slice s is tx = {t[1:0], s[0]},
+ty = {t[3:2], s[1]}. Any 2 x 2 footprint therefore reaches each slice exactly once,
+and a footprint of two tiles reaches two slices.
+
+Operation
+---------
+
+Chunks
+~~~~~~
+
+The valid records are cut into chunks in arrival order. For the open chunk we keep
+each tile's count of records and, per slice s, the word-aligned total A(s), the sum
+over the slice's 16 local tiles of each count rounded up to an even number. A chunk
+closes after the record that
+
+1. makes it 128 records long, or
+2. carries ``rec_last``, valid or not, or
+3. leaves A(s) > 992 for some slice.
+
+The third rule is there because one more record can add at most 32 word-aligned
+entries to a slice (16 tiles, each going from an even to an odd count), so a chunk
+never needs more than one half of a slice's run banks (1,024 entries). A chunk that
+holds no valid record (only ``rec_last`` on an invalid record can close one) is empty.
+It carries the frame end and nothing else.
+
+Each chunk is sorted once at the top, by key, with ties kept in arrival order.
+
+Batches
+~~~~~~~
+
+Chunks are grouped into batches. A batch fills one half of every slice's run banks,
+and each chunk of a batch becomes one leaf of the slices' merge trees, leaf k for the
+batch's chunk k. Per slice, B(s) is the sum of A(s) over the batch's chunks.
+
+* Before a non-empty chunk joins a non-empty batch, the batch closes if
+  B(s) + A(s) of the chunk would exceed 1,024 for some slice. The chunk then opens
+  the next batch.
+* After a chunk joins, the batch closes if it now holds ``LEAVES`` chunks (16) or
+  if the chunk ended with ``rec_last``.
+* An empty chunk with ``rec_last`` closes the open batch if that batch is not empty.
+* An empty batch never exists. Nothing is sent for it.
+
+A chunk always fits in an empty batch, because rule 3 above keeps A(s) at 1,024 or
+less.
+
+Output order
+~~~~~~~~~~~~
+
+Batches leave in the order in which they closed. For each batch, slice k sends to
+raster port k the entries of its local tiles 0 to 15 in ascending order, and skips a
+tile that no record of the batch covers. The entries of one tile are the batch's
+records that cover the tile, in ascending key, with equal keys in arrival order.
+This is exactly a stable sort of the batch per tile, and it is what the reference
+model computes. The last entry of each tile carries ``ras_last``, and ``ras_tile``
+gives the local tile index. The four raster ports are independent.
+
+Example: a frame of three valid records, all covering tile (2, 0) (slice 0, local
+tile 1), with keys 7, 3 and 7 and IDs 10, 11 and 12, followed by ``rec_last`` on the
+third. It forms one chunk and one batch. Raster port 0 sends entries
+{3, 11}, {7, 10}, {7, 12}, all with ``ras_tile`` = 1, the last with ``ras_last``.
+The other ports send nothing.
+
+Structure
+---------
+
+===========  =========================================  =============================  ======================
+Stage        Unit                                       Function                       Rate
+===========  =========================================  =============================  ======================
+1            ``isb_ingress``                            record port, rectangle check,  1 record a cycle
+                                                        tile counts, chunk close
+2            ``isb_run_former``                         16-entry sliding insertion     1 record a cycle
+                                                        sorter, runs of 16
+3            run buffers, 2 x 128 x 64                  the eight runs of one chunk
+4            ``isb_run_merger``                         8-leaf merge tree over runs    1 record a cycle
+5            sorted buffers, 2 x 128 x 64               one sorted chunk each
+6            ``isb_seg_alloc``                          batches, segments, halves      per chunk
+7            ``isb_scatter``                            cursor words, entries and      1 record a cycle
+                                                        close words to each slice
+8            ``isb_fill`` (slice)                       tile write pointers, pair      1 record a cycle at
+                                                        combiners, bank writes         one tile a record
+9            ``isb_tile_seq``, ``isb_leaf``,            tile walk, leaf prefetch,
+             ``isb_bank_arbiter``,                      bank reads
+             ``isb_return_xbar`` (slice)
+10           ``isb_merge_tree`` (slice)                 16-leaf merge, ties to the     1 entry a cycle
+                                                        lower leaf
+11           ``isb_raster_out`` (slice)                 registered raster port         1 entry a cycle
+===========  =========================================  =============================  ======================
+
+``isb_merge_tree`` is written once over a power-of-two leaf count and a payload
+width. Its nodes hold a two-entry output buffer, so a pop and the refill from the
+smaller child complete in one cycle, and no combinational path crosses a tree level.
+In the slice it merges the leaves of one tile with ``LEAVES`` = 16, the size that the
+first synthesis confirmed (see the README). The chunk sorter's merger uses 8 leaves,
+one for each run of 16.
+
+The chunk sorter overlaps chunks. The merger loads the next chunk's runs while the
+tree still drains the current one, so chunks are kept apart by an end marker behind
+each run and a chunk parity bit on every record. A node serves only records of its
+own current parity, treats a child that shows the other parity as empty, and flips
+its parity after it has passed the end markers of both children. A leaf takes chunk
+k+1 only once chunk k-1 has left the root, so no more than two chunks are in the
+tree at once. Each merger leaf holds four records, counting reads in flight, so that
+presorted input, which drains one leaf at a time, keeps one record a cycle.
+
+Memories
+--------
+
+All 28 macros are ASAP7 platform macros behind wrappers. Their views are typical
+only, so every figure that rests on them is an estimate.
+
+======================  ======================  =====  ===========================================
+Use                     Macro (wrapper)         Count  Organisation
+======================  ======================  =====  ===========================================
+Run and sorted buffers  fakeregfile_128x64      4      one record a word, 1R1W
+(top)                   (``isb_rf_128x64``)
+Run banks (slice)       fakeram_256x64          16     two entries a word, 1RW, half h is words
+                        (``isb_sram_256x64``)          {h, 0..127}
+Cursor tables (slice)   fakeram7_256x34         8      one per half, address {local tile, leaf}
+                        (``isb_sram_256x34``)
+======================  ======================  =====  ===========================================
+
+In a half, entry address e (0 to 1,023) lies in word i = e/2, in bank i mod 4 at bank
+word i/4, so the words of a segment rotate over the four banks. Even entries take bits
+31:0 of a word and odd entries bits 63:32. The banks have no write mask, so every
+segment starts on a word and is rounded up to whole words, and a slice collects each
+tile's entries in pairs and writes whole words. A pad slot is written as zero and is
+never read, because the cursor gives the exact count.
+
+A cursor table word holds a segment's base entry address (10 bits, always even), its
+entry count (8 bits, 0 to 128) and the key of its first entry (16 bits).
+
+Fill stream and half ownership
+------------------------------
+
+The top sends each slice one ordered stream of 50-bit words, each tagged as a cursor
+word, an entry or a close word (formats in :doc:`interface`). For every chunk, a
+slice receives exactly 16 cursor words, one for each local tile in order, empty
+segments included, and then the chunk's entries that touch the slice, each with its
+16-bit local tile mask. After the last chunk of a batch every slice receives a close
+word with the batch's leaf count, even a slice that got no entry. Keeping cursors in
+the same stream as the entries means that a cursor can never arrive after the
+handover of its half.
+
+The cursor word carries the segment's base and count but not its first key, which
+the top would only know after the chunk has been scattered. The slice takes the key
+from the tile's first entry of the chunk and writes the cursor table at that moment,
+or at once with key 0 for an empty segment.
+
+The stream is credit-based. A slice holds an eight-word input queue and returns one
+credit for every word it takes, so the top may pipeline the stream in the channel.
+At two tiles a footprint a slice takes about 0.5 entries and 0.125 cursor words a
+cycle, which one stream carries with room to spare.
+
+Half ownership is a handshake between the allocator and each slice. Both sides start
+at half 0 and alternate after each close word. The allocator marks half h busy when
+it sends h's close words and takes it as free again only after a free event for h
+from every slice. A slice signals a free event by toggling ``bat_free[h]``, so a late
+level can never be read as a new free. The slice hands a half to its drain side once
+all the batch's writes are in the banks, drains halves in the order they closed, and
+toggles ``bat_free[h]`` once its tile sequencer has walked the half and its raster
+output register is empty. While the next batch fills one half, the slice drains the
+other.
+
+Drain and tile start
+--------------------
+
+Every half carries a 16-bit mask of the tiles that got at least one entry, set by
+the cursor words with a non-zero count. The tile sequencer visits only those tiles,
+in ascending order, and an empty tile costs nothing. For a tile it reads the cursors
+of leaves 0 to leaves-1 from the half's cursor table, and it reads the next non-empty
+tile's cursors while the current tile drains, so that at the switch every leaf starts
+at once. The first tile of a half always starts cold.
+
+Each leaf keeps a three-word (six-entry) prefetch queue, counting reads in flight, and
+refills it through the 16-to-4 bank arbiter and the 64-bit return crossbar. Refill
+reads win over fill writes at a bank, so one leaf can supply a tile at one entry a
+cycle while the other half fills. A leaf issues its first refill as soon as its
+cursor is read. Until that word returns, the leaf shows its cursor's first key as its
+head, so the tree can settle on the smallest leaf without waiting for the other
+refills. A node pops only entries that have arrived.
+
+A tile starts when its half is handed to the drain side (first tile of a half) or
+when the previous non-empty tile's last entry leaves the tree root. A tile must show
+its first entry at the raster port at most 28 cycles after it starts, without
+contention, also when all its segments start in the same bank. A cold start costs the
+cursor reads, the smallest leaf's refill, the bank read and return, and the four tree
+levels.
+
+Throughput
+----------
+
+With records offered every cycle, two tiles a footprint and the raster cores always
+ready, every 2,048 consecutive records after the first batch must be accepted within
+2,300 cycles. Every stage of the top runs at one record a cycle across chunk
+boundaries, and the scatter sends each chunk's cursor words through small queues so
+that they cost no buffer read cycles.
+
+At this load a slice gets about 1,024 entries for every 2,048 records, plus about one
+pad entry for every odd segment, so a half fills after about 14 chunks (about 1,790
+cycles) and drains in about 900 entries plus 16 tile starts (about 1,300 cycles).
+Draining therefore never holds up filling. Presorted input must keep the same rate.
+
+Clocks, resets and modes
+------------------------
+
+==============  =======================  ===========  =========  =====================
+Clock           Source                   func         shift      Domain
+==============  =======================  ===========  =========  =====================
+``clk_core``    port, southwest corner   1.111 ns     10 ns      everything but APB
+``pclk``        port, west edge          10 ns, async 10 ns      APB registers
+==============  =======================  ===========  =========  =====================
+
+``rst_core_n`` and ``presetn`` are asserted asynchronously and released through
+two-flop synchronizers. ASAP7's scan flops have no asynchronous reset, so every other
+register resets synchronously from its domain's synchronizer output. The top
+registers the synchronized core reset and sends it to each slice's ``rst_core_n``
+pin, where the slice registers it again, so the slices enter and leave reset two
+cycles after the top. ``rec_ready``, every ``ras{k}_valid`` and ``pready`` are gated
+by their domain's synchronizer output, which falls as soon as the pin is asserted, so
+no transfer completes from the cycle in which a reset pin is asserted.
+
+===============  ====================  ==============================================
+Reset            Minimum low time      Effect
+===============  ====================  ==============================================
+``rst_core_n``   4 ``pclk`` cycles     Every core register, every slice and every
+                 (40 ns)               open chunk and batch are cleared. Records and
+                                       entries in flight are lost. The counters and
+                                       SCRATCH read 0. An APB access that is waiting
+                                       for the core, or that starts while the core is
+                                       in reset, ends with ``pslverr``.
+``presetn``      4 ``pclk`` cycles     The APB side is cleared. Core traffic and the
+                 (40 ns)               core registers are not affected. An access that
+                                       was in progress is abandoned, and a write that
+                                       had already reached the core may have taken
+                                       effect.
+===============  ====================  ==============================================
+
+The minimum length covers the two-cycle synchronizers, the slices' reset pipeline,
+and the synchronizer that carries the core's reset state into ``pclk``, which needs
+two ``pclk`` edges to see it. Both clocks must run during a reset.
+
+The APB side reaches the core registers through a four-phase level handshake with a
+two-flop synchronizer on each side. The APB side raises its request only while the
+synchronized acknowledge is low, and holds address, direction and write data until
+the acknowledge. The core executes once when it sees the request high, raises the
+acknowledge with the read data and error bit held, and lowers it when it sees the
+request low. Each side's reset clears only its own level, and after a reset the core
+ignores the request until it has seen it low. A reset of either side therefore can
+neither replay nor invent a request.
+
+There are two modes, ``func`` and ``shift``. Shift is full scan at 100 MHz with
+``scan_en`` and ``test_mode`` at 1. Every flop except the reset synchronizers' is on
+a chain, and chains are kept per clock domain. A slice has four chains, and the top
+has three in ``clk_core`` and one in ``pclk``, all brought to top ports
+(``scan_in[3:0]`` and ``scan_out[3:0]`` for the top's own, bits 4k+7 to 4k+4 for slice
+k). Clock gates are ICG cells behind ``isb_clock_gate`` with their test enable on
+``test_mode``. SRAM chip enables are held off while ``scan_en`` is high. In test mode
+the reset synchronizers pass the pin straight through, so the tester controls reset.
+
+Floorplan
+---------
+
+The die is an east-west rectangle of about 2.5:1. Top logic and the four 128 x 64
+buffers sit at the west end, with the record, APB and test pins on the west edge and
+``clk_core`` at the southwest corner. The four slices run east in a row, all in R0,
+with channels of 12 um at most. Over a slice the top has only M7, which runs
+north-south, while M8 and M9 carry power, so east-west top wiring cannot cross a
+slice. A south channel below the slices therefore carries the clock trunk on M6 and
+the four fill streams on M4 and M6, with their pipeline flops and repeaters. The
+trunk rises on M7 in the channel west of each slice to the slice's clock pin at
+mid-height of its west edge. Each slice has its fill, reset and scan pins on its south
+edge and its raster pins on its north edge, under the die's north edge, where the
+top's ``ras{k}_*`` pins stand above each slice.
+
+The sizes below are derived from the plan's estimates and are redone from each
+synthesis in the run records.
+
+===========================  ======================================  ================
+Item                         Derivation                              Size
+===========================  ======================================  ================
+Slice macros                 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0      3,559 um2
+Slice cells                  27,000 cells, padded scan flops         about 4,000 um2
+Slice core at 47%            (3,559 + 4,000) / 0.47                  16,100 um2, about
+                                                                     98 x 166 um
+Top logic region at 50%      (2,100 + 4 x 281) / 0.5                 6,450 um2, about
+                                                                     36 um wide
+South channel                about 260 wires at its west end on      about 14 um
+                             M4 and M6 at 60% of the tracks
+Die                          west region, 4 slices, 3 channels of    about 458 x 188 um
+                             8 um, south channel, 4 um north margin
+===========================  ======================================  ================
+
+In a slice the four banks stand in two columns against the west and east edges with
+their pins toward the centre (west column MY, east column R0), with a cursor table at
+the south end of each column. The leaf queues and the return crossbar fill the centre
+between the banks, the merge tree and raster port logic lie toward the north edge,
+and the fill path lies toward the south edge next to its pins. The macros keep a halo
+on their pin side wide enough for about five hold buffers per pin.
+
+Physical rules and power
+------------------------
+
+The product's manufacturability rules are applied by our own script from the
+installed kit:
+
+* every fourth M7 track over the outline is held for chip routing (M7 tracks at
+  0.016 + 0.064 k um, held where k mod 4 = 0),
+* clock trunks use M6 and M7 at the top and M5 and M6 in a slice,
+* cells with five or more signal pins, the scan flops among them, get one site of
+  padding on each side.
+
+The same script checks each routed database for block shapes on held tracks, trunk
+wires below their layers outside via stacks, and padding violations.
+
+Slices route on M1 to M6 and end their grid on M6. The top routes on M1 to M7 and
+puts its grid on M8 and M9, reaching the slices' M6 straps through via stacks placed
+off the held M7 tracks. The 2% static drop allowed on each rail is shared as 0.5%
+inside a slice and 1.5% at the top, because the two drops add. The macros draw 3 mW
+(256 x 64) and 2 mW (the others) in the drop analysis, and at the top each slice is
+loaded with its own full power (macros and logic) from its own analysis.
+
+Clock and timing budget
+-----------------------
+
+The insertion delay target is 595 ps and the skew target 100 ps over every register
+and macro clock pin of both levels at the slow corner. We plan about 300 ps inside a
+slice, from the mid-height pin on M5 and M6 with LVT clock buffers through its clock
+gates, and at most 250 ps of trunk at the top, balanced so that all four slice pins
+see the same latency and the top's own registers are delayed to match. That leaves
+about 45 ps of margin on insertion, so the trunk is built by script.
+
+At the slow corner a cycle is 1,111 ps less 33 ps of uncertainty, less about 5% for
+OCV, clock to output and setup, so about 900 ps remain for logic and wire. The known
+tight paths are the merge node (a 20-bit compare, a select and the handshake), bank
+arbitration into the SRAM address pins, the SRAM read through the return crossbar
+into the leaf queues, the run former's insertion, and the scatter channels to slice 3,
+which are about 400 um long and get two pipeline stages.
+
+Verification
+------------
+
+The reference model (``model/isb_ref_model.sv``) computes the output of every raster
+port from the accepted record stream by the rules above. The self-checking testbench
+(``tb/isb_tb.sv``) drives the top, compares every raster port with the model exactly,
+and checks at every raster transfer that keys never fall within a tile of a batch and
+that entries are conserved. The merge tree checks the same two invariants at every
+pop with assertions. The runs are listed in the README with their results.
