@@ -33,7 +33,7 @@ gds = "build/isb_slice/final.gds"
 lib = { slow = "build/isb_slice/views/isb_slice_slow.lib", typical = "build/isb_slice/views/isb_slice_typical.lib", fast = "build/isb_slice/views/isb_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
