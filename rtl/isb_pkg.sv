@@ -1,7 +1,7 @@
 package isb_pkg;
 
   // sizing
-  localparam int LEAVES = 16;
+  localparam int LEAVES = 8;
   localparam int LEAF_W = $clog2(LEAVES);
   localparam int SLICES = 4;
   localparam int LOCAL_TILES = 16;

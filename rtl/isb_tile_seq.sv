@@ -140,7 +140,7 @@ module isb_tile_seq
 
   assign read_valid = issue_valid | start_now;
   assign read_half = start_now ? hand_half : half;
-  assign read_addr = start_now ? {chosen_tile, LEAF_W'(0)} : {issue_tile, issue_leaf};
+  assign read_addr = start_now ? {chosen_tile, 4'(0)} : {issue_tile, 4'(issue_leaf)};
   assign read_leaf = start_now ? '0 : issue_leaf;
   assign read_last = start_now ? (hand_leaves == 1) : issue_last;
   assign read_next = start_now ? 1'b0 : issue_next;
