@@ -92,7 +92,7 @@ Entry       00    entry 31:0, local tile mask 47:32 (bit t: the record covers
                   local tile t)
 Cursor      01    local tile 3:0, leaf 7:4, base entry address 17:8 (even, 0 to
                   1,022), entry count 25:18 (0 to 128)
-Close       10    leaf count 4:0 (1 to 16), half 5
+Close       10    leaf count 4:0 (1 to ``LEAVES``, 8), half 5
 ==========  ====  =============================================================
 
 Unused bits are 0. ``fill_valid`` is sent only with a credit. The slice's input queue

@@ -74,7 +74,7 @@ batch's chunk k. Per slice, B(s) is the sum of A(s) over the batch's chunks.
 * Before a non-empty chunk joins a non-empty batch, the batch closes if
   B(s) + A(s) of the chunk would exceed 1,024 for some slice. The chunk then opens
   the next batch.
-* After a chunk joins, the batch closes if it now holds ``LEAVES`` chunks (16) or
+* After a chunk joins, the batch closes if it now holds ``LEAVES`` chunks (8) or
   if the chunk ended with ``rec_last``.
 * An empty chunk with ``rec_last`` closes the open batch if that batch is not empty.
 * An empty batch never exists. Nothing is sent for it.
@@ -120,7 +120,7 @@ Stage        Unit                                       Function                
 9            ``isb_tile_seq``, ``isb_leaf``,            tile walk, leaf prefetch,
              ``isb_bank_arbiter``,                      bank reads
              ``isb_return_xbar`` (slice)
-10           ``isb_merge_tree`` (slice)                 16-leaf merge, ties to the     1 entry a cycle
+10           ``isb_merge_tree`` (slice)                 8-leaf merge, ties to the      1 entry a cycle
                                                         lower leaf
 11           ``isb_raster_out`` (slice)                 registered raster port         1 entry a cycle
 ===========  =========================================  =============================  ======================
@@ -128,9 +128,11 @@ Stage        Unit                                       Function                
 ``isb_merge_tree`` is written once over a power-of-two leaf count and a payload
 width. Its nodes hold a two-entry output buffer, so a pop and the refill from the
 smaller child complete in one cycle, and no combinational path crosses a tree level.
-In the slice it merges the leaves of one tile with ``LEAVES`` = 16, the size that the
-first synthesis confirmed (see the README). The chunk sorter's merger uses 8 leaves,
-one for each run of 16.
+In the slice it merges the leaves of one tile with ``LEAVES`` leaves. The plan allowed 8
+to 16, and the first synthesis gave 33,395 cells a slice at 16 leaves and 20,754 at 8
+(run leaves-synth-1 in ``runs/``), so we use 8, the count nearer the 27,000 cells that
+the specification expects. The chunk sorter's merger uses 8 leaves, one for each run
+of 16, whatever ``LEAVES`` is.
 
 The chunk sorter overlaps chunks. The merger loads the next chunk's runs while the
 tree still drains the current one, so chunks are kept apart by an end marker behind
@@ -206,7 +208,7 @@ Drain and tile start
 Every half carries a 16-bit mask of the tiles that got at least one entry, set by
 the cursor words with a non-zero count. The tile sequencer visits only those tiles,
 in ascending order, and an empty tile costs nothing. For a tile it reads the cursors
-of leaves 0 to leaves-1 from the half's cursor table, and it reads the next non-empty
+of leaves 0 to leaves-1 (at most 8) from the half's cursor table, and it reads the next non-empty
 tile's cursors while the current tile drains, so that at the switch every leaf starts
 at once. The first tile of a half always starts cold.
 
@@ -234,10 +236,12 @@ ready, every 2,048 consecutive records after the first batch must be accepted wi
 boundaries, and the scatter sends each chunk's cursor words through small queues so
 that they cost no buffer read cycles.
 
-At this load a slice gets about 1,024 entries for every 2,048 records, plus about one
-pad entry for every odd segment, so a half fills after about 14 chunks (about 1,790
-cycles) and drains in about 900 entries plus 16 tile starts (about 1,300 cycles).
-Draining therefore never holds up filling. Presorted input must keep the same rate.
+At this load a slice gets about 64 entries from each chunk of 128 records, plus about
+one pad entry for every odd segment, so about 72 word-aligned entries. A batch of 8
+chunks then uses about 576 of the half's 1,024 entries and closes by its leaf count,
+after about 1,024 cycles of filling. It drains in about 512 entries plus 16 tile
+starts, about 650 cycles, so draining never holds up filling. Presorted input must
+keep the same rate.
 
 Clocks, resets and modes
 ------------------------
