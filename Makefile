@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/kit.tcl tools/tools.mk
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
-.PHONY: all synth slice-synth top-synth slice-place slice-image slice-early top-early FORCE
+.PHONY: all synth slice-synth top-synth slice-place slice-image slice-early top-early slice-gate FORCE
 .DELETE_ON_ERROR:
 
 all: slice-place top-synth
@@ -69,3 +69,16 @@ slice-early: $(SLICE)/place.def
 
 top-early: $(TOP)/synth/isb_top.v
 	$(SIGNOFF) run signoff/isb_top.toml --early $<
+
+# placement gate, both modes
+# The timer only warns about an object that a constraint names and cannot find,
+# so the log is searched for those warnings as well.
+GATE_MISSES := not found\.|does nothing:
+slice-gate: $(SLICE)/place.odb
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode GATE_SETTINGS=flow/slice/settings.tcl GATE_DB=$< \
+	    $(PNR) flow/gate.tcl > $(SLICE)/gate_$$mode.log 2>&1; rc=$$?; \
+	  grep -E "gate:|$(GATE_MISSES)" $(SLICE)/gate_$$mode.log; \
+	  if [ $$rc -ne 0 ] || grep -qE "$(GATE_MISSES)" $(SLICE)/gate_$$mode.log; then \
+	    echo "slice gate failed in $$mode"; exit 1; fi; \
+	done
