@@ -4,3 +4,4 @@ slice-place-2,isb_slice,global placement,33395,36.9,0.0,37.3,0.099,,9752,45.7,sl
 slice-place-3,isb_slice,global placement,33395,31.1,0.0,11.8,0.099,,9752,45.7,slice-place-1.rst
 top-synth-1,isb_top,synthesis,31504,,,,,,6326,,
 leaves-synth-1,isb_slice,synthesis,20754,,,,,,6823,,leaves-synth-1.rst
+slice-place-4,isb_slice,global placement,20686,71.6,0.0,5.3,0.0997,,7541,46,slice-place-4.rst
