@@ -528,36 +528,36 @@ module isb_fill
   assign hand_half = fill_half;
 
   // checks
-  a_tag_known: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tag_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     word_valid |-> word_tag != 2'b11);
 
-  a_close_half: assert property (@(posedge clk) disable iff (!rst_n)
+  a_close_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_go |-> close_half == fill_half);
 
-  a_close_leaves: assert property (@(posedge clk) disable iff (!rst_n)
+  a_close_leaves: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_go |-> close_leaves != '0 && close_leaves <= 5'(LEAVES));
 
-  a_close_complete: assert property (@(posedge clk) disable iff (!rst_n)
+  a_close_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     close_go |-> tile_remaining == '0);
 
-  a_entry_expected: assert property (@(posedge clk) disable iff (!rst_n)
+  a_entry_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     op_valid && op_entry |-> sel_remaining != '0);
 
-  a_single_flag: assert property (@(posedge clk) disable iff (!rst_n)
+  a_single_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     is_entry |-> word_single == $onehot0(word_mask));
 
-  a_hit_onehot: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hit_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     op_valid |-> $onehot(op_hit) && op_hit[op_tile]);
 
-  a_segment_done: assert property (@(posedge clk) disable iff (!rst_n)
+  a_segment_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     op_valid && !op_entry |-> sel_remaining == '0);
 
-  a_segment_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  a_segment_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     op_valid && !op_entry |-> !op_base[0]
       && op_count <= 8'(CHUNK_RECORDS)
       && 11'(op_base) + 11'(op_count) <= 11'(HALF_ENTRIES));
 
-  a_hand_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  a_hand_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     hand_valid |-> !cur_we && !set_mask && write_push == '0);
 
 endmodule

@@ -61,10 +61,10 @@ module isb_fill_fifo #(
   assign head = slot_data[read_ptr];
 
   // checks
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> count < (PTR_W + 1)'(DEPTH));
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> count != '0);
 
 endmodule

@@ -272,19 +272,19 @@ module isb_leaf
   assign head_data = slot[0];
 
   // Checks
-  no_cursor_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  no_cursor_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     cursor_load |-> !(next_valid && !advance));
 
-  advance_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  advance_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     advance && !ahead |-> show_left == 8'd0 && occupied == stored);
 
-  hidden_not_popped: assert property (@(posedge clk) disable iff (!rst_n)
+  hidden_not_popped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ahead |-> !head_valid && !cursor_load);
 
-  pop_when_arrived: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_when_arrived: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid && head_arrived);
 
-  fifo_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  fifo_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occupied <= 3'(DEPTH) && stored <= occupied);
 
 endmodule

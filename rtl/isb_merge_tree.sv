@@ -126,28 +126,28 @@ module isb_merge_tree #(
     end
   end
 
-  order_kept: assert property (@(posedge clk) disable iff (!rst_n)
+  order_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     root_entry && order_valid |-> {out_key, out_leaf} >= {order_key, order_leaf});
 
-  conserved_when_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  conserved_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     empty |-> in_tree == '0);
 
-  conserved_per_chunk: assert property (@(posedge clk) disable iff (!rst_n)
+  conserved_per_chunk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     root_marker |-> in_tree[out_parity] == '0);
 
-  pop_arrived_only: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_arrived_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (pop & ~(head_valid & head_arrived)) == '0);
 
-  markers_only_chunked: assert property (@(posedge clk) disable iff (!rst_n)
+  markers_only_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !CHUNKED |-> (head_valid & head_end) == '0);
 
-  arrived_with_valid_chunked: assert property (@(posedge clk) disable iff (!rst_n)
+  arrived_with_valid_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     CHUNKED |-> head_arrived == head_valid);
 
-  no_placeholder_chunked: assert property (@(posedge clk) disable iff (!rst_n)
+  no_placeholder_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     CHUNKED |-> root_valid == root_arrived);
 
-  out_held: assert property (@(posedge clk) disable iff (!rst_n)
+  out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_key));
 
 endmodule

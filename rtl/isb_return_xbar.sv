@@ -84,7 +84,7 @@ module isb_return_xbar
 
   // Checks
   for (genvar i = 0; i < LEAVES; i++) begin : check
-    one_bank_per_leaf: assert property (@(posedge clk) disable iff (!rst_n)
+    one_bank_per_leaf: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({route[3][i], route[2][i], route[1][i], route[0][i]}));
   end
 

@@ -184,10 +184,10 @@ module isb_run_leaf
   assign head_end = entry[0].end_mark;
   assign head_parity = entry[0].parity;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> (fill_count < 3'(FIFO_DEPTH)) | pop);
 
-  pop_shown: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_shown: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> head_valid);
 
 endmodule

@@ -431,8 +431,8 @@ module isb_scatter
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) job_write |-> job_space);
-  assert property (@(posedge clk) disable iff (!rst_n) job_write && job_chunk |-> counts_free);
-  assert property (@(posedge clk) disable iff (!rst_n) sorted_done |-> !buffer_ready[done_buffer]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) job_write |-> job_space);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) job_write && job_chunk |-> counts_free);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sorted_done |-> !buffer_ready[done_buffer]);
 
 endmodule

@@ -123,7 +123,7 @@ module isb_slice
     assign table_read[k] = read_valid & (read_half == k[0]);
     assign table_addr[k] = table_write[k] ? cur_addr : read_addr;
 
-    no_table_collision: assert property (@(posedge clk_core) disable iff (!rst_n)
+    no_table_collision: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
       !(table_write[k] && table_read[k]));
   end
 
@@ -328,10 +328,10 @@ module isb_slice
   );
 
   // Checks
-  no_chunk_marks: assert property (@(posedge clk_core) disable iff (!rst_n)
+  no_chunk_marks: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     tree_valid |-> !tree_end && !tree_parity);
 
-  tree_empty_at_half_end: assert property (@(posedge clk_core) disable iff (!rst_n)
+  tree_empty_at_half_end: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
     root_pop && root_half_end |=> tree_empty);
 
 endmodule

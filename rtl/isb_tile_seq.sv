@@ -325,16 +325,16 @@ module isb_tile_seq
   end
 
   // Checks
-  queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> queue_count != 2'd2);
 
-  walk_complete: assert property (@(posedge clk) disable iff (!rst_n)
+  walk_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     half_end |-> todo == 16'd0 && !issue_valid);
 
-  pop_counted: assert property (@(posedge clk) disable iff (!rst_n)
+  pop_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     root_pop |-> tile_counted && tile_left != 12'd0);
 
-  next_read_in_time: assert property (@(posedge clk) disable iff (!rst_n)
+  next_read_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     start_tile |-> !issue_valid);
 
 endmodule
