@@ -48,6 +48,7 @@
       "rtl/isb_event_counter.sv",
       "rtl/isb_core_regs.sv",
       "rtl/isb_apb_regs.sv",
+      "rtl/isb_scan_stage.sv",
       "rtl/isb_top.sv",
       "model/isb_ref_model.sv",
       "tb/isb_tb.sv"

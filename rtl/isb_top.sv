@@ -271,6 +271,8 @@ module isb_top
   );
 
   // slices
+  logic [15:0]      slice_scan_in;
+  logic [15:0]      slice_scan_out;
   logic [3:0]       slice_ras_valid;
   logic [3:0][31:0] slice_ras_entry;
   logic [3:0][3:0]  slice_ras_tile;
@@ -282,8 +284,8 @@ module isb_top
     .rst_core_n  (slice_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[7:4]),
-    .scan_out    (scan_out[7:4]),
+    .scan_in     (slice_scan_in[3:0]),
+    .scan_out    (slice_scan_out[3:0]),
     .fill_valid  (fill_valid[0]),
     .fill_data   (fill_data[0]),
     .fill_credit (fill_credit[0]),
@@ -300,8 +302,8 @@ module isb_top
     .rst_core_n  (slice_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[11:8]),
-    .scan_out    (scan_out[11:8]),
+    .scan_in     (slice_scan_in[7:4]),
+    .scan_out    (slice_scan_out[7:4]),
     .fill_valid  (fill_valid[1]),
     .fill_data   (fill_data[1]),
     .fill_credit (fill_credit[1]),
@@ -318,8 +320,8 @@ module isb_top
     .rst_core_n  (slice_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[15:12]),
-    .scan_out    (scan_out[15:12]),
+    .scan_in     (slice_scan_in[11:8]),
+    .scan_out    (slice_scan_out[11:8]),
     .fill_valid  (fill_valid[2]),
     .fill_data   (fill_data[2]),
     .fill_credit (fill_credit[2]),
@@ -336,8 +338,8 @@ module isb_top
     .rst_core_n  (slice_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .scan_in     (scan_in[19:16]),
-    .scan_out    (scan_out[19:16]),
+    .scan_in     (slice_scan_in[15:12]),
+    .scan_out    (slice_scan_out[15:12]),
     .fill_valid  (fill_valid[3]),
     .fill_data   (fill_data[3]),
     .fill_credit (fill_credit[3]),
@@ -350,6 +352,16 @@ module isb_top
   );
 
   assign scan_out[3:0] = '0;
+
+  // slice scan pins
+  isb_scan_stage u_scan_stage (
+    .clk       (clk_core),
+    .rst_n     (rst_core_sync_n),
+    .pin_in    (scan_in[19:4]),
+    .slice_in  (slice_scan_in),
+    .slice_out (slice_scan_out),
+    .pin_out   (scan_out[19:4])
+  );
 
   // raster ports
   // The slices see the reset two cycles late, so valid is gated here to
