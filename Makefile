@@ -8,7 +8,9 @@ RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/kit.tcl tools/tools.mk
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
-.PHONY: all synth slice-synth top-synth slice-place slice-image slice-early top-early slice-gate FORCE
+include flow/top/top.mk
+
+.PHONY: all synth slice-synth top-synth slice-place slice-image slice-early top-early slice-gate ci FORCE
 .DELETE_ON_ERROR:
 
 all: slice-place top-synth
@@ -82,3 +84,7 @@ slice-gate: $(SLICE)/place.odb
 	  if [ $$rc -ne 0 ] || grep -qE "$(GATE_MISSES)" $(SLICE)/gate_$$mode.log; then \
 	    echo "slice gate failed in $$mode"; exit 1; fi; \
 	done
+
+# continuous integration: every step, counted
+ci:
+	bash .ci/steps.sh

@@ -7,8 +7,16 @@ set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
 set swapped 0
 set plain {}
+# Flops that already sit on a chain's data path, such as the top's scan pin
+# registers, stay plain.
+if {![info exists scan_plain]} { set scan_plain {} }
 foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQNx\d_ASAP7_75t_.$} [[$inst getMaster] getName]]} { lappend plain $inst }
+    if {![regexp {^DFFHQNx\d_ASAP7_75t_.$} [[$inst getMaster] getName]]} { continue }
+    set kept 0
+    foreach pattern $scan_plain {
+        if {[string match $pattern [$inst getName]]} { set kept 1 }
+    }
+    if {!$kept} { lappend plain $inst }
 }
 foreach inst $plain {
     regexp {^DFFHQNx(\d)_ASAP7_75t_(.)$} [[$inst getMaster] getName] -> drive vt
@@ -32,7 +40,11 @@ puts "scan flops swapped in: $swapped"
 set left 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    set listed 0
+    foreach pattern $scan_plain {
+        if {[string match $pattern [$inst getName]]} { set listed 1 }
+    }
+    if {[regexp {^(DFF|DHL|DLL)} $master] && !$listed} {
         puts "no scan twin: [$inst getName] ($master)"
         incr left
     }

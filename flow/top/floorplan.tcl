@@ -174,17 +174,6 @@ foreach inst $buffers {
     incr index
 }
 
-# channel region
-# The fill streams' pipeline registers are held under the slices. The region
-# admits other cells too, so repair buffers on the channel nets stay near it.
-set region [odb::dbRegion_create $block south_channel]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($first_slice_x * $dbu)}] [expr {round($core_lly * $dbu)}] \
-    [expr {round($core_urx * $dbu)}] [expr {round($slice_y * $dbu)}]
-set group [odb::dbGroup_create $region south_channel]
-foreach inst $channel_insts { $group addInst $inst }
-puts "channel region: [llength $channel_insts] instances"
-
 # pins
 # clk_core enters at the southwest corner on M6, level with the channel that
 # carries the trunk east.

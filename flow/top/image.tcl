@@ -8,9 +8,9 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_lef $::env(SLICE_LEF)
 read_def $::env(DEF)
 
-# cells and blocks, with the M8 and M9 mesh faint
+# cells and blocks without wires
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options [list Layers/$layer false]
 }
-save_image -resolution 0.4 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNG)
+save_image -resolution 0.1 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNG)

@@ -10,14 +10,116 @@ set_dont_use $dont_use
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
 
+set block [ord::get_db_block]
+# regions
+# The fill streams' pipeline registers are held in the south channel under
+# the slices. The region admits other cells too, so repair buffers on the
+# channel nets stay near it. The north margin takes only the gates that drive
+# the raster valid ports, and the rest of the top's logic keeps to the west.
+set core [$block getCoreArea]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set slices_x1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set slices_x2 [$core xMax]
+set slices_y1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set slices_y2 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
+
+# The channel is cut into one stretch under each slice. A stream's stages
+# are spread evenly from the scatter to its slice: forward stage s of S goes
+# under slice round(k (s + 1) / S), and the return path mirrors it, so the
+# last forward and first return registers stand under slice k itself.
+set slice_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slice_boxes]
+set channel_insts {}
+foreach inst [$block getInsts] {
+    # names keep the netlist's escaped brackets
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_scatter\.g_stream\[(\d)\]\.u_channel\.g_stage\[(\d)\]\.(\w+)} $name -> stream stage register]} {
+        lappend channel_insts [list $inst $stream $stage $register]
+    }
+}
+set stages [dict create]
+foreach entry $channel_insts {
+    lassign $entry inst stream stage register
+    if {![dict exists $stages $stream] || $stage >= [dict get $stages $stream]} {
+        dict set stages $stream [expr {$stage + 1}]
+    }
+}
+
+set channel_groups {}
+set channel_boxes {}
+foreach box $slice_boxes k {0 1 2 3} {
+    set x1 [expr {$k == 0 ? $slices_x1 : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
+    set x2 [expr {$k == 3 ? $slices_x2 : ([$box xMax] + [[lindex $slice_boxes [expr {$k + 1}]] xMin]) / 2}]
+    set region [odb::dbRegion_create $block channel_under_slice$k]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x1 [$core yMin] $x2 $slices_y1
+    lappend channel_groups [odb::dbGroup_create $region channel_under_slice$k]
+    lappend channel_boxes [list $x1 [$core yMin] $x2 $slices_y1]
+}
+
+set channel_count 0
+foreach entry $channel_insts {
+    lassign $entry inst stream stage register
+    set count [dict get $stages $stream]
+    if {$register in {valid_q data_q u_gate}} {
+        set under [expr {round(double($stream) * ($stage + 1) / $count)}]
+    } else {
+        set under [expr {round(double($stream) * ($count - $stage) / $count)}]
+    }
+    [lindex $channel_groups $under] addInst $inst
+    incr channel_count
+}
+
+set margin [odb::dbRegion_create $block north_margin]
+$margin setRegionType EXCLUSIVE
+odb::dbBox_create $margin $slices_x1 $slices_y2 $slices_x2 [$core yMax]
+set margin_group [odb::dbGroup_create $margin north_margin]
+set margin_count 0
+foreach port [get_ports {ras*_valid}] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $margin_group addInst [$iterm getInst]
+            incr margin_count
+        }
+    }
+}
+puts "south channel: $channel_count instances, north margin: $margin_count"
+
 # global placement
 global_placement -timing_driven -density $place_density
 
-# electrical repair
+# The regions steer global placement only. The detailed placer fences every
+# region against the cells outside it, and moved repair buffers hundreds of
+# microns out of the channel, so the groups and regions are taken off here.
+set members [dict create]
+foreach group [$block getGroups] {
+    dict set members [$group getName] [lmap inst [$group getInsts] {$inst getName}]
+}
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
+
+# channel registers outside their stretch after legalization
+set astray 0
+foreach box $channel_boxes k {0 1 2 3} {
+    lassign $box x1 y1 x2 y2
+    foreach name [dict get $members channel_under_slice$k] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        lassign [$inst getLocation] x y
+        if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} { incr astray }
+    }
+}
+puts "channel registers outside their stretch: $astray"
 
 write_db $build/place.odb
 write_def $build/place.def

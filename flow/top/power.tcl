@@ -27,9 +27,8 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # strap positions off the held tracks
-# Straps that a via stack joins through M7 are centred between two held M7
-# tracks: M5 straps, whose stacks are as wide as the strap, and M9 straps,
-# whose stacks to the slices are one cut wide.
+# Every stack through M7 stands on the centre line of its M5 or M9 strap, so
+# those straps are centred midway between two held M7 tracks.
 set m7 [$tech findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] track_origin track_count track_step
 set held_step [expr {4 * $track_step}]
@@ -100,30 +99,18 @@ add_pdn_stripe -grid buffers -layer M5 -width $strap_width -spacing [expr {1.28 
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078
 
-# build around the held tracks
-# pdngen drops every stack over a slice while an M7 obstruction lies in the
-# slice's grid area, even where the stack keeps clear of it. The held tracks
-# are lifted for pdngen and laid again after it, and the grid's M7 shapes are
-# then checked against them.
-foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $m7} { odb::dbObstruction_destroy $obstruction }
-}
+pdngen -failed_via_report $reports/power_failed_vias.rpt
+
+# slice stacks
+# pdngen widens a stack's M7 pad to the height of the slice's M6 strap, which
+# covers a held track, so the slices are joined here. Under every M9 strap of a net, each
+# M7 track midway between two held tracks gets a stack of single cuts down to
+# the slice's M6 strap of that net, with M7 and M8 pads of the layers' least
+# area, unless an M8 strap of the other net is in the way.
 set slice_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_insts $inst }
 }
-foreach inst $slice_insts {
-    foreach pin {VDD VSS} { [$inst findITerm $pin] disconnect }
-}
-pdngen -failed_via_report $reports/power_failed_vias.rpt
-global_connect
-
-# slice stacks
-# pdngen widens a stack's M7 pad to the slice's M6 strap, which covers a held
-# track, so the slices are joined here. Under every M9 strap of a net, each
-# M7 track midway between two held tracks gets a stack of single cuts down to
-# the slice's M6 strap of that net, with M7 and M8 pads of the layers' least
-# area, unless an M8 strap of the other net is in the way.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
 set via67 [$tech findVia VIA67]
@@ -188,6 +175,7 @@ foreach net_name {VDD VSS} other {VSS VDD} {
 }
 puts "slice stacks: $slice_stacks"
 
+# grid shapes against the held tracks
 source flow/top/held_tracks.tcl
 
 set clearance [expr {[$m7 getSpacing] + [$m7 getWidth] / 2}]
@@ -229,5 +217,8 @@ foreach net_name {VDD VSS} {
 }
 puts "grid M7 shapes: $stacks, on or too near a held track: $on_held"
 if {$on_held > 0} { error "$on_held grid shapes on M7 touch held tracks" }
+
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 write_db $build/power.odb

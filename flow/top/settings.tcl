@@ -15,6 +15,10 @@ set sdc constraints/isb_top.sdc
 set netlist $build/synth/isb_top.v
 if {[info exists ::env(TOP_NETLIST)]} { set netlist $::env(TOP_NETLIST) }
 
+# scan
+# The slices' scan pin registers carry their chains as plain flops.
+set scan_plain {u_scan_stage.*}
+
 # slice views
 set slice_db build/isb_slice/place.odb
 set slice_views $build/slice
@@ -29,7 +33,6 @@ set slice_gap 8.0
 set north_margin 5.0
 set channel_wires 260
 set channel_track_share 0.5
-set buffer_column 12.0
 
 # taps and grid
 set tap_distance 25
