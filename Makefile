@@ -61,6 +61,61 @@ $(SLICE)/place.odb $(SLICE)/place.def &: $(SLICE)/stamps/place.stamp
 	$(PNR) flow/slice/place.tcl > $(SLICE)/place.log 2>&1 || (tail -20 $(SLICE)/place.log; false)
 	@cat $(SLICE)/reports/place_summary.txt
 
+# slice clock tree, routing and views
+SLICE_STAGE := flow/slice/corners.tcl flow/slice/report.tcl flow/rules.tcl $(SLICE_SETTINGS)
+slice-cts: $(SLICE)/cts.odb
+slice-route: $(SLICE)/route.odb
+slice-final: $(SLICE)/final.def
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
+
+$(SLICE)/stamps/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl $(SLICE_STAGE)
+$(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/stamps/cts.stamp
+	$(PNR) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1 || (tail -20 $(SLICE)/cts.log; false)
+	@cat $(SLICE)/reports/cts_summary.txt
+
+$(SLICE)/stamps/route.stamp: $(SLICE)/cts.odb flow/slice/route.tcl $(SLICE_STAGE)
+$(SLICE)/route.odb $(SLICE)/route.spef &: $(SLICE)/stamps/route.stamp
+	$(PNR) flow/slice/route.tcl > $(SLICE)/route.log 2>&1 || (tail -20 $(SLICE)/route.log; false)
+	@grep -E "GRT-9038|DRT-0199" $(SLICE)/route.log | tail -2
+	@cat $(SLICE)/reports/route_summary.txt
+
+$(SLICE)/stamps/finish.stamp: $(SLICE)/route.odb flow/slice/finish.tcl $(SLICE_STAGE)
+$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/final.v &: $(SLICE)/stamps/finish.stamp
+	$(PNR) flow/slice/finish.tcl > $(SLICE)/finish.log 2>&1 || (tail -20 $(SLICE)/finish.log; false)
+	@cat $(SLICE)/reports/final_summary.txt
+
+# GDS
+# The technology file names its LEFs relative to the DEF's folder, and the
+# merge runs there, or the signal vias are lost with a warning only. The
+# memories have no layout in the kit and stay empty cells.
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeram7_256x34.lef
+SLICE_CELL_GDS := $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds
+
+$(SLICE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(SLICE_LEFS) --reference-dir $(SLICE) --map-files $(wildcard $(ASAP7)/*.map)
+
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
+	cd $(SLICE) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=isb_slice \
+		-rd in_def=final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= \
+		-rd out_file=final.part.gds -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; false)
+	mv $(SLICE)/final.part.gds $@
+
+# views for the top, one corner a session
+$(SLICE)/views/isb_slice_slow.lib $(SLICE)/views/isb_slice.lef &: $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/views.tcl
+	CORNER=slow $(PNR) flow/slice/views.tcl > $(SLICE)/views_slow.log 2>&1 || (tail -20 $(SLICE)/views_slow.log; false)
+
+$(SLICE)/views/isb_slice_typical.lib $(SLICE)/views/isb_slice_fast.lib: $(SLICE)/views/isb_slice_%.lib: $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/views.tcl
+	CORNER=$* $(PNR) flow/slice/views.tcl > $(SLICE)/views_$*.log 2>&1 || (tail -20 $(SLICE)/views_$*.log; false)
+
+# slice timing sign-off on the final DEF
+slice-signoff-timing: $(SLICE)/final.def $(SLICE)/final.gds
+	$(SIGNOFF) run signoff/isb_slice.toml --only slack,clocks,electrical --out build/signoff/isb_slice-timing
+
 slice-image: $(SLICE)/place.png
 $(SLICE)/place.png: $(SLICE)/place.def flow/image.tcl
 	DEF=$< PNG=$@ $(VIEW) flow/image.tcl > $(SLICE)/image.log 2>&1
@@ -88,3 +143,64 @@ slice-gate: $(SLICE)/place.odb
 # continuous integration: every step, counted
 ci:
 	bash .ci/steps.sh
+
+# own checks
+# Equivalence, floorplan and scan targets, scan shift and a four-state run of
+# the top. Each fails when it cannot run, and uses at most four threads.
+include tools/checks.mk
+
+CHECKS := build/checks
+SLICE_PLACED ?= $(SLICE)/place.odb
+SIM_RTL := rtl/isb_pkg.sv $(filter-out rtl/isb_pkg.sv,$(RTL))
+MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_256x34.v macros/fakeregfile_128x64.v
+CHECK_TARGETS := equiv-slice equiv-top check-targets-slice check-scan-slice check-xprop
+
+.PHONY: checks $(CHECK_TARGETS)
+checks: $(CHECK_TARGETS)
+$(CHECK_TARGETS): private THREADS = 4
+
+# equivalence with the RTL
+# The slice is compared as placed, after scan swap and stitching, with
+# scan_en held low and the scan outputs taken off both sides.
+equiv-slice: $(SLICE_PLACED)
+	@mkdir -p $(CHECKS)/isb_slice
+	ODB=$< NETLIST=$(CHECKS)/isb_slice/functional.v DROP_PORTS='scan_out*' \
+		$(PNR) checks/write_netlist.tcl > $(CHECKS)/isb_slice/functional.log 2>&1 \
+		|| (tail -20 $(CHECKS)/isb_slice/functional.log; false)
+	$(EQUIV_LEVEL) isb_slice $(CHECKS)/isb_slice/functional.v $(SLICE)/synth/stages $(CHECKS)/equiv/isb_slice
+
+equiv-top: $(TOP)/synth/isb_top.v
+	$(EQUIV_LEVEL) isb_top $< $(TOP)/synth/stages $(CHECKS)/equiv/isb_top
+
+# floorplan and scan targets
+check-targets-slice: $(SLICE_PLACED)
+	@mkdir -p $(CHECKS)
+	ODB=$< $(PNR) checks/targets.tcl > $(CHECKS)/targets_slice.log 2>&1; status=$$?; \
+		grep -E "^(PASS|FAIL) |^targets:" $(CHECKS)/targets_slice.log || tail -20 $(CHECKS)/targets_slice.log; \
+		exit $$status
+
+# cell models for simulation
+$(CHECKS)/models/cells.f: checks/cell_models.py
+	python3 checks/cell_models.py $(@D)
+
+# scan shift through every chain of the placed slice
+check-scan-slice: $(SLICE_PLACED) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan_shift
+	ODB=$< NETLIST=$(CHECKS)/scan_shift/isb_slice.v $(PNR) checks/write_netlist.tcl \
+		> $(CHECKS)/scan_shift/netlist.log 2>&1 || (tail -20 $(CHECKS)/scan_shift/netlist.log; false)
+	{ cat $(CHECKS)/models/cells.f; printf -- '-v %s\n' $(abspath $(MACRO_MODELS)); \
+		printf '%s\n' $(abspath $(CHECKS)/scan_shift/isb_slice.v checks/scan_shift/scan_shift_tb.sv); \
+		} > $(CHECKS)/scan_shift/files.f
+	flops=$$(grep -c '^ *SDFH' $(CHECKS)/scan_shift/isb_slice.v); \
+		cd $(CHECKS)/scan_shift && $(SIM_CELLS) -f files.f --top scan_shift_tb +flops=$$flops > sim.log 2>&1; \
+		status=$$?; grep -E "^chain |^scan shift|^chains|ERROR" sim.log || tail -20 sim.log; \
+		[ $$status -eq 0 ] && grep -q "^scan shift: PASS" sim.log
+
+# four-state run of the top's RTL
+check-xprop: $(SIM_RTL) $(MACRO_MODELS) $(CHECKS)/models/cells.f checks/xprop/xprop_tb.sv
+	@mkdir -p $(CHECKS)/xprop
+	{ cat $(CHECKS)/models/cells.f; printf -- '-v %s\n' $(abspath $(MACRO_MODELS)); \
+		printf '%s\n' $(abspath $(SIM_RTL) checks/xprop/xprop_tb.sv); } > $(CHECKS)/xprop/files.f
+	cd $(CHECKS)/xprop && $(SIM_CELLS) -f files.f --top xprop_tb > sim.log 2>&1; \
+		status=$$?; grep -E "^xprop|ERROR|rec_ready" sim.log || tail -20 sim.log; \
+		[ $$status -eq 0 ] && grep -q "^xprop: PASS" sim.log

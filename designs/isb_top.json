@@ -69,13 +69,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=frames",
-      "+test=stalls",
-      "+test=leafrate",
-      "+test=resets",
-      "+test=apb"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=frames +seed=3",
+      "+test=frame_ends +seed=4",
+      "+test=stalls +seed=5",
+      "+test=single_leaf +seed=6",
+      "+test=resets_core +seed=7",
+      "+test=resets_apb +seed=8",
+      "+test=resets_both +seed=9",
+      "+test=apb +seed=10"
     ],
     "timescale": "1ns/1ps"
   },
