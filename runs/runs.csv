@@ -8,3 +8,4 @@ slice-place-4,isb_slice,global placement,20686,71.6,0.0,5.3,0.0997,,7541,46,slic
 top-place-1,isb_top,global placement,36986,-1460.1,-101778.4,,,,,,top-place-1.rst
 top-place-2,isb_top,global placement,36986,34.8,0.0,11.9,,,,,top-place-1.rst
 top-place-3,isb_top,global placement,36870,-107.7,-535.9,15.3,0.096,,6254,,top-place-1.rst
+top-place-4,isb_top,global placement,36816,69.1,0.0,18.0,0.0945,,,,top-place-4.rst

@@ -13,4 +13,4 @@ set options {}
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend options [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNG)
+save_image -resolution 0.25 {*}[concat {*}[lmap option $options {list -display_option $option}]] $::env(PNG)
