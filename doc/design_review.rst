@@ -24,7 +24,7 @@ First review
 3   The south channel needs about 400 wires (separate     high      Cursor words travel in the fill stream (about      top global route, pending
     cursor channel) against 208 M4 and 156 M6 tracks                260 wires), channel about 14 um, die about 458 x
     in 10 um.                                                       188 um
-4   After an odd number of APB accesses a lone core       high      Replaced by a four-phase level handshake (second   ``test=resets``
+4   After an odd number of APB accesses a lone core       high      Replaced by a four-phase level handshake (second   ``test=resets_core``
     reset replays the held write two cycles after                   review, case 1)
     release (toggle handshake).
 5   ``rec_last`` on an invalid record is lost, and an     high      A dropped record still closes with ``rec_last``,   ``test=frames``
@@ -32,9 +32,10 @@ First review
                                                                     frees a half once it has walked it
 6   A frame of 100 records leaves runs 5 and 6 inside     high      At a chunk end the former empties itself without   ``test=frames`` (frames of
     the sliding former, and the frame never completes.              input                                              1, 16, 17, 100 then idle)
-7   Ports still transfer for a few cycles after           medium    ``rec_ready``, ``ras{k}_valid`` and ``pready``      ``test=resets`` (no
-    ``rst_core_n`` is asserted, because the ready and               gated by their domain's synchronizer output,       transfer from the cycle a
-    valid registers and the slices' reset lag.                      which falls with the pin                           reset pin is asserted)
+7   Ports still transfer for a few cycles after           medium    ``rec_ready``, ``ras{k}_valid`` and ``pready``     ``test=resets_core``
+    ``rst_core_n`` is asserted, because the ready and               gated by their domain's synchronizer output,       (no transfer from the
+    valid registers and the slices' reset lag.                      which falls with the pin                           cycle a reset pin is
+                                                                                                                       asserted)
 8   With a separate cursor channel, a one-record last     medium    Cursor words travel in the fill stream ahead of    ``test=frames``,
     chunk hands the half over before tile 15's cursor               their chunk's entries, one for every tile          conservation checks
     arrives, and a stale cursor is read.
@@ -57,13 +58,13 @@ Second review
 ==  ====================================================  ========  =================================================  ==========================
 #   Failing case                                          Severity  Fix                                                Covered by
 ==  ====================================================  ========  =================================================  ==========================
-13  All toggles 0, an access raises req, the core acks,   high      Four-phase level handshake: each reset clears      ``test=resets`` (resets
-    then ``presetn`` loads req from the synchronized ack            its own level, the core ignores req after its      swept over every cycle of
-    (still 0). The core sees req differ from ack and                reset until it has seen it low, the APB side       an access)
-    serves an invented request, and so on every three               starts an access only while ack is low, and an
-    ``pclk`` cycles. Under both resets the two toggles              access caught by a core reset ends with
-    copy each other in a ring.                                      ``pslverr``
-14  With two-word leaf queues, one leaf supplying a       medium    Three-word leaf queues counting reads in flight,   ``test=leafrate``
+13  All toggles 0, an access raises req, the core acks,   high      Four-phase level handshake: each reset clears      ``test=resets_core``,
+    then ``presetn`` loads req from the synchronized ack            its own level, the core ignores req after its      ``test=resets_apb``,
+    (still 0). The core sees req differ from ack and                reset until it has seen it low, the APB side       ``test=resets_both``
+    serves an invented request, and so on every three               starts an access only while ack is low, and an     (resets swept over
+    ``pclk`` cycles. Under both resets the two toggles              access caught by a core reset ends with            every cycle of an
+    copy each other in a ring.                                      ``pslverr``                                        access)
+14  With two-word leaf queues, one leaf supplying a       medium    Three-word leaf queues counting reads in flight,   ``test=single_leaf`` (open)
     long presorted stretch has no spare cycle between               refill reads win over fill writes at a bank
     arbitration and the read, and a fill write to the
     same bank costs an entry that cannot be regained.

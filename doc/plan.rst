@@ -20,17 +20,17 @@ Data formats
 A record is 48 bits and an entry is 32 bits. An entry is the upper half of a record
 without the rectangle, so entries compare on their upper 16 bits.
 
-=====================================  ===========  ==========
-Field                                  Record bits  Entry bits
-=====================================  ===========  ==========
-Gaussian ID                            15:0         15:0
-Depth key, unsigned, smaller is nearer 31:16        31:16
-x0, first tile column                  34:32
-x1, last tile column                   37:35
-y0, first tile row                     40:38
-y1, last tile row                      43:41
-Reserved, ignored                      47:44
-=====================================  ===========  ==========
+=======================================  ===========  ==========
+Field                                    Record bits  Entry bits
+=======================================  ===========  ==========
+Gaussian ID                              15:0         15:0
+Depth key, unsigned, smaller is nearer   31:16        31:16
+x0, first tile column                    34:32
+x1, last tile column                     37:35
+y0, first tile row                       40:38
+y1, last tile row                        43:41
+Reserved, ignored                        47:44
+=======================================  ===========  ==========
 
 A record covers the tiles (tx, ty) with x0 <= tx <= x1 and y0 <= ty <= y1. A record
 with x0 > x1 or y0 > y1 is invalid. It is dropped at the input and counted, and it
@@ -246,12 +246,12 @@ keep the same rate.
 Clocks, resets and modes
 ------------------------
 
-==============  =======================  ===========  =========  =====================
-Clock           Source                   func         shift      Domain
-==============  =======================  ===========  =========  =====================
-``clk_core``    port, southwest corner   1.111 ns     10 ns      everything but APB
-``pclk``        port, west edge          10 ns, async 10 ns      APB registers
-==============  =======================  ===========  =========  =====================
+==============  =======================  ==============  =========  =====================
+Clock           Source                   func            shift      Domain
+==============  =======================  ==============  =========  =====================
+``clk_core``    port, southwest corner   1.111 ns        10 ns      everything but APB
+``pclk``        port, west edge          10 ns, async    10 ns      APB registers
+==============  =======================  ==============  =========  =====================
 
 ``rst_core_n`` and ``presetn`` are asserted asynchronously and released through
 two-flop synchronizers. ASAP7's scan flops have no asynchronous reset, so every other

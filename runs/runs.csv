@@ -9,3 +9,12 @@ top-place-1,isb_top,global placement,36986,-1460.1,-101778.4,,,,,,top-place-1.rs
 top-place-2,isb_top,global placement,36986,34.8,0.0,11.9,,,,,top-place-1.rst
 top-place-3,isb_top,global placement,36870,-107.7,-535.9,15.3,0.096,,6254,,top-place-1.rst
 top-place-4,isb_top,global placement,36816,69.1,0.0,18.0,0.0945,,,,top-place-4.rst
+slice-cts-1,isb_slice,clock tree,25720,72.1,0.0,10.0,,,,,slice-route-1.rst
+slice-route-1,isb_slice,detailed routing,26299,87.1,0.0,8.7,0,0,,,slice-route-1.rst
+slice-cts-2,isb_slice,clock tree,25431,64.2,0.0,10.0,,,,,slice-route-1.rst
+slice-route-2,isb_slice,detailed routing,26012,81.6,0.0,9.7,0,0,,,slice-route-1.rst
+slice-timing-1,isb_slice,sign-off timing,,93.6,0.0,10.3,,,,,slice-route-1.rst
+slice-cts-3,isb_slice,clock tree,25515,77.0,0.0,10.0,,,7712,47,slice-route-1.rst
+slice-route-3,isb_slice,detailed routing,26061,92.3,0.0,11.0,0,0,7763,47,slice-route-1.rst
+slice-finish-3,isb_slice,fill and views,26061,92.3,0.0,11.0,0,0,7763,47,slice-route-1.rst
+slice-timing-2,isb_slice,sign-off timing,,98.4,0.0,11.0,,,,,slice-route-1.rst

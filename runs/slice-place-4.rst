@@ -11,7 +11,7 @@ Figure                     slice-place-3    slice-place-4
                            (16 leaves)      (8 leaves)
 =========================  ===============  ===============
 Synthesized cells          33,395           20,686
-Core                       112.2 x 190.6 um 98.4 x 167.1 um
+Core (um)                  112.2 x 190.6    98.4 x 167.1
 Setup WNS at SS, ideal     +31.1 ps         +71.6 ps
 clocks
 Hold WNS, ideal clocks     +11.8 ps         +5.3 ps

@@ -1,0 +1,64 @@
+# Slice clock tree, timing repair at the slow and fast corners
+
+source flow/slice/settings.tcl
+set corners {slow fast}
+source flow/slice/corners.tcl
+read_db $build/place.odb
+read_sdc $sdc
+set_dont_use $dont_use
+source flow/rules.tcl
+
+# input buffers
+# Some inputs still reach logic straight from the pin after placement, and
+# every input that switches needs a buffer of its own there.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+detailed_placement
+
+# clock tree
+# LVT buffers only, to keep the insertion inside the slice within its 300 ps at SS.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list $clock_buffers \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 30
+
+# memory clocks
+# The tree builder hangs the memories' clock pins on branches of the
+# register tree at the depth that balances them with the flops. Each one is
+# listed with its driver and the root of the branch, which must be the
+# clock port's net and never a clock gate.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm clk] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    set root $net
+    while {[set source [$root getFirstOutput]] ne "NULL" && [[[$source getInst] getMaster] getName] in $clock_buffers} {
+        set root [[[$source getInst] findITerm A] getNet]
+    }
+    puts "[$inst getName] clk on [$net getName] by [[$driver getMaster] getName], root [$root getName]"
+    if {[$root getName] ne "clk_core"} { error "[$inst getName] is clocked behind [$root getName]" }
+}
+
+# constraints behind the tree
+# Port budgets count from the registers' mean arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# timing repair
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+estimate_parasitics -placement
+set stage cts
+source flow/slice/report.tcl
