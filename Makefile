@@ -204,3 +204,75 @@ check-xprop: $(SIM_RTL) $(MACRO_MODELS) $(CHECKS)/models/cells.f checks/xprop/xp
 	cd $(CHECKS)/xprop && $(SIM_CELLS) -f files.f --top xprop_tb > sim.log 2>&1; \
 		status=$$?; grep -E "^xprop|ERROR|rec_ready" sim.log || tail -20 sim.log; \
 		[ $$status -eq 0 ] && grep -q "^xprop: PASS" sim.log
+
+# layout checks
+# Product rules, flat timing, the clock tree and the cell mix of the final
+# databases. TOP_STAGE=place runs the two timing checks on the placed top
+# with ideal clocks before it is routed, and they fail on that account.
+TOP_STAGE ?= final
+SLICE_FINAL ?= $(SLICE)/final.odb
+SLICE_NETLIST ?= $(SLICE)/final.v
+SLICE_SPEF ?= $(SLICE)/final.spef
+SLICE_ABSTRACT ?= $(SLICE)/views/isb_slice.lef
+TOP_FINAL ?= $(TOP)/final.odb
+ifeq ($(TOP_STAGE),place)
+TOP_PLACED ?= $(TOP)/place.odb
+TOP_NETLIST ?= $(CHECKS)/flat/isb_top_place.v
+TOP_SPEF ?= $(CHECKS)/flat/isb_top_place.spef
+TOP_CLOCKS := ideal
+else
+TOP_NETLIST ?= $(TOP)/final.v
+TOP_SPEF ?= $(TOP)/final.spef
+TOP_CLOCKS := tree
+endif
+FLAT_INPUTS := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) SLICE_NETLIST=$(SLICE_NETLIST) \
+	SLICE_SPEF=$(SLICE_SPEF) TOP_CLOCKS=$(TOP_CLOCKS)
+LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-cell-mix
+RESULT_LINES := "^(PASS|FAIL) |^[a-z ]+: [0-9]+ passed"
+
+.PHONY: layout-checks $(LAYOUT_CHECKS)
+layout-checks: $(LAYOUT_CHECKS)
+$(LAYOUT_CHECKS): private THREADS = 4
+
+# product rules on the routed databases
+check-rules-slice: $(SLICE_FINAL)
+	@mkdir -p $(CHECKS)
+	ODB=$< LEVEL=slice $(PNR) checks/rules.tcl > $(CHECKS)/rules_slice.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/rules_slice.log || tail -20 $(CHECKS)/rules_slice.log; \
+		exit $$status
+
+check-rules-top: $(TOP_FINAL) $(SLICE_ABSTRACT)
+	@mkdir -p $(CHECKS)
+	ODB=$< LEVEL=top SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/rules.tcl > $(CHECKS)/rules_top.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/rules_top.log || tail -20 $(CHECKS)/rules_top.log; \
+		exit $$status
+
+# placed top for the timing checks
+$(CHECKS)/flat/isb_top_place.v $(CHECKS)/flat/isb_top_place.spef &: $(TOP_PLACED) checks/placed_top.tcl
+	@mkdir -p $(@D)
+	ODB=$< NETLIST=$(CHECKS)/flat/isb_top_place.v SPEF=$(CHECKS)/flat/isb_top_place.spef \
+		$(PNR) checks/placed_top.tcl > $(CHECKS)/flat/placed_top.log 2>&1 || (tail -20 $(CHECKS)/flat/placed_top.log; false)
+
+# insertion and skew over both levels at SS
+check-clock-tree: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
+	@mkdir -p $(CHECKS)/flat
+	$(FLAT_INPUTS) $(PNR) checks/clock_tree.tcl > $(CHECKS)/flat/clock_tree.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/flat/clock_tree.log || tail -20 $(CHECKS)/flat/clock_tree.log; \
+		exit $$status
+
+# flat setup and hold, each mode in a session of its own
+check-flat-timing: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
+	@mkdir -p $(CHECKS)/flat
+	@status=0; for mode in func shift; do \
+		SIGNOFF_MODE=$$mode $(FLAT_INPUTS) $(PNR) checks/flat_timing.tcl > $(CHECKS)/flat/timing_$$mode.log 2>&1 || status=1; \
+		grep -E $(RESULT_LINES) $(CHECKS)/flat/timing_$$mode.log || { tail -20 $(CHECKS)/flat/timing_$$mode.log; status=1; }; \
+	done; exit $$status
+
+# Vt mix, utilization and channels
+check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
+	@mkdir -p $(CHECKS)
+	@status=0; for level in slice top; do \
+		if [ $$level = slice ]; then odb=$(SLICE_FINAL); else odb=$(TOP_FINAL); fi; \
+		ODB=$$odb LEVEL=$$level SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $(CHECKS)/cell_mix_$$level.log 2>&1 || status=1; \
+		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
+	done; exit $$status

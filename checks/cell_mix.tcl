@@ -1,0 +1,128 @@
+# Threshold voltage mix, utilization and channels of a final database
+# ODB names the database and LEVEL the level (slice or top).
+
+set passed 0
+set failed 0
+proc verdict {item ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $item: $detail"
+    } else {
+        incr failed
+        puts "FAIL $item: $detail"
+    }
+}
+
+proc give_up {message} {
+    puts "FAIL read: $message"
+    puts "cell mix: 0 passed, 1 failed"
+    exit 1
+}
+
+# inputs
+foreach name {ODB LEVEL} {
+    if {![info exists ::env($name)]} { give_up "$name is not set" }
+}
+set odb $::env(ODB)
+set level $::env(LEVEL)
+if {$level ni {slice top}} { give_up "LEVEL is $level, not slice or top" }
+if {![file readable $odb]} { give_up "cannot read $odb" }
+set_thread_count 4
+if {[catch {source flow/kit.tcl} message]} { give_up "kit: $message" }
+if {$level eq "top"} {
+    set slice_lef build/isb_slice/views/isb_slice.lef
+    if {[info exists ::env(SLICE_LEF)]} { set slice_lef $::env(SLICE_LEF) }
+    if {![file readable $slice_lef]} { give_up "cannot read $slice_lef" }
+    if {[catch {read_lef $slice_lef} message]} { give_up "slice abstract: $message" }
+}
+if {[catch {read_db $odb} message]} { give_up "database: $message" }
+set block [ord::get_db_block]
+if {$block eq "NULL"} { give_up "no block in $odb" }
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+proc um {value} { format %.2f [expr {double($value) / $::dbu}] }
+
+# cells by threshold voltage
+# Fill, taps and decaps carry no logic and are left out of the count. Each
+# level is held to the limit alone, which holds the sum of the levels to it.
+set slvt_limit 0.25
+set counts [dict create R 0 L 0 SL 0]
+set unknown {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match -nocase {DECAP*} $name]} continue
+    if {[string match TAPCELL* $name] || [string match FILLER* $name]} continue
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour]} {
+        lappend unknown $name
+        continue
+    }
+    dict incr counts $flavour
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+if {[llength $unknown] > 0} {
+    verdict slvt_share 0 "[llength $unknown] cells of no known flavour: [join [lrange [lsort -unique $unknown] 0 4] {, }]"
+} elseif {$cells == 0} {
+    verdict slvt_share 0 "no cells counted"
+} else {
+    set share [expr {double([dict get $counts SL]) / $cells}]
+    verdict slvt_share [expr {$share <= $slvt_limit}] [format "%.1f%% SLVT of %d cells (RVT %d, LVT %d, SLVT %d), limit %.0f%%" \
+        [expr {100 * $share}] $cells [dict get $counts R] [dict get $counts L] [dict get $counts SL] [expr {100 * $slvt_limit}]]
+}
+
+# utilization
+# Cells, taps and macros over the region, with fill and decaps left out, as
+# sign-off counts it. A slice's region is its core. The top's logic region
+# is the west end of the core, up to the first slice, and holds the chunk
+# buffers. The channel under the slices is sized by its wires, not counted.
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slices $inst }
+}
+if {$level eq "slice"} {
+    set target 0.47
+    set region [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+} else {
+    set target 0.50
+    if {[llength $slices] != 4} { give_up "[llength $slices] slices in $odb, not 4" }
+    set west_edge [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] xMin}]]
+    set region [list [$core xMin] [$core yMin] $west_edge [$core yMax]]
+}
+set margin 0.02
+lassign $region x1 y1 x2 y2
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER" || [string match -nocase {DECAP*} [$master getName]] || [string match FILLER* [$master getName]]} continue
+    if {[$master getName] eq "isb_slice"} continue
+    set box [$inst getBBox]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$middle_x < $x1 || $middle_x > $x2 || $middle_y < $y1 || $middle_y > $y2} continue
+    set used [expr {$used + double([$box dx]) * [$box dy]}]
+}
+set region_area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+set measured [expr {$used / $region_area}]
+verdict utilization [expr {abs($measured - $target) <= $margin}] \
+    [format "%.1f%% of %.0f um2 (%s to %s um in x), target %.0f%% +/- %.0f" [expr {100 * $measured}] \
+        [expr {$region_area / $dbu / $dbu}] [um $x1] [um $x2] [expr {100 * $target}] [expr {100 * $margin}]]
+
+# channels between slices
+if {$level eq "top"} {
+    set channel_limit [expr {round(12.0 * $dbu)}]
+    set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+    set widths {}
+    set problems {}
+    foreach west [lrange $slices 0 end-1] east [lrange $slices 1 end] {
+        set gap [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]
+        lappend widths "[$west getName]-[$east getName] [um $gap]"
+        if {$gap < 0 || $gap > $channel_limit} { lappend problems "[$west getName] to [$east getName] [um $gap] um" }
+        if {[[$east getBBox] yMin] != [[$west getBBox] yMin]} { lappend problems "[$east getName] is not in the row of [$west getName]" }
+    }
+    verdict channels [expr {$problems eq ""}] \
+        [expr {$problems eq "" ? "[join $widths {, }] um, limit [um $channel_limit] um" : [join $problems "; "]}]
+}
+
+puts "cell mix: $passed passed, $failed failed"
+if {$failed > 0} { exit 1 }

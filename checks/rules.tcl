@@ -1,0 +1,446 @@
+# Product rules on a routed database: held M7 tracks, clock trunk layers and padding
+# ODB names the database and LEVEL the level (slice or top).
+
+set passed 0
+set failed 0
+proc verdict {item ok detail} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "PASS $item: $detail"
+    } else {
+        incr failed
+        puts "FAIL $item: $detail"
+    }
+}
+
+proc give_up {message} {
+    puts "FAIL read: $message"
+    puts "rules: 0 passed, 1 failed"
+    exit 1
+}
+
+# inputs
+foreach name {ODB LEVEL} {
+    if {![info exists ::env($name)]} { give_up "$name is not set" }
+}
+set odb $::env(ODB)
+set level $::env(LEVEL)
+if {$level ni {slice top}} { give_up "LEVEL is $level, not slice or top" }
+if {![file readable $odb]} { give_up "cannot read $odb" }
+set_thread_count 4
+if {[catch {source flow/kit.tcl} message]} { give_up "kit: $message" }
+if {$level eq "top"} {
+    set slice_lef build/isb_slice/views/isb_slice.lef
+    if {[info exists ::env(SLICE_LEF)]} { set slice_lef $::env(SLICE_LEF) }
+    if {![file readable $slice_lef]} { give_up "cannot read $slice_lef" }
+    if {[catch {read_lef $slice_lef} message]} { give_up "slice abstract: $message" }
+}
+if {[catch {read_db $odb} message]} { give_up "database: $message" }
+set block [ord::get_db_block]
+if {$block eq "NULL"} { give_up "no block in $odb" }
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+proc um {value} { format %.3f [expr {double($value) / $::dbu}] }
+
+# routed database
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {!$routed} { give_up "$odb has no signal wires" }
+
+# metal boxes of a via on one layer, placed at x y
+proc via_boxes {via layer x y} {
+    set boxes {}
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] ne $layer} continue
+        lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+# every signal wire and via shape as {net layer-name kind x1 y1 x2 y2}
+# A via is listed once per metal layer that it touches.
+set shape_itr [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+proc wire_shapes {net} {
+    global shape_itr shape
+    set found {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    $shape_itr begin $wire
+    while {[$shape_itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                lappend found [list [$layer getName] via [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        } else {
+            lappend found [list [[$shape getTechLayer] getName] wire [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $found
+}
+
+# held M7 tracks
+# The M7 grid is the kit's, as the floorplan made it. A slice has no M7 of
+# its own, and its offset in the top moves the held tracks across it, so every
+# M7 shape of a slice counts as one on a held track.
+set m7 [$tech findLayer M7]
+set m7_grid [$block findTrackGrid $m7]
+if {$m7_grid eq "NULL"} { give_up "no M7 track grid in $odb" }
+lassign [$m7_grid getGridPatternX 0] track_origin track_count track_step
+set half_width [expr {[$m7 getWidth] / 2}]
+set held_count [expr {($track_count + 3) / 4}]
+
+proc on_held_track {x1 x2} {
+    global level track_origin track_count track_step half_width
+    if {$level eq "slice"} { return 1 }
+    set first [expr {int(ceil(double($x1 - $half_width - $track_origin + 1) / $track_step))}]
+    set last [expr {int(floor(double($x2 + $half_width - $track_origin - 1) / $track_step))}]
+    set first [expr {max($first, 0)}]
+    set last [expr {min($last, $track_count - 1)}]
+    for {set k [expr {($first + 3) / 4 * 4}]} {$k <= $last} {incr k 4} { return 1 }
+    return 0
+}
+
+set m7_shapes {}
+foreach net [$block getNets] {
+    foreach item [wire_shapes $net] {
+        lassign $item layer kind x1 y1 x2 y2
+        if {$layer eq "M7"} { lappend m7_shapes [list "$kind of [$net getName]" $x1 $y1 $x2 $y2] }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getTechVia]
+                if {$via eq "NULL"} { set via [$box getBlockVia] }
+                lassign [$box getViaXY] x y
+                foreach metal [via_boxes $via $m7 $x $y] {
+                    lappend m7_shapes [list "supply via of [$net getName]" {*}$metal]
+                }
+            } elseif {[$box getTechLayer] eq $m7} {
+                lappend m7_shapes [list "supply wire of [$net getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+                lappend m7_shapes [list "pin [$bterm getName]" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+foreach fill [$block getFills] {
+    if {[$fill getTechLayer] eq $m7} {
+        set box [$fill getRect]
+        lappend m7_shapes [list fill [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Obstructions of exactly one held track's width are the markers that keep
+# the router off it, and are the only M7 obstructions allowed there.
+set markers 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m7} continue
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set k [expr {double($middle - $track_origin) / $track_step}]
+    if {$level eq "top" && [$box dx] == 2 * $half_width && $k == round($k) && int(round($k)) % 4 == 0} {
+        incr markers
+        continue
+    }
+    lappend m7_shapes [list obstruction [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# cell and macro shapes on M7, from their LEF
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![info exists master_m7($name)]} {
+        set boxes {}
+        foreach box [$master getObstructions] {
+            if {[$box getTechLayer] eq $m7} { lappend boxes [list obstruction $box] }
+        }
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq $m7} { lappend boxes [list "pin [$mterm getName]" $box] }
+                }
+            }
+        }
+        set master_m7($name) $boxes
+    }
+    if {[llength $master_m7($name)] == 0} continue
+    set transform [$inst getTransform]
+    foreach entry $master_m7($name) {
+        lassign $entry kind box
+        set rect [odb::Rect]
+        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        $transform apply $rect
+        lappend m7_shapes [list "$kind of [$inst getName]" [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+}
+
+set on_held {}
+foreach item $m7_shapes {
+    lassign $item what x1 y1 x2 y2
+    if {[on_held_track $x1 $x2]} {
+        lappend on_held "$what at x [um $x1]-[um $x2] y [um $y1]-[um $y2]"
+    }
+}
+set grid_text "M7 tracks at [um $track_origin] + k * [um $track_step] um, $track_count over the outline"
+if {$level eq "top"} {
+    set rule_ok [expr {$track_origin == round(0.016 * $dbu) && $track_step == round(0.064 * $dbu)}]
+    if {!$rule_ok} { lappend on_held "the kit's grid is not the rule's 0.016 + k * 0.064 um" }
+    set detail "$grid_text, $held_count held, $markers held-track markers, [llength $m7_shapes] other M7 shapes"
+} else {
+    set detail "$grid_text, [llength $m7_shapes] M7 shapes in the slice"
+}
+verdict held_tracks [expr {[llength $on_held] == 0}] \
+    [expr {$on_held eq "" ? "$detail, none on a held track" : "[llength $on_held] shapes on held tracks ($detail): [join [lrange $on_held 0 9] {; }]"}]
+
+# clock trunk
+# The trunk runs from each clock port through the tree's buffers and
+# inverters. A trunk net drives another buffer or inverter of the tree, or a
+# slice's clock pin at the top. Leaf nets, which reach only registers,
+# memories and clock gates, are left out, and so are the branches behind the
+# clock gates.
+set trunk_layers [dict get {slice {M5 M6} top {M6 M7}} $level]
+set lowest_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
+set partitions {isb_slice}
+
+proc tree_input {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    set pin [[$iterm getMTerm] getName]
+    expr {[regexp {^(BUF|HB|INV)} $name] && $pin eq "A"}
+}
+
+set clock_ports {}
+set trunk {}
+set leaves 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    set nets {}
+    set registers 0
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set drives_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {[tree_input $iterm]} {
+                set drives_tree 1
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[$master getName] in $partitions} {
+                set drives_tree 1
+                incr registers
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+                incr registers
+            }
+        }
+        if {$drives_tree} { lappend nets $net } else { incr leaves }
+    }
+    if {$registers > 0} {
+        lappend clock_ports [$bterm getName]
+        lappend trunk {*}$nets
+    }
+}
+
+# pin shapes of a net by layer, for the via stack rule
+proc pin_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        set transform [[$iterm getInst] getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {$layer eq "NULL"} continue
+                set rect [odb::Rect]
+                $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+                $transform apply $rect
+                dict lappend boxes [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc touches {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+# Via stack allowance of each layer below the trunk: one routing pitch for
+# the step from the pin's access point to the stack, plus the widest via
+# enclosure of the kit's vias on that layer.
+set allowance [dict create]
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_level} continue
+    set enclosure 0
+    foreach via [$tech getVias] {
+        set metal {}
+        set cut {}
+        foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if {$box_layer eq $layer} { set metal $box }
+            if {[$box_layer getType] eq "CUT"} { set cut $box }
+        }
+        if {$metal eq "" || $cut eq ""} continue
+        set enclosure [expr {max($enclosure, ([$metal dx] - [$cut dx]) / 2, ([$metal dy] - [$cut dy]) / 2)}]
+    }
+    dict set allowance [$layer getName] [expr {[$layer getPitch] + $enclosure}]
+}
+
+# Lower-layer wire shapes of a net are joined into pieces where they touch.
+# A piece is part of a via stack when it lies over a pin of the net on its
+# own layer or one below it, and its centre line (its long side less the
+# layer's width) is no longer than the allowance.
+set outside {}
+set stack_pieces 0
+set lengths {}
+foreach net $trunk {
+    set by_layer [dict create]
+    foreach item [wire_shapes $net] {
+        lassign $item layer kind x1 y1 x2 y2
+        if {$kind ne "wire" || ![dict exists $allowance $layer]} continue
+        dict lappend by_layer $layer [list $x1 $y1 $x2 $y2]
+    }
+    if {[dict size $by_layer] == 0} continue
+    set pins [pin_boxes $net]
+    dict for {layer rects} $by_layer {
+        set pieces {}
+        foreach rect $rects {
+            set joined [list $rect]
+            set kept {}
+            foreach piece $pieces {
+                set hit 0
+                foreach other $piece {
+                    if {[touches $rect $other]} { set hit 1; break }
+                }
+                if {$hit} { lappend joined {*}$piece } else { lappend kept $piece }
+            }
+            set pieces [linsert $kept end $joined]
+        }
+        set tech_layer [$tech findLayer $layer]
+        set pin_layers {}
+        foreach {pin_layer boxes} $pins {
+            if {[[$tech findLayer $pin_layer] getRoutingLevel] <= [$tech_layer getRoutingLevel]} { lappend pin_layers $pin_layer }
+        }
+        foreach piece $pieces {
+            set x1 [tcl::mathfunc::min {*}[lmap rect $piece {lindex $rect 0}]]
+            set y1 [tcl::mathfunc::min {*}[lmap rect $piece {lindex $rect 1}]]
+            set x2 [tcl::mathfunc::max {*}[lmap rect $piece {lindex $rect 2}]]
+            set y2 [tcl::mathfunc::max {*}[lmap rect $piece {lindex $rect 3}]]
+            set length [expr {max($x2 - $x1, $y2 - $y1) - [$tech_layer getWidth]}]
+            set at_pin 0
+            foreach pin_layer $pin_layers {
+                foreach box [dict get $pins $pin_layer] {
+                    if {[touches [list $x1 $y1 $x2 $y2] $box]} { set at_pin 1; break }
+                }
+            }
+            if {$at_pin && $length <= [dict get $allowance $layer]} {
+                incr stack_pieces
+            } else {
+                lappend outside [list $length "[$net getName] $layer [um $length] um at [um $x1] [um $y1]"]
+                lappend lengths $length
+            }
+        }
+    }
+}
+set allowance_text [join [lmap {layer value} $allowance {string cat "$layer " [um $value]}] ", "]
+set detail "[llength $trunk] trunk nets from [join $clock_ports {, }] on [join $trunk_layers -], $leaves leaf nets left out, $stack_pieces lower pieces in via stacks (allowance $allowance_text um)"
+if {[llength $clock_ports] == 0} {
+    verdict trunk_layers 0 "no clock port found"
+} elseif {[llength $outside] == 0} {
+    verdict trunk_layers 1 $detail
+} else {
+    set outside [lsort -decreasing -real -index 0 $outside]
+    set total [tcl::mathop::+ {*}$lengths]
+    verdict trunk_layers 0 [format "%d pieces below %s outside via stacks, %.3f to %.3f um, %.1f um in all (%s): %s" \
+        [llength $outside] [lindex $trunk_layers 0] [um [tcl::mathfunc::min {*}$lengths]] [um [tcl::mathfunc::max {*}$lengths]] \
+        [expr {$total / double($dbu)}] $detail [join [lmap entry [lrange $outside 0 9] {lindex $entry 1}] "; "]]
+}
+
+# padding
+# A cell with five or more signal pins, counted from its LEF, keeps one free
+# site on each side. Fillers and decaps stand in free sites, so they are left
+# out of the rows.
+set site_width 0
+foreach row [$block getRows] {
+    set site_width [[$row getSite] getWidth]
+    break
+}
+if {$site_width == 0} { give_up "no rows in $odb" }
+set padded [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {![$master isCore]} continue
+        set signals 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
+        }
+        if {$signals >= 5} { dict set padded [$master getName] 1 }
+    }
+}
+set rows [dict create]
+set unplaced 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[$master getType] eq "CORE_SPACER" || [string match -nocase {DECAP*} [$master getName]]} continue
+    if {![$inst isPlaced]} { incr unplaced; continue }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] [$inst getName]]
+}
+set problems {}
+set padded_cells 0
+dict for {y cells} $rows {
+    set previous {}
+    foreach cell [lsort -integer -index 0 $cells] {
+        lassign $cell x_min x_max is_padded name
+        if {$is_padded} { incr padded_cells }
+        if {$previous ne ""} {
+            lassign $previous left_min left_max left_padded left_name
+            set gap [expr {$x_min - $left_max}]
+            if {($is_padded || $left_padded) && $gap < $site_width} {
+                lappend problems "$left_name and $name [um $gap] um apart"
+            }
+        }
+        set previous $cell
+    }
+}
+if {$unplaced > 0} { lappend problems "$unplaced cells are not placed" }
+verdict padding [expr {$padded_cells > 0 && $problems eq ""}] \
+    [expr {$problems eq "" ? "$padded_cells padded cells ([dict size $padded] masters) clear by a site on each side" : "[llength $problems] misses: [join [lrange $problems 0 4] {; }]"}]
+
+puts "rules: $passed passed, $failed failed"
+if {$failed > 0} { exit 1 }
