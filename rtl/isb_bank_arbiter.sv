@@ -1,8 +1,10 @@
 // Grants each run bank to one access a cycle and registers the bank's pins.
 // Refill reads win over fill writes. Among the reads of one bank, a leaf's
-// first refill of a visible segment goes ahead of the others, because that
-// word decides when the tree can start the tile. Within each class the
-// priority rotates past the last leaf served.
+// first refill of a visible segment goes first, because that word decides
+// when the tree can start the tile. The other refills of the current tile
+// come next and the prefetch of hidden segments for the next tile last, so
+// that a leaf feeding the tree at full rate never waits behind a prefetch.
+// Within each class the priority rotates past the last leaf served.
 module isb_bank_arbiter
   import isb_pkg::*;
 (
@@ -13,6 +15,7 @@ module isb_bank_arbiter
   // refill reads
   input  logic [LEAVES-1:0]      req_valid,
   input  logic [LEAVES-1:0]      req_first,
+  input  logic [LEAVES-1:0]      req_hidden,
   input  logic [LEAVES-1:0][1:0] req_bank,
   input  logic [LEAVES-1:0][7:0] req_addr,
   output logic [LEAVES-1:0]      grant,
@@ -41,6 +44,7 @@ module isb_bank_arbiter
     // Requests for this bank
     logic [LEAVES-1:0] asking;
     logic [LEAVES-1:0] first_asking;
+    logic [LEAVES-1:0] shown_asking;
     logic [LEAVES-1:0] eligible;
     logic [LEAVES-1:0] above;
     logic [LEAVES-1:0] upper;
@@ -57,7 +61,10 @@ module isb_bank_arbiter
     end
 
     assign first_asking = asking & req_first;
-    assign eligible = (|first_asking) ? first_asking : asking;
+    assign shown_asking = asking & ~req_hidden;
+    assign eligible = (|first_asking) ? first_asking
+                    : (|shown_asking) ? shown_asking
+                    : asking;
     assign any_read = |asking;
 
     // Rotating priority

@@ -21,6 +21,7 @@ module isb_leaf
   // refill request
   output logic        req_valid,
   output logic        req_first,
+  output logic        req_hidden,
   output logic [1:0]  req_bank,
   output logic [7:0]  req_addr,
   input  logic        req_grant,
@@ -117,11 +118,12 @@ module isb_leaf
   // Refill requests
   // The request is the AND of two flags kept one cycle ahead, so the
   // arbiter starts from flops. The room flag looks at the occupancy after
-  // this cycle's grant and pop. A hidden segment's first word is not urgent.
+  // this cycle's grant and pop. A hidden segment's words are not urgent.
   logic [2:0] occupied_next;
 
   assign req_valid = fetch_more & room;
   assign req_first = first & !ahead;
+  assign req_hidden = ahead;
   assign req_bank = fetch_word[1:0];
   assign req_addr = {half, fetch_word[8:2]};
 

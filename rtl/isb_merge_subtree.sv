@@ -25,7 +25,8 @@ module isb_merge_subtree #(
   output logic                                   out_parity,
   input  logic                                   out_pop,
 
-  output logic                                   busy
+  output logic                                   busy,
+  output logic                                   waiting
 );
 
   localparam int HALF = LEAVES / 2;
@@ -48,8 +49,10 @@ module isb_merge_subtree #(
     assign child_parity = head_parity;
     assign pop = child_pop;
     assign busy = out_valid;
+    assign waiting = (out_valid & !out_arrived) | (|(head_valid & ~head_arrived));
   end else begin : halves
     logic [1:0] child_busy;
+    logic [1:0] child_waiting;
 
     for (genvar side = 0; side < 2; side++) begin : half
       isb_merge_subtree #(
@@ -74,11 +77,13 @@ module isb_merge_subtree #(
         .out_end      (child_end[side]),
         .out_parity   (child_parity[side]),
         .out_pop      (child_pop[side]),
-        .busy         (child_busy[side])
+        .busy         (child_busy[side]),
+        .waiting      (child_waiting[side])
       );
     end
 
     assign busy = out_valid | (|child_busy);
+    assign waiting = (out_valid & !out_arrived) | (|child_waiting);
   end
 
   isb_merge_node #(

@@ -28,7 +28,8 @@ module isb_merge_tree #(
   output logic                         out_end,
   output logic                         out_parity,
 
-  output logic                         empty
+  output logic                         empty,
+  output logic                         settled
 );
 
   localparam int LEAF_W = $clog2(LEAVES);
@@ -40,6 +41,7 @@ module isb_merge_tree #(
   logic                     root_parity;
   logic                     root_pop;
   logic                     busy;
+  logic                     waiting;
 
   isb_merge_subtree #(
     .LEAVES  (LEAVES),
@@ -63,11 +65,13 @@ module isb_merge_tree #(
     .out_end      (root_end),
     .out_parity   (root_parity),
     .out_pop      (root_pop),
-    .busy         (busy)
+    .busy         (busy),
+    .waiting      (waiting)
   );
 
   // Root port
-  // A root placeholder (valid, not arrived) stays in_tree the tree.
+  // A root placeholder (valid, not arrived) stays in the tree. The tree is
+  // settled when no leaf or node shows a placeholder.
   assign out_valid = root_arrived;
   assign root_pop = root_arrived & out_ready;
   assign out_data = root_data[DATA_W-1:0];
@@ -75,6 +79,7 @@ module isb_merge_tree #(
   assign out_end = CHUNKED ? root_end : 1'b0;
   assign out_parity = CHUNKED ? root_parity : 1'b0;
   assign empty = !busy;
+  assign settled = !waiting;
 
   // Checks
   // The order check restarts whenever the tree is empty (slice mode) or behind

@@ -1,13 +1,14 @@
-// Steers each bank's read word to the leaf that asked for it. The bank output
-// is registered first, so the macro's clock-to-output time and the crossbar
-// sit in different cycles. A word reaches its leaf's FIFO three cycles after
-// the grant.
+// Steers each bank's read word to the leaf that asked for it. The route is
+// registered in step with the macro output, and the word runs from the macro
+// pins through the crossbar into the leaf FIFO in that cycle, two cycles after
+// the grant. The macro output is deliberately not registered here, because
+// the extra cycle would leave a leaf that feeds the tree at full rate no slack
+// in its six entries for a grant it loses to another leaf.
 module isb_return_xbar
   import isb_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
 
   // read tags, valid in the cycle the bank sees the read
   input  logic [3:0]             read_valid,
@@ -21,63 +22,31 @@ module isb_return_xbar
   output logic [LEAVES-1:0][63:0] word_data
 );
 
-  logic [3:0]             data_valid;
-  logic [3:0][LEAF_W-1:0] data_leaf;
   logic [3:0][LEAVES-1:0] route;
-  logic [3:0][63:0]       held;
 
+  // Route in step with the macro output
   for (genvar b = 0; b < 4; b++) begin : bank
-    logic        gclk_held;
-    logic [63:0] word;
-
-    // Tag in step with the macro output
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        data_valid[b] <= 1'b0;
-        data_leaf[b] <= '0;
-      end else begin
-        data_valid[b] <= read_valid[b];
-        data_leaf[b] <= read_leaf[b];
-      end
-    end
-
-    // Output register, decoded route
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         route[b] <= '0;
       end else begin
         for (int i = 0; i < LEAVES; i++) begin
-          route[b][i] <= data_valid[b] & (data_leaf[b] == LEAF_W'(i));
+          route[b][i] <= read_valid[b] & (read_leaf[b] == LEAF_W'(i));
         end
       end
     end
-
-    isb_clock_gate u_held_gate (
-      .clk       (clk),
-      .enable    (data_valid[b] | !rst_n),
-      .test_mode (test_mode),
-      .gclk      (gclk_held)
-    );
-
-    always_ff @(posedge gclk_held) begin
-      if (!rst_n) begin
-        word <= '0;
-      end else begin
-        word <= bank_rdata[b];
-      end
-    end
-
-    assign held[b] = word;
   end
 
   // Crossbar
+  // The macro output is unknown after a cycle without a read, so only a
+  // routed bank may reach a leaf.
   always_comb begin
     for (int i = 0; i < LEAVES; i++) begin
       word_valid[i] = 1'b0;
       word_data[i] = '0;
       for (int b = 0; b < 4; b++) begin
         word_valid[i] = word_valid[i] | route[b][i];
-        word_data[i] = word_data[i] | (route[b][i] ? held[b] : 64'd0);
+        word_data[i] = word_data[i] | (route[b][i] ? bank_rdata[b] : 64'd0);
       end
     end
   end

@@ -79,6 +79,7 @@ module isb_slice
   logic [LEAVES-1:0]     advance;
   logic                  drain_half;
   logic                  root_pop;
+  logic                  tree_settled;
   logic                  root_open;
   logic [3:0]            root_tile;
   logic                  root_last;
@@ -102,6 +103,7 @@ module isb_slice
     .advance        (advance),
     .drain_half     (drain_half),
     .root_pop       (root_pop),
+    .tree_settled   (tree_settled),
     .root_open      (root_open),
     .root_tile      (root_tile),
     .root_last      (root_last),
@@ -150,6 +152,7 @@ module isb_slice
   // Leaves
   logic [LEAVES-1:0]       req_valid;
   logic [LEAVES-1:0]       req_first;
+  logic [LEAVES-1:0]       req_hidden;
   logic [LEAVES-1:0][1:0]  req_bank;
   logic [LEAVES-1:0][7:0]  req_addr;
   logic [LEAVES-1:0]       grant;
@@ -172,6 +175,7 @@ module isb_slice
       .half         (drain_half),
       .req_valid    (req_valid[i]),
       .req_first    (req_first[i]),
+      .req_hidden   (req_hidden[i]),
       .req_bank     (req_bank[i]),
       .req_addr     (req_addr[i]),
       .req_grant    (grant[i]),
@@ -200,6 +204,7 @@ module isb_slice
     .test_mode  (test_mode),
     .req_valid  (req_valid),
     .req_first  (req_first),
+    .req_hidden (req_hidden),
     .req_bank   (req_bank),
     .req_addr   (req_addr),
     .grant      (grant),
@@ -258,7 +263,6 @@ module isb_slice
   isb_return_xbar u_return (
     .clk        (clk_core),
     .rst_n      (rst_n),
-    .test_mode  (test_mode),
     .read_valid (bank_read_valid),
     .read_leaf  (bank_read_leaf),
     .bank_rdata (bank_rdata),
@@ -301,7 +305,8 @@ module isb_slice
     .out_leaf     (tree_leaf),
     .out_end      (tree_end),
     .out_parity   (tree_parity),
-    .empty        (tree_empty)
+    .empty        (tree_empty),
+    .settled      (tree_settled)
   );
 
   assign tree_ready = raster_ready & root_open;

@@ -2,8 +2,9 @@
 // non-empty mask in ascending order. It reads the cursors of leaves 0 to
 // leaves-1 of a tile, one a cycle, and while a tile is in the tree it already
 // reads the next tile's cursors into the leaves' next-cursor registers. The
-// tree root opens once every cursor of the tile is counted, and the leaves
-// move to the next tile when the tile's last entry leaves the root.
+// tree root opens once every cursor of the tile is counted and the tree has
+// settled, and the leaves move to the next tile when the tile's last entry
+// leaves the root.
 module isb_tile_seq
   import isb_pkg::*;
 (
@@ -30,6 +31,7 @@ module isb_tile_seq
 
   // tree root
   input  logic                   root_pop,
+  input  logic                   tree_settled,
   output logic                   root_open,
   output logic [3:0]             root_tile,
   output logic                   root_last,
@@ -294,6 +296,22 @@ module isb_tile_seq
     end
   end
 
+  // Root opening
+  // The root waits until no leaf or node of the tree shows a placeholder, so
+  // that a cold tile whose leaves got their first words at different times
+  // still leaves at one entry a cycle once its first entry is out.
+  logic tile_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_open <= 1'b0;
+    end else if (start_tile || switch_tile || half_end) begin
+      tile_open <= 1'b0;
+    end else if (tile_counted && tree_settled) begin
+      tile_open <= 1'b1;
+    end
+  end
+
   // Leaves and root
   always_comb begin
     for (int i = 0; i < LEAVES; i++) begin
@@ -302,7 +320,7 @@ module isb_tile_seq
   end
 
   assign drain_half = half;
-  assign root_open = tile_counted;
+  assign root_open = tile_open;
   assign root_tile = tile;
   assign root_last = tile_left == 12'd1;
   assign root_half_end = (tile_left == 12'd1) & !next_exists;
