@@ -163,8 +163,10 @@ cursor table                                   the fill side writes only the hal
 A fill write and refill reads at one bank      The refill read wins, the write waits in
 in the same cycle                              the bank's write queue. At most one access
                                                per bank per cycle.
-Several leaves ask for the same bank           One read per bank per cycle, granted in a
-                                               rotating order among the leaves.
+Several leaves ask for the same bank           One read per bank per cycle. A leaf's first
+                                               refill of a segment goes first, then refills
+                                               of the current tile, then prefetches for the
+                                               next tile, each class in rotating order.
 Two entries with equal keys in one tile        The one from the earlier chunk (lower leaf)
                                                leaves first, and inside a chunk the earlier
                                                record. The output is fully determined.

@@ -213,12 +213,17 @@ tile's cursors while the current tile drains, so that at the switch every leaf s
 at once. The first tile of a half always starts cold.
 
 Each leaf keeps a three-word (six-entry) prefetch queue, counting reads in flight, and
-refills it through the 16-to-4 bank arbiter and the 64-bit return crossbar. Refill
-reads win over fill writes at a bank, so one leaf can supply a tile at one entry a
-cycle while the other half fills. A leaf issues its first refill as soon as its
+refills it through the bank arbiter and the 64-bit return crossbar. A read word
+reaches the leaf two cycles after its grant, straight from the macro outputs, which
+leaves a leaf at full rate one cycle of slack. Refill reads win over fill writes at a
+bank, and the arbiter ranks a leaf's first refill of a segment first, then the current
+tile's refills, then prefetches for the next tile, so one leaf can supply a tile at one
+entry a cycle while the other half fills and the next tile is prefetched. A leaf issues its first refill as soon as its
 cursor is read. Until that word returns, the leaf shows its cursor's first key as its
 head, so the tree can settle on the smallest leaf without waiting for the other
-refills. A node pops only entries that have arrived.
+refills. A node pops only entries that have arrived, and the root opens a tile only
+once no leaf shows a key-only head, so that the entries behind the first one are
+already on their way up the tree.
 
 A tile starts when its half is handed to the drain side (first tile of a half) or
 when the previous non-empty tile's last entry leaves the tree root. A tile must show
