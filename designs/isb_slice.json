@@ -33,6 +33,7 @@
   "bench": {
     "top": "isb_tb",
     "files": [
+      "macros/fakeregfile_128x64.v",
       "rtl/isb_sync2.sv",
       "rtl/isb_reset_sync.sv",
       "rtl/isb_rf_128x64.sv",
