@@ -18,3 +18,4 @@ slice-cts-3,isb_slice,clock tree,25515,77.0,0.0,10.0,,,7712,47,slice-route-1.rst
 slice-route-3,isb_slice,detailed routing,26061,92.3,0.0,11.0,0,0,7763,47,slice-route-1.rst
 slice-finish-3,isb_slice,fill and views,26061,92.3,0.0,11.0,0,0,7763,47,slice-route-1.rst
 slice-timing-2,isb_slice,sign-off timing,,98.4,0.0,11.0,,,,,slice-route-1.rst
+slice-route-5,isb_slice,fill and views,25362,95.2,0.0,4.2,0,0,,47.1,slice-route-5.rst
