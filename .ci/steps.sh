@@ -20,8 +20,8 @@ step() {
   fi
 }
 
-step slice-function signoff run signoff/isb_slice.toml --only lock,design,bench,mutants --out build/ci/isb_slice-function
-step top-function signoff run signoff/isb_top.toml --only lock,design,bench,mutants --out build/ci/isb_top-function
+step slice-function signoff run signoff/isb_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/isb_slice-function
+step top-function signoff run signoff/isb_top.toml --only lock,design,bench,coverage,mutants --out build/ci/isb_top-function
 step slice-place make slice-place
 step slice-gate make slice-gate
 step slice-targets make check-targets-slice
