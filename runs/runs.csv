@@ -19,3 +19,4 @@ slice-route-3,isb_slice,detailed routing,26061,92.3,0.0,11.0,0,0,7763,47,slice-r
 slice-finish-3,isb_slice,fill and views,26061,92.3,0.0,11.0,0,0,7763,47,slice-route-1.rst
 slice-timing-2,isb_slice,sign-off timing,,98.4,0.0,11.0,,,,,slice-route-1.rst
 slice-route-5,isb_slice,fill and views,25362,95.2,0.0,4.2,0,0,,47.1,slice-route-5.rst
+slice-trunk-1,isb_slice,detailed routing,,,,,0,0,,,slice-trunk-1.rst

@@ -9,6 +9,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source flow/rules.tcl
+source flow/trunk_layers.tcl
 
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
