@@ -78,7 +78,8 @@
       "+test=resets_core +seed=7",
       "+test=resets_apb +seed=8",
       "+test=resets_both +seed=9",
-      "+test=apb +seed=10"
+      "+test=apb +seed=10",
+      "+test=shapes +seed=11"
     ],
     "timescale": "1ns/1ps"
   },
