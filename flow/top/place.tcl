@@ -26,7 +26,9 @@ set slices_x2 [$core xMax]
 set slices_y1 [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
 set slices_y2 [tcl::mathfunc::max {*}[lmap box $slice_boxes {$box yMax}]]
 
-# The channel is cut into one stretch under each slice. A stream's stages
+# The channel is cut into one stretch under each slice, the first one
+# starting a little east of the channel's west end, where every stream
+# enters and the wires have no room for a register bank as well. A stream's stages
 # are spread evenly from the scatter to its slice: forward stage s of S goes
 # under slice round(k (s + 1) / S), and the return path mirrors it, so the
 # last forward and first return registers stand under slice k itself.
@@ -50,7 +52,7 @@ foreach entry $channel_insts {
 set channel_groups {}
 set channel_boxes {}
 foreach box $slice_boxes k {0 1 2 3} {
-    set x1 [expr {$k == 0 ? $slices_x1 : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
+    set x1 [expr {$k == 0 ? $slices_x1 + round($mouth_length * [$block getDbUnitsPerMicron]) : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
     set x2 [expr {$k == 3 ? $slices_x2 : ([$box xMax] + [[lindex $slice_boxes [expr {$k + 1}]] xMin]) / 2}]
     set region [odb::dbRegion_create $block channel_under_slice$k]
     $region setRegionType INCLUSIVE
@@ -90,6 +92,7 @@ puts "south channel: $channel_count instances, north margin: $margin_count"
 
 # global placement
 global_placement -timing_driven -density $place_density
+source flow/top/scan_stitch.tcl
 
 # The regions steer global placement only. The detailed placer fences every
 # region against the cells outside it, and moved repair buffers hundreds of

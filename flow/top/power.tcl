@@ -75,7 +75,10 @@ add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pi
     -offset [strap_offset [$core xMin]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A full M5 to M8 stack under an M8 strap would cover every M6 track of the
+# strap's height, and in the south channel those carry the fill streams, so
+# the stacks keep to two rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # chunk buffers
@@ -97,16 +100,73 @@ define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_12
 add_pdn_stripe -grid buffers -layer M5 -width $strap_width -spacing [expr {1.28 - $strap_width}] \
     -pitch 2.56 -offset [lindex $buffer_phase 0]
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen -failed_via_report $reports/power_failed_vias.rpt
+
+# straps over the raster pins
+# Each top raster pin stands right above its slice pin on the same M5 track,
+# so a north margin M5 strap on that track would block the only straight
+# way in. Every grid shape of such a strap's column above the pin goes: the
+# strap, its vias and the patches of its via stacks. The rails and the M8
+# straps stay.
+set m5 [$tech findLayer M5]
+set clearance [expr {[$m5 getSpacing] + [$m5 getWidth]}]
+set pin_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "isb_slice"} continue
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {![string match ras_* [$mterm getName]]} continue
+        set box [$mterm getBBox]
+        lappend pin_spans [list [expr {[$box xMin] + $origin_x - $clearance}] [expr {[$box xMax] + $origin_x + $clearance}] \
+            [expr {[$box yMin] + $origin_y}]]
+    }
+}
+set columns {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getTechLayer] ne $m5} continue
+            foreach span $pin_spans {
+                lassign $span x1 x2 pin_y
+                if {[$shape xMax] > $x1 && [$shape xMin] < $x2 && [$shape yMax] > $pin_y} {
+                    lappend columns [list [$shape xMin] [$shape xMax] $pin_y]
+                    break
+                }
+            }
+        }
+    }
+}
+set kept_layers [lmap name {M1 M2 M8 M9} {$tech findLayer $name}]
+set cut_shapes 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [$shape getTechLayer] in $kept_layers} continue
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            foreach column $columns {
+                lassign $column x1 x2 pin_y
+                if {$x >= $x1 && $x <= $x2 && $y > $pin_y} {
+                    odb::dbSBox_destroy $shape
+                    incr cut_shapes
+                    break
+                }
+            }
+        }
+    }
+}
+puts "north margin M5 strap columns over raster pins: [llength $columns], $cut_shapes shapes"
 
 # slice stacks
 # pdngen widens a stack's M7 pad to the height of the slice's M6 strap, which
 # covers a held track, so the slices are joined here. Under every M9 strap of a net, each
 # M7 track midway between two held tracks gets a stack of single cuts down to
 # the slice's M6 strap of that net, with M7 and M8 pads of the layers' least
-# area, unless an M8 strap of the other net is in the way.
+# area, unless an M8 strap of the other net is in the way. Where an M8 strap
+# of the same net lies over the crossing, pdngen's own M8 to M9 vias are
+# already there, so the stack ends on that strap.
 set slice_insts {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_insts $inst }
@@ -138,6 +198,14 @@ foreach net_name {VDD VSS} other {VSS VDD} {
             }
         }
     }
+    set own {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia] && [$shape getTechLayer] eq $m8} {
+                lappend own [list [$shape yMin] [$shape yMax]]
+            }
+        }
+    }
     set stack_wire [odb::dbSWire_create $net ROUTED]
     foreach inst $slice_insts {
         lassign [$inst getLocation] origin_x origin_y
@@ -153,19 +221,30 @@ foreach net_name {VDD VSS} other {VSS VDD} {
                     if {$y + $m8_keepout > $y1 && $y - $m8_keepout < $y2} { set clear 0; break }
                 }
                 if {!$clear} continue
+                set vias [list $via67 $via78 $via89]
+                foreach span $own {
+                    lassign $span y1 y2
+                    if {$y + $m8_keepout > $y1 && $y - $m8_keepout < $y2} {
+                        set vias [expr {$y - $m8_keepout >= $y1 && $y + $m8_keepout <= $y2 ? [list $via67 $via78] : {}}]
+                        break
+                    }
+                }
+                if {[llength $vias] == 0} continue
                 foreach strap $straps {
                     lassign $strap strap_x1 strap_x2
                     set low [expr {max($x1, $strap_x1) + $m8_pad}]
                     set high [expr {min($x2, $strap_x2) - $m8_pad}]
                     set x [expr {$gap_centre + $held_step * int(ceil(double($low - $gap_centre) / $held_step))}]
                     for {} {$x <= $high} {incr x $held_step} {
-                        foreach via [list $via67 $via78 $via89] {
+                        foreach via $vias {
                             odb::dbSBox_create $stack_wire $via $x $y STRIPE
                         }
                         odb::dbSBox_create $stack_wire $m7 [expr {$x - [$m7 getWidth] / 2}] [expr {$y - $m7_pad}] \
                             [expr {$x + [$m7 getWidth] / 2}] [expr {$y + $m7_pad}] STRIPE
-                        odb::dbSBox_create $stack_wire $m8 [expr {$x - $m8_pad}] [expr {$y - [$m8 getWidth] / 2}] \
-                            [expr {$x + $m8_pad}] [expr {$y + [$m8 getWidth] / 2}] STRIPE
+                        if {[llength $vias] == 3} {
+                            odb::dbSBox_create $stack_wire $m8 [expr {$x - $m8_pad}] [expr {$y - [$m8 getWidth] / 2}] \
+                                [expr {$x + $m8_pad}] [expr {$y + [$m8 getWidth] / 2}] STRIPE
+                        }
                         incr slice_stacks
                     }
                 }

@@ -1,27 +1,15 @@
-# Top layout through global placement, on the slice's abstract and timing views
+# Top layout on the routed slice's abstract and timing views
 
 TOP_SETTINGS := flow/top/settings.tcl $(FLOW_COMMON) constraints/isb_top.sdc
 TOP_TRACKS := flow/top/held_tracks.tcl flow/rules.tcl
-SLICE_VIEWS := $(TOP)/slice
+SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-.PHONY: top-views top-place top-image
-
-# slice views
-# Each corner's view is written in a session of its own.
-top-views: $(SLICE_VIEWS)/isb_slice_slow.lib $(SLICE_VIEWS)/isb_slice_fast.lib
-
-$(TOP)/stamps/views.stamp: $(SLICE)/place.odb flow/top/views.tcl flow/top/settings.tcl flow/kit.tcl constraints/isb_slice.sdc
-$(SLICE_VIEWS)/isb_slice.lef $(SLICE_VIEWS)/isb_slice_slow.lib &: $(TOP)/stamps/views.stamp
-	@mkdir -p $(SLICE_VIEWS)
-	CORNER=slow $(PNR) flow/top/views.tcl > $(TOP)/views_slow.log 2>&1 || (tail -20 $(TOP)/views_slow.log; false)
-$(SLICE_VIEWS)/isb_slice_fast.lib: $(SLICE_VIEWS)/isb_slice_slow.lib
-	CORNER=fast $(PNR) flow/top/views.tcl > $(TOP)/views_fast.log 2>&1 || (tail -20 $(TOP)/views_fast.log; false)
+.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image
 
 # top layout
 top-place: $(TOP)/place.odb
 
-$(TOP)/stamps/floorplan.stamp: $(TOP)/synth/isb_top.v $(SLICE_VIEWS)/isb_slice.lef $(SLICE_VIEWS)/isb_slice_slow.lib \
-    flow/top/floorplan.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+$(TOP)/stamps/floorplan.stamp: $(TOP)/synth/isb_top.v $(SLICE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.stamp
 	$(PNR) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; false)
 
@@ -33,11 +21,60 @@ $(TOP)/stamps/power.stamp: $(TOP)/scan.odb flow/top/power.tcl $(TOP_TRACKS) $(TO
 $(TOP)/power.odb: $(TOP)/stamps/power.stamp
 	$(PNR) flow/top/power.tcl > $(TOP)/power.log 2>&1 || (tail -20 $(TOP)/power.log; false)
 
-$(TOP)/stamps/place.stamp: $(TOP)/power.odb flow/top/place.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+$(TOP)/stamps/place.stamp: $(TOP)/power.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/stamps/place.stamp
 	$(PNR) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
 	@cat $(TOP)/reports/place_summary.txt
 
 top-image: $(TOP)/place.png
-$(TOP)/place.png: $(TOP)/place.def $(SLICE_VIEWS)/isb_slice.lef flow/top/image.tcl
-	DEF=$< PNG=$@ SLICE_LEF=$(SLICE_VIEWS)/isb_slice.lef $(VIEW) flow/top/image.tcl > $(TOP)/image.log 2>&1
+$(TOP)/place.png: $(TOP)/place.def $(SLICE)/views/isb_slice.lef flow/top/image.tcl
+	DEF=$< PNG=$@ SLICE_LEF=$(SLICE)/views/isb_slice.lef $(VIEW) flow/top/image.tcl > $(TOP)/image.log 2>&1
+
+# top clock tree, routing and finish
+TOP_STAGE := flow/top/corners.tcl flow/top/report.tcl flow/slice/corners.tcl flow/slice/report.tcl $(SLICE_VIEW_FILES) $(TOP_TRACKS) $(TOP_SETTINGS)
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.def
+top-gds: $(TOP)/final.gds
+
+$(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl $(TOP_STAGE)
+$(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts.stamp
+	$(PNR) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; false)
+	@grep -E "^slice clock pins|^clk_tap" $(TOP)/cts.log
+	@cat $(TOP)/reports/cts_summary.txt
+
+$(TOP)/stamps/route.stamp: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE)
+$(TOP)/route.odb $(TOP)/route.spef &: $(TOP)/stamps/route.stamp
+	$(PNR) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; false)
+	@grep -E "^global route overflow|DRT-0199" $(TOP)/route.log | tail -2
+	@cat $(TOP)/reports/route_summary.txt
+
+$(TOP)/stamps/finish.stamp: $(TOP)/route.odb $(TOP)/route.spef flow/top/finish.tcl flow/top/trim.tcl flow/top/arrivals.tcl $(TOP_STAGE)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/stamps/finish.stamp
+	$(PNR) flow/top/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
+	@grep -E "^trim:" $(TOP)/finish.log
+	@cat $(TOP)/reports/final_summary.txt
+
+# top GDS
+# As for the slice, the merge runs in the DEF's folder. The slice comes from
+# its own GDS, and the chunk buffers stay empty cells.
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_KIT)/lef/asap7_tech_1x_201209.lef $(TOP_KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_KIT)/lef/fakeregfile_128x64.lef $(abspath $(SLICE)/views/isb_slice.lef)
+TOP_GDS := $(TOP_KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_KIT)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(abspath $(SLICE)/final.gds)
+
+$(TOP)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(SLICE)/views/isb_slice.lef
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(TOP) --map-files $(wildcard $(TOP_KIT)/*.map)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(SLICE)/final.gds
+	cd $(TOP) && GDS_ALLOW_EMPTY='fakeregfile.*|fakeram.*' klayout -zz -rd design_name=isb_top \
+		-rd in_def=final.def -rd in_files="$(TOP_GDS)" -rd seal_file= \
+		-rd out_file=final.part.gds -rd tech_file=klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; false)
+	mv $(TOP)/final.part.gds $@
+
+# top timing sign-off on the final DEF
+top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF) run signoff/isb_top.toml --only slack,clocks,electrical --out build/signoff/isb_top-timing

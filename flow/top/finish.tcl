@@ -1,0 +1,38 @@
+# Top fill, final database and routed timing
+
+source flow/top/settings.tcl
+set corners {slow fast}
+source flow/top/corners.tcl
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# trunk trim on the routed wires
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+source flow/top/trim.tcl
+read_sdc $sdc
+
+# fill
+# Plain fillers only, since decap cells placed after routing can break
+# spacing to the signal wires.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+
+# routed timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
+set stage final
+source flow/top/report.tcl

@@ -1,0 +1,86 @@
+# Top global and detailed routing on M2 to M7, with timing repair on the global routes
+
+source flow/top/settings.tcl
+set corners {slow fast}
+source flow/top/corners.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use
+source flow/top/held_tracks.tcl
+source flow/rules.tcl
+
+# trunk layers
+# The trunk nets keep to the clock layers by name, since the request does not
+# travel with the database.
+set trunk_nets [get_nets {clk_core clk_trunk_*}]
+set_net_routing -layers $clock_layers $trunk_nets
+
+# global routing
+# A quarter of every layer's capacity is held back for the detailed router.
+# Without -allow_congestion, overflow left after the last round stops the run.
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
+
+# south channel overflow
+# Every gcell edge over its adjusted capacity is listed in the congestion
+# report. Those under the slices' south edge and east of the west region
+# belong to the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_boxes [$inst getBBox] }
+}
+set channel_x [expr {double([tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]) / $dbu}]
+set channel_y [expr {double([tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]) / $dbu}]
+set report [open $reports/route_congestion.rpt]
+set overflow 0
+set channel_overflow 0
+foreach line [split [read $report] \n] {
+    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
+        incr overflow
+        if {$x >= $channel_x && $y < $channel_y} { incr channel_overflow }
+    }
+}
+close $report
+puts "global route overflow: $overflow gcell edges, $channel_overflow in the south channel"
+
+# timing repair on the global routes
+set setup_margin 10
+set hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+# detailed routing
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route \
+    -bottom_routing_layer $bottom_layer \
+    -top_routing_layer $top_layer \
+    -output_drc $reports/route_drc.rpt \
+    -verbose 1
+
+write_db $build/route.odb
+
+# routed timing
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+set stage route
+source flow/top/report.tcl
+set drc [open $reports/route_drc.rpt]
+set violations [regexp -all {violation type} [read $drc]]
+close $drc
+set summary [open $reports/route_summary.txt a]
+puts $summary "overflow_edges $overflow\nchannel_overflow_edges $channel_overflow\nrouter_violations $violations"
+close $summary
