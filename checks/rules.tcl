@@ -220,6 +220,7 @@ verdict held_tracks [expr {[llength $on_held] == 0}] \
 set trunk_layers [dict get {slice {M5 M6} top {M6 M7}} $level]
 set lowest_level [[$tech findLayer [lindex $trunk_layers 0]] getRoutingLevel]
 set partitions {isb_slice}
+set partition_clock_pins {clk_core}
 
 proc tree_input {iterm} {
     set master [[$iterm getInst] getMaster]
@@ -253,8 +254,12 @@ foreach bterm [$block getBTerms] {
                     }
                 }
             } elseif {[$master getName] in $partitions} {
-                set drives_tree 1
-                incr registers
+                # A partition's pin is a trunk sink only if it is the
+                # partition's clock pin; its other inputs are data.
+                if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in $partition_clock_pins} {
+                    set drives_tree 1
+                    incr registers
+                }
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
                 incr registers
             }
