@@ -13,10 +13,39 @@ source flow/top/held_tracks.tcl
 source flow/rules.tcl
 
 # trunk layers
-# The trunk nets keep to the clock layers by name, since the request does not
-# travel with the database.
-set trunk_nets [get_nets {clk_core clk_trunk_*}]
-set_net_routing -layers $clock_layers $trunk_nets
+# The request does not travel with the database, so the trunk is found again:
+# from each clock port through the buffers and inverters of its tree, every
+# net that feeds another buffer or inverter, a slice's clock pin among them.
+# That is the spliced clk_core trunk with its pads and the upper levels of
+# the tree builder's trees. Leaf nets, which reach only registers, memories
+# and clock gates, route on the signal layers.
+set block [ord::get_db_block]
+set trunk_nets {}
+foreach port {clk_core pclk} {
+    set pending [list [$block findNet $port]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "isb_slice"} {
+                set feeds_tree 1
+                continue
+            }
+            if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
+            set feeds_tree 1
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+        if {$feeds_tree} { lappend trunk_nets [$net getName] }
+    }
+}
+puts "clock trunk nets on $clock_layers: [llength $trunk_nets]"
+set_net_routing -layers $clock_layers [get_nets $trunk_nets]
 
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
