@@ -4,7 +4,7 @@ TOP_SETTINGS := flow/top/settings.tcl $(FLOW_COMMON) constraints/isb_top.sdc
 TOP_TRACKS := flow/top/held_tracks.tcl flow/rules.tcl
 SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image
+.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images
 
 # top layout
 top-place: $(TOP)/place.odb
@@ -78,3 +78,10 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(SLICE)/final.gds
 # top timing sign-off on the final DEF
 top-signoff-timing: $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run signoff/isb_top.toml --only slack,clocks,electrical --out build/signoff/isb_top-timing
+
+# pictures of the routed levels, wires without the supply grid
+final-images: $(SLICE)/final.png $(TOP)/final.png
+$(SLICE)/final.png: $(SLICE)/final.def flow/image.tcl
+	WIRES=1 DEF=$< PNG=$@ $(VIEW) flow/image.tcl > $(SLICE)/final_image.log 2>&1
+$(TOP)/final.png: $(TOP)/final.def $(SLICE)/views/isb_slice.lef flow/top/image.tcl
+	WIRES=1 DEF=$< PNG=$@ SLICE_LEF=$(SLICE)/views/isb_slice.lef $(VIEW) flow/top/image.tcl > $(TOP)/final_image.log 2>&1
