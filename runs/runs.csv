@@ -20,3 +20,7 @@ slice-finish-3,isb_slice,fill and views,26061,92.3,0.0,11.0,0,0,7763,47,slice-ro
 slice-timing-2,isb_slice,sign-off timing,,98.4,0.0,11.0,,,,,slice-route-1.rst
 slice-route-5,isb_slice,fill and views,25362,95.2,0.0,4.2,0,0,,47.1,slice-route-5.rst
 slice-trunk-1,isb_slice,detailed routing,,,,,0,0,,,slice-trunk-1.rst
+slice-route-6,isb_slice,fill and views,25351,92.5,0.0,4.4,0,0,4021,46.9,signoff-slice-4.rst
+signoff-slice-4,isb_slice,sign-off,20337,101.3,0.0,5.2,,0,3963,46.9,signoff-slice-4.rst
+top-route-1,isb_top,finish,42049,49.6,0.0,9.1,2,0,6824,,top-route-1.rst
+top-route-2,isb_top,finish,41954,58.9,0.0,8.8,1,0,6817,50.3,top-route-1.rst

@@ -32,6 +32,11 @@ lef = "build/isb_slice/views/isb_slice.lef"
 gds = "build/isb_slice/final.gds"
 lib = { slow = "build/isb_slice/views/isb_slice_slow.lib", typical = "build/isb_slice/views/isb_slice_typical.lib", fast = "build/isb_slice/views/isb_slice_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["penable"]
+reason = "the APB completer starts on psel and always inserts wait states, so its pready never rises before the access phase and penable carries nothing it needs"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
