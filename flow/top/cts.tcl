@@ -9,8 +9,10 @@ set_dont_use $dont_use
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
 
-# input buffers
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+# port buffers
+# The raster outputs come straight from the slices' pins and pready from a
+# gate, so outputs get a buffer at the port as well.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
 # top's own tree

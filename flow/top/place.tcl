@@ -105,6 +105,10 @@ foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
 # repair
+# The test inputs are constant in either mode, and the timer gives a constant
+# net no slew, so they are set free here to get their buffers. Without that,
+# test_mode reached the channel's far clock gates at 0.43 ns.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
