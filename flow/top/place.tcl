@@ -111,6 +111,7 @@ foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
