@@ -98,7 +98,8 @@ $(SLICE)/klayout.lyt: $(ASAP7)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(SLICE_LEFS) --reference-dir $(SLICE) --map-files $(wildcard $(ASAP7)/*.map)
 
-$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
+$(SLICE)/stamps/gds.stamp: $(SLICE)/final.def $(SLICE)/klayout.lyt
+$(SLICE)/final.gds: $(SLICE)/stamps/gds.stamp
 	cd $(SLICE) && GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=isb_slice \
 		-rd in_def=final.def -rd in_files="$(SLICE_CELL_GDS)" -rd seal_file= \
 		-rd out_file=final.part.gds -rd tech_file=klayout.lyt -rd layer_map= \
@@ -106,10 +107,13 @@ $(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
 	mv $(SLICE)/final.part.gds $@
 
 # views for the top, one corner a session
-$(SLICE)/views/isb_slice_slow.lib $(SLICE)/views/isb_slice.lef &: $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/views.tcl
+VIEW_INPUTS := $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/views.tcl flow/slice/corners.tcl $(SLICE_SETTINGS)
+$(foreach corner,slow typical fast,$(SLICE)/stamps/views_$(corner).stamp): $(VIEW_INPUTS)
+
+$(SLICE)/views/isb_slice_slow.lib $(SLICE)/views/isb_slice.lef &: $(SLICE)/stamps/views_slow.stamp
 	CORNER=slow $(PNR) flow/slice/views.tcl > $(SLICE)/views_slow.log 2>&1 || (tail -20 $(SLICE)/views_slow.log; false)
 
-$(SLICE)/views/isb_slice_typical.lib $(SLICE)/views/isb_slice_fast.lib: $(SLICE)/views/isb_slice_%.lib: $(SLICE)/final.odb $(SLICE)/final.spef flow/slice/views.tcl
+$(SLICE)/views/isb_slice_typical.lib $(SLICE)/views/isb_slice_fast.lib: $(SLICE)/views/isb_slice_%.lib: $(SLICE)/stamps/views_%.stamp
 	CORNER=$* $(PNR) flow/slice/views.tcl > $(SLICE)/views_$*.log 2>&1 || (tail -20 $(SLICE)/views_$*.log; false)
 
 # slice timing sign-off on the final DEF

@@ -68,7 +68,8 @@ $(TOP)/klayout.lyt: $(TOP_KIT)/KLayout/asap7.lyt $(SLICE)/views/isb_slice.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(TOP_LEFS) --reference-dir $(TOP) --map-files $(wildcard $(TOP_KIT)/*.map)
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(SLICE)/final.gds
+$(TOP)/stamps/gds.stamp: $(TOP)/final.def $(TOP)/klayout.lyt $(SLICE)/final.gds
+$(TOP)/final.gds: $(TOP)/stamps/gds.stamp
 	cd $(TOP) && GDS_ALLOW_EMPTY='fakeregfile.*|fakeram.*' klayout -zz -rd design_name=isb_top \
 		-rd in_def=final.def -rd in_files="$(TOP_GDS)" -rd seal_file= \
 		-rd out_file=final.part.gds -rd tech_file=klayout.lyt -rd layer_map= \
