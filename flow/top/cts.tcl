@@ -30,6 +30,46 @@ foreach iterm [[$block findNet clk_core] getITerms] {
     lappend slices $inst
 }
 set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+
+# channel taps
+# The channel registers under slice 3 stand 400 um east of the top tree's
+# root. Hung from that tree they came up to 100 ps later than the west
+# region. The registers of each stretch under a slice get a tap of their
+# own, which trunk.tcl feeds from the spine node beside that slice. Until
+# then the tap hangs on clk_core, so that the tree builder gives its net a
+# tree of its own.
+set clock_net [$block findNet clk_core]
+set slice_boxes [lmap slice $slices {$slice getBBox}]
+set channel_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set channel_taps {}
+foreach box $slice_boxes k {0 1 2 3} {
+    set x1 [expr {$k == 0 ? [$box xMin] : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
+    set x2 [expr {$k == 3 ? [$box xMax] : ([$box xMax] + [[lindex $slice_boxes [expr {$k + 1}]] xMin]) / 2}]
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {$y < $channel_top && $x >= $x1 && $x < $x2} { lappend sinks $iterm }
+    }
+    if {[llength $sinks] == 0} continue
+    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_channel$k]
+    $tap setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $tap setPlacementStatus PLACED
+    [$tap findITerm A] connect $clock_net
+    set tap_net [odb::dbNet_create $block clk_channel$k]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $tap_net
+    }
+    lappend channel_taps $tap
+    puts [format "channel tap %d: %d clock pins" $k [llength $sinks]]
+}
+detailed_placement
+
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \

@@ -75,13 +75,18 @@ set slice_arrival [tcl::mathfunc::max {*}[lmap pin $slice_pins {arrival $pin}]]
 puts [format "trim: slice clock pins %s ps, %s before, %d swaps" \
     [join [lmap pin $slice_pins {format %.1f [arrival $pin]}] " "] [join [lmap value $start {format %.1f $value}] " "] $swaps]
 
-# top tree
-set tap [$block findInst clk_tap_top]
-set pins [tap_registers [[$tap findITerm Y] getNet]]
+# taps of the top tree and the channel
 set slew [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property [sta::db_to_sta_pin $pin] slew_max_rise}]] / 4}]
 lassign [slice_tree_paths $slice_lib $slew] shortest longest
 set target [expr {$slice_arrival + ($shortest + $longest) / 2}]
-set before [mean_arrival $pins]
-set swaps [trim_branch [concat [list $tap] [branch_cells [$tap findITerm A]]] $pins $target]
-puts [format "trim: top registers mean %.1f ps, %.1f before, target %.1f ps, %d swaps" \
-    [mean_arrival $pins] $before $target $swaps]
+set tap_names [lsort [lmap inst [$block getInsts] {
+    if {![string match clk_tap_* [$inst getName]]} continue
+    $inst getName
+}]]
+foreach tap [lmap name $tap_names {$block findInst $name}] {
+    set pins [tap_registers [[$tap findITerm Y] getNet]]
+    set before [mean_arrival $pins]
+    set swaps [trim_branch [concat [list $tap] [branch_cells [$tap findITerm A]]] $pins $target]
+    puts [format "trim: %s registers mean %.1f ps, %.1f before, target %.1f ps, %d swaps" \
+        [$tap getName] [mean_arrival $pins] $before $target $swaps]
+}

@@ -22,6 +22,24 @@ proc new_buffer {master name x y input} {
 }
 proc output_net {inst} { [$inst findITerm Y] getNet }
 
+# The channel taps come off the top's tree, and any tree buffer left
+# without a load goes with them.
+foreach tap $channel_taps {
+    set input [$tap findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    while {[llength [$net getITerms]] == 1 && [$net getBTerms] eq ""} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 # The port's loads are now the roots of the top's tree.
 set port_net [$block findNet clk_core]
 set tree_roots [$port_net getITerms]
@@ -66,6 +84,13 @@ set tap [new_buffer $tap_buffer clk_tap_top $tap_x $tap_y [output_net $root]]
 foreach iterm $tree_roots { $iterm connect [output_net $tap] }
 set taps [list $tap]
 puts [format "top tree: %d roots, tap at %.1f %.1f um" [llength $tree_roots] $tap_x $tap_y]
+
+# channel taps, each from the spine node beside its slice
+foreach tap $channel_taps {
+    regexp {(\d+)$} [$tap getName] -> k
+    [$tap findITerm A] connect [output_net [lindex $spine $k]]
+    lappend taps $tap
+}
 
 set trunk_insts [concat [list $root] $spine $risers]
 set trunk_nets [concat [list $port_net] [lmap inst $trunk_insts {output_net $inst}]]
