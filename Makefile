@@ -159,9 +159,9 @@ SIM_RTL := rtl/isb_pkg.sv $(filter-out rtl/isb_pkg.sv,$(RTL))
 MACRO_MODELS := macros/fakeram_256x64.v macros/fakeram7_256x34.v macros/fakeregfile_128x64.v
 CHECK_TARGETS := equiv-slice equiv-top check-targets-slice check-scan-slice check-xprop
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) check-scan-top
 checks: $(CHECK_TARGETS)
-$(CHECK_TARGETS): private THREADS = 4
+$(CHECK_TARGETS) check-scan-top: private THREADS = 4
 
 # equivalence with the RTL
 # The slice is compared as placed, after scan swap and stitching, with
@@ -280,3 +280,37 @@ check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 		ODB=$$odb LEVEL=$$level SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $(CHECKS)/cell_mix_$$level.log 2>&1 || status=1; \
 		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
 	done; exit $$status
+
+# scan shift through every chain of the final top and its slices
+# The top's chains run through the slices' own chains and the plain pin
+# registers of the scan stage, which count as flops of the chains.
+SCAN_TOP := $(CHECKS)/scan_shift_top
+check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_top_tb.sv
+	@mkdir -p $(SCAN_TOP)
+	ODB=$(TOP_FINAL) NETLIST=$(SCAN_TOP)/isb_top.v $(PNR) checks/write_netlist.tcl \
+		> $(SCAN_TOP)/top_netlist.log 2>&1 || (tail -20 $(SCAN_TOP)/top_netlist.log; false)
+	ODB=$(SLICE_FINAL) NETLIST=$(SCAN_TOP)/isb_slice.v $(PNR) checks/write_netlist.tcl \
+		> $(SCAN_TOP)/slice_netlist.log 2>&1 || (tail -20 $(SCAN_TOP)/slice_netlist.log; false)
+	{ cat $(CHECKS)/models/cells.f; printf -- '-v %s\n' $(abspath $(MACRO_MODELS)); \
+		printf '%s\n' $(abspath $(SCAN_TOP)/isb_slice.v $(SCAN_TOP)/isb_top.v checks/scan_shift/scan_shift_top_tb.sv); \
+		} > $(SCAN_TOP)/files.f
+	top=$$(grep -c '^ *SDFH' $(SCAN_TOP)/isb_top.v); stage=$$(grep -cE '^ *DFF[^ ]* .u_scan_stage' $(SCAN_TOP)/isb_top.v); \
+		slice=$$(grep -c '^ *SDFH' $(SCAN_TOP)/isb_slice.v); flops=$$((top + stage + 4 * slice)); \
+		echo "chain flops: $$top top, $$stage scan stage, 4 x $$slice slice"; \
+		cd $(SCAN_TOP) && $(SIM_CELLS) -f files.f --top scan_shift_top_tb +flops=$$flops > sim.log 2>&1; \
+		status=$$?; grep -E "^chain |^scan shift|^chains|ERROR" sim.log || tail -20 sim.log; \
+		[ $$status -eq 0 ] && grep -q "^scan shift: PASS" sim.log
+
+# sign-off
+# The sign-off command on the slice and then on the top, which needs the
+# slice's passing run on the same GDS, then the own checks on the final
+# databases: product rules, clock tree and flat timing over both levels, cell
+# mix, scan shift through every chain of each level and the four-state run.
+.PHONY: signoff own-checks
+signoff: slice-gds slice-views top-gds
+	$(SIGNOFF) run signoff/isb_slice.toml
+	$(SIGNOFF) run signoff/isb_top.toml
+	$(MAKE) -k own-checks
+
+own-checks:
+	$(MAKE) -k layout-checks check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
