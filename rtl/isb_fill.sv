@@ -528,36 +528,52 @@ module isb_fill
   assign hand_half = fill_half;
 
   // checks
-  a_tag_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  a_tag_known: assert property (@(posedge clk) disable iff (!checking)
     word_valid |-> word_tag != 2'b11);
 
-  a_close_half: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_close_half: assert property (@(posedge clk) disable iff (!checking)
     close_go |-> close_half == fill_half);
 
-  a_close_leaves: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_close_leaves: assert property (@(posedge clk) disable iff (!checking)
     close_go |-> close_leaves != '0 && close_leaves <= 5'(LEAVES));
 
-  a_close_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_close_complete: assert property (@(posedge clk) disable iff (!checking)
     close_go |-> tile_remaining == '0);
 
-  a_entry_expected: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_entry_expected: assert property (@(posedge clk) disable iff (!checking)
     op_valid && op_entry |-> sel_remaining != '0);
 
-  a_single_flag: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_single_flag: assert property (@(posedge clk) disable iff (!checking)
     is_entry |-> word_single == $onehot0(word_mask));
 
-  a_hit_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_hit_onehot: assert property (@(posedge clk) disable iff (!checking)
     op_valid |-> $onehot(op_hit) && op_hit[op_tile]);
 
-  a_segment_done: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_segment_done: assert property (@(posedge clk) disable iff (!checking)
     op_valid && !op_entry |-> sel_remaining == '0);
 
-  a_segment_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_segment_fits: assert property (@(posedge clk) disable iff (!checking)
     op_valid && !op_entry |-> !op_base[0]
       && op_count <= 8'(CHUNK_RECORDS)
       && 11'(op_base) + 11'(op_count) <= 11'(HALF_ENTRIES));
 
-  a_hand_quiet: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_hand_quiet: assert property (@(posedge clk) disable iff (!checking)
     hand_valid |-> !cur_we && !set_mask && write_push == '0);
+`endif
 
 endmodule

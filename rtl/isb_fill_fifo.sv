@@ -61,10 +61,26 @@ module isb_fill_fifo #(
   assign head = slot_data[read_ptr];
 
   // checks
-  a_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  a_no_overflow: assert property (@(posedge clk) disable iff (!checking)
     push |-> count < (PTR_W + 1)'(DEPTH));
 
-  a_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_no_underflow: assert property (@(posedge clk) disable iff (!checking)
     pop |-> count != '0);
+`endif
 
 endmodule

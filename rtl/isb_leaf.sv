@@ -273,20 +273,36 @@ module isb_leaf
   assign head_key = slot[0].key;
   assign head_data = slot[0];
 
-  // Checks
-  no_cursor_overrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  no_cursor_overrun: assert property (@(posedge clk) disable iff (!checking)
     cursor_load |-> !(next_valid && !advance));
 
-  advance_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  advance_when_drained: assert property (@(posedge clk) disable iff (!checking)
     advance && !ahead |-> show_left == 8'd0 && occupied == stored);
 
-  hidden_not_popped: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  hidden_not_popped: assert property (@(posedge clk) disable iff (!checking)
     ahead |-> !head_valid && !cursor_load);
 
-  pop_when_arrived: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_when_arrived: assert property (@(posedge clk) disable iff (!checking)
     pop |-> head_valid && head_arrived);
 
-  fifo_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fifo_bounded: assert property (@(posedge clk) disable iff (!checking)
     occupied <= 3'(DEPTH) && stored <= occupied);
+`endif
 
 endmodule

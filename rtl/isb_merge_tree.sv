@@ -131,28 +131,45 @@ module isb_merge_tree #(
     end
   end
 
-  order_kept: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  order_kept: assert property (@(posedge clk) disable iff (!checking)
     root_entry && order_valid |-> {out_key, out_leaf} >= {order_key, order_leaf});
 
-  conserved_when_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  conserved_when_empty: assert property (@(posedge clk) disable iff (!checking)
     empty |-> in_tree == '0);
 
-  conserved_per_chunk: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  conserved_per_chunk: assert property (@(posedge clk) disable iff (!checking)
     root_marker |-> in_tree[out_parity] == '0);
 
-  pop_arrived_only: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_arrived_only: assert property (@(posedge clk) disable iff (!checking)
     (pop & ~(head_valid & head_arrived)) == '0);
 
-  markers_only_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  markers_only_chunked: assert property (@(posedge clk) disable iff (!checking)
     !CHUNKED |-> (head_valid & head_end) == '0);
 
-  arrived_with_valid_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  arrived_with_valid_chunked: assert property (@(posedge clk) disable iff (!checking)
     CHUNKED |-> head_arrived == head_valid);
 
-  no_placeholder_chunked: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_placeholder_chunked: assert property (@(posedge clk) disable iff (!checking)
     CHUNKED |-> root_valid == root_arrived);
 
-  out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  out_held: assert property (@(posedge clk) disable iff (!checking)
     out_valid && !out_ready |=> out_valid && $stable(out_data) && $stable(out_key));
+`endif
 
 endmodule

@@ -51,10 +51,26 @@ module isb_return_xbar
     end
   end
 
-  // Checks
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
   for (genvar i = 0; i < LEAVES; i++) begin : check
-    one_bank_per_leaf: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_bank_per_leaf: assert property (@(posedge clk) disable iff (!checking)
       $onehot0({route[3][i], route[2][i], route[1][i], route[0][i]}));
   end
+`endif
 
 endmodule

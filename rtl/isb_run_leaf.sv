@@ -184,10 +184,27 @@ module isb_run_leaf
   assign head_end = entry[0].end_mark;
   assign head_parity = entry[0].parity;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checking)
     push |-> (fill_count < 3'(FIFO_DEPTH)) | pop);
 
-  pop_shown: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_shown: assert property (@(posedge clk) disable iff (!checking)
     pop |-> head_valid);
+`endif
 
 endmodule

@@ -431,8 +431,24 @@ module isb_scatter
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) job_write |-> job_space);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) job_write && job_chunk |-> counts_free);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) sorted_done |-> !buffer_ready[done_buffer]);
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  assert property (@(posedge clk) disable iff (!checking) job_write |-> job_space);
+  assert property (@(posedge clk) disable iff (!checking) job_write && job_chunk |-> counts_free);
+  assert property (@(posedge clk) disable iff (!checking) sorted_done |-> !buffer_ready[done_buffer]);
+`endif
 
 endmodule

@@ -124,9 +124,6 @@ module isb_slice
     assign table_write[k] = cur_we & (cur_half == k[0]);
     assign table_read[k] = read_valid & (read_half == k[0]);
     assign table_addr[k] = table_write[k] ? cur_addr : read_addr;
-
-    no_table_collision: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
-      !(table_write[k] && table_read[k]));
   end
 
   isb_sram_256x34 u_cursor0 (
@@ -332,11 +329,32 @@ module isb_slice
     .half_done_half (half_done_half)
   );
 
-  // Checks
-  no_chunk_marks: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk_core) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  no_chunk_marks: assert property (@(posedge clk_core) disable iff (!checking)
     tree_valid |-> !tree_end && !tree_parity);
 
-  tree_empty_at_half_end: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+  tree_empty_at_half_end: assert property (@(posedge clk_core) disable iff (!checking)
     root_pop && root_half_end |=> tree_empty);
+
+  for (genvar k = 0; k < 2; k++) begin : cursor_check
+    no_table_collision: assert property (@(posedge clk_core) disable iff (!checking)
+      !(table_write[k] && table_read[k]));
+  end
+`endif
 
 endmodule

@@ -342,17 +342,33 @@ module isb_tile_seq
     end
   end
 
-  // Checks
-  queue_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // checks
+  // They start with the first reset. A gate-level run starts its registers
+  // random, so a reset that comes through registers can read high before it
+  // has ever been low.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  logic checking;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen && (rst_n === 1'b1);
+
+  queue_room: assert property (@(posedge clk) disable iff (!checking)
     push |-> queue_count != 2'd2);
 
-  walk_complete: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  walk_complete: assert property (@(posedge clk) disable iff (!checking)
     half_end |-> todo == 16'd0 && !issue_valid);
 
-  pop_counted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_counted: assert property (@(posedge clk) disable iff (!checking)
     root_pop |-> tile_counted && tile_left != 12'd0);
 
-  next_read_in_time: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  next_read_in_time: assert property (@(posedge clk) disable iff (!checking)
     start_tile |-> !issue_valid);
+`endif
 
 endmodule
