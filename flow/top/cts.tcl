@@ -38,18 +38,44 @@ set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBB
 # own, which trunk.tcl feeds from the spine node beside that slice. Until
 # then the tap hangs on clk_core, so that the tree builder gives its net a
 # tree of its own.
+# A clock gate counts where its registers stand, and goes to their centre,
+# since one in the west region clocked send registers 100 um east in the
+# channel from the top tree.
 set clock_net [$block findNet clk_core]
 set slice_boxes [lmap slice $slices {$slice getBBox}]
 set channel_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
+set sink_places [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set place [$inst getLocation]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$load getInst] eq $inst ? [continue] : [[$load getInst] getLocation]}
+        }]
+        if {[llength $gated] > 0} {
+            set place [list [expr {[tcl::mathop::+ {*}[lmap xy $gated {lindex $xy 0}]] / [llength $gated]}] \
+                [expr {[tcl::mathop::+ {*}[lmap xy $gated {lindex $xy 1}]] / [llength $gated]}]]
+        }
+    }
+    dict set sink_places $iterm $place
+}
 set channel_taps {}
+set moved_gates 0
 foreach box $slice_boxes k {0 1 2 3} {
     set x1 [expr {$k == 0 ? [$box xMin] : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
     set x2 [expr {$k == 3 ? [$box xMax] : ([$box xMax] + [[lindex $slice_boxes [expr {$k + 1}]] xMin]) / 2}]
     set sinks {}
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        lassign [[$iterm getInst] getLocation] x y
-        if {$y < $channel_top && $x >= $x1 && $x < $x2} { lappend sinks $iterm }
+    dict for {iterm place} $sink_places {
+        lassign $place x y
+        if {$y < $channel_top && $x >= $x1 && $x < $x2} {
+            lappend sinks $iterm
+            set inst [$iterm getInst]
+            if {[$inst getLocation] ne $place} {
+                $inst setLocation {*}$place
+                incr moved_gates
+            }
+        }
     }
     if {[llength $sinks] == 0} continue
     set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
@@ -68,6 +94,7 @@ foreach box $slice_boxes k {0 1 2 3} {
     lappend channel_taps $tap
     puts [format "channel tap %d: %d clock pins" $k [llength $sinks]]
 }
+puts "clock gates moved to their registers: $moved_gates"
 detailed_placement
 
 clock_tree_synthesis \

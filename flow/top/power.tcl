@@ -100,7 +100,9 @@ define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_12
 add_pdn_stripe -grid buffers -layer M5 -width $strap_width -spacing [expr {1.28 - $strap_width}] \
     -pitch 2.56 -offset [lindex $buffer_phase 0]
 add_pdn_connect -grid buffers -layers {M4 M5}
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+# Over the buffers no channel wires compete for M6, so their stacks fill the
+# whole crossing with cuts.
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078
 
 pdngen -failed_via_report $reports/power_failed_vias.rpt
 
