@@ -21,9 +21,9 @@ First review
 2   A one-record batch at T+1 and another at T+3 see      high      The allocator marks a half busy when it sends      ``test=frames`` (long
     half 0 free from a stale ``bat_free`` level and                 the close word, and frees it only on a toggle      batch, then two one-record
     overwrite batch B+2's segments.                                 of ``bat_free[h]`` from every slice                frames)
-3   The south channel needs about 400 wires (separate     high      Cursor words travel in the fill stream (about      top global route, pending
-    cursor channel) against 208 M4 and 156 M6 tracks                260 wires), channel about 14 um, die about 458 x
-    in 10 um.                                                       188 um
+3   The south channel needs about 400 wires (separate     high      Cursor words travel in the fill stream (about      top-route-1 and
+    cursor channel) against 208 M4 and 156 M6 tracks                260 wires), channel about 14 um, die about 458 x   top-route-2 (no overflow
+    in 10 um.                                                       188 um                                             in the channel)
 4   After an odd number of APB accesses a lone core       high      Replaced by a four-phase level handshake (second   ``test=resets_core``
     reset replays the held write two cycles after                   review, case 1)
     release (toggle handshake).
@@ -45,9 +45,9 @@ First review
 10  Presorted input makes the merger drain one leaf at    medium    Merger leaf queues of four records, counting       ``test=workload``
     a time and cuts the sorter to two thirds of its                 reads in flight                                    (presorted stretches)
     rate.
-11  A tree from a south-edge pin across 166 um takes      medium    Clock pin at mid-height of the west edge, fed by   clock tree run, pending
-    300 to 340 ps, so the total insertion passes                    an M7 riser, LVT buffers, M5/M6 wire setting;
-    595 ps.                                                         300 ps slice and 250 ps trunk budget
+11  A tree from a south-edge pin across 166 um takes      medium    Clock pin at mid-height of the west edge, fed by   slice-route-6,
+    300 to 340 ps, so the total insertion passes                    an M7 riser, LVT buffers, M5/M6 wire setting;      ``check-clock-tree`` on
+    595 ps.                                                         300 ps slice and 250 ps trunk budget               the routed top
 12  The throughput text assumed that a batch fills a      low       Text corrected: batches close at about 14 chunks,  ``test=workload``
     half at 2,048 records.                                          and the drain is still shorter than the fill
 ==  ====================================================  ========  =================================================  ==========================
@@ -64,17 +64,18 @@ Second review
     serves an invented request, and so on every three               starts an access only while ack is low, and an     (resets swept over
     ``pclk`` cycles. Under both resets the two toggles              access caught by a core reset ends with            every cycle of an
     copy each other in a ring.                                      ``pslverr``                                        access)
-14  With two-word leaf queues, one leaf supplying a       medium    Three-word leaf queues counting reads in flight,   ``test=single_leaf`` (open)
-    long presorted stretch has no spare cycle between               refill reads win over fill writes at a bank
+14  With two-word leaf queues, one leaf supplying a       medium    Three-word leaf queues counting reads in flight,   ``test=single_leaf``,
+    long presorted stretch has no spare cycle between               refill reads win over fill writes at a bank        ``test=shapes``
     arbitration and the read, and a fill write to the
     same bank costs an entry that cannot be regained.
 15  A batch whose slice has entries only for local tile   medium    A non-empty mask per half, set by cursor words     ``test=latency`` (half with
     15 reads 240 cursors of empty tiles first, and tile             with a non-zero count, and the sequencer skips     only tile 15)
     15's first entry comes about 264 cycles after the               empty tiles. Tile start is the handover or the
     handover.                                                       previous non-empty tile's last entry
-16  The top's drop analysis has no figure for the         medium    At the top each slice's supply pins are loaded     top drop run, pending
+16  The top's drop analysis has no figure for the         medium    At the top each slice's supply pins are loaded     the top's sign-off drop
     current of the slices: four slices draw at least                with that slice's full power from its own
-    64 mW where the analysis sees 0 to 8 mW.                        analysis, and a missing figure fails
+    64 mW where the analysis sees 0 to 8 mW.                        analysis, and a missing figure fails               analysis (34.66 mW a
+                                                                                                                       slice)
 ==  ====================================================  ========  =================================================  ==========================
 
 Later changes

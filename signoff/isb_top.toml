@@ -42,3 +42,46 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# clock and reset crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset synchronizer, asserted with the pin and released two clk_core edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+modes = ["func"]
+reason = "APB reset synchronizer, asserted with the pin and released two pclk edges later"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2"]
+modes = ["func"]
+reason = "the APB side follows the core reset through a synchronizer of its own, to end an access that a core reset interrupts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_q", "u_core_regs.ack"]
+reason = "four-phase level handshake between the APB and core register sides, two stages each way"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.pwdata_q", "u_apb.paddr_q", "u_apb.pwrite_q"]
+reason = "request fields held in the APB pin registers while req is high; the core uses them only behind its req synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata"]
+reason = "read data held while ack is high; the APB side loads prdata only behind its ack synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous assertion through the synchronizers' clear: the synchronized reset falls with the pin, stops the ports at once and holds every register in reset for at least the minimum reset length, so a register that samples it in the assertion cycle is reset at the following edges; release is synchronized"
