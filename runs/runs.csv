@@ -24,3 +24,5 @@ slice-route-6,isb_slice,fill and views,25351,92.5,0.0,4.4,0,0,4021,46.9,signoff-
 signoff-slice-4,isb_slice,sign-off,20337,101.3,0.0,5.2,,0,3963,46.9,signoff-slice-4.rst
 top-route-1,isb_top,finish,42049,49.6,0.0,9.1,2,0,6824,,top-route-1.rst
 top-route-2,isb_top,finish,41954,58.9,0.0,8.8,1,0,6817,50.3,top-route-1.rst
+signoff-top-1,isb_top,sign-off,31384,63.0,0.0,9.3,,0,6738,50.3,signoff-top-1.rst
+signoff-slice-5,isb_slice,sign-off,20337,101.3,0.0,5.2,,0,3963,46.9,signoff-slice-5.rst

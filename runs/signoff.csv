@@ -1,4 +1,5 @@
 name,figure,value
+isb_slice,bench_max_tile_start_cycles,16
 isb_slice,bench_pass_cycles_2048,2125
 isb_slice,bench_tile_start_cycles,16
 isb_slice,cell_area_um2,3962.83
