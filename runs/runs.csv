@@ -26,3 +26,8 @@ top-route-1,isb_top,finish,42049,49.6,0.0,9.1,2,0,6824,,top-route-1.rst
 top-route-2,isb_top,finish,41954,58.9,0.0,8.8,1,0,6817,50.3,top-route-1.rst
 signoff-top-1,isb_top,sign-off,31384,63.0,0.0,9.3,,0,6738,50.3,signoff-top-1.rst
 signoff-slice-5,isb_slice,sign-off,20337,101.3,0.0,5.2,,0,3963,46.9,signoff-slice-5.rst
+top-route-3,isb_top,finish,42347,73.1,0.0,6.2,1,0,6842,,top-route-3.rst
+top-route-4,isb_top,finish,44025,87.8,0.0,0.3,2,0,,,top-route-3.rst
+top-route-5,isb_top,finish,,87.4,0.0,10.3,7,0,,,top-route-3.rst
+top-route-6,isb_top,finish,42722,96.0,0.0,8.9,4,0,6910,50.7,top-route-3.rst
+signoff-top-2,isb_top,sign-off,31384,104.3,0.0,10.3,,41,6831,50.7,signoff-top-2.rst
