@@ -71,7 +71,7 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing [expr {$rail_st
     -pitch $rail_strap_pitch -offset $core_offset
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_gap \
     -pitch $set_pitch -offset $set_offset
-add_pdn_stripe -grid core -layer M9 -width $top_strap_width -pitch $top_strap_pitch \
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $top_strap_pitch \
     -offset [strap_offset [$core xMin]]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -100,9 +100,10 @@ define_pdn_grid -name buffers -voltage_domains CORE -macro -cells fakeregfile_12
 add_pdn_stripe -grid buffers -layer M5 -width $strap_width -spacing [expr {1.28 - $strap_width}] \
     -pitch 2.56 -offset [lindex $buffer_phase 0]
 add_pdn_connect -grid buffers -layers {M4 M5}
-# Over the buffers no channel wires compete for M6, so their stacks fill the
-# whole crossing with cuts.
-add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078
+# Over the buffers no channel wires compete for M6, so their stacks get
+# twice the rows, as many as keep the M6 pad under its largest height
+# (M6.W.2, 0.64 um).
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078 -max_rows [expr {2 * $stack_rows}]
 
 pdngen -failed_via_report $reports/power_failed_vias.rpt
 

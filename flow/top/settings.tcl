@@ -41,6 +41,7 @@ set tap_distance 25
 set short_row 14.0
 set rail_strap_pitch 10.24
 set top_strap_width 1.6
+set m9_strap_width 2.4
 set top_strap_pitch 10.24
 set top_strap_gap 1.0
 set stack_rows 2
