@@ -86,3 +86,44 @@ the top would only know after the chunk had been scattered. The slice writes the
 cursor table when the tile's first entry of the chunk arrives, with that entry's key,
 and at once for an empty segment. The change adds no path and no storage beyond the
 slice's per-tile state, and the latency and frame runs cover it.
+
+The RTL's assertions now start with the first reset. The top's gate-level runs start
+the netlist's registers random, so the slices' registered reset could read high
+before it had ever been low, and the slices' assertions fired on random state. The
+check is in simulation only and changes no logic.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutants leave these survivors, in the draws of signoff-slice-5
+and signoff-top-2. Each was traced at the raster ports against the unmutated design,
+and none changes what the ports show, so none has a test yet.
+
+===========================================  ==================================================
+Mutant                                       Why no port shows it
+===========================================  ==================================================
+Leaf queue slots lose their reset (slice     Every slot's valid flag is still reset, a slot is
+19 and 22 of the draw)                       read only after a write, and the tree ignores the
+                                             key of a leaf with no head
+Prefetch also while ahead (slice 92)         ``ahead`` and a second cursor never meet: the
+                                             sequencer reads one cursor a leaf a tile
+Bank enable stuck on (slice 101)             Idle cycles read a held address; the crossbar
+                                             passes data only after a real read. Power only
+A leaf's first refill always top class, or   The classes order grants, not words. Tile starts
+first and prefetch classes swapped (slice    moved by -3 to +2 cycles against a worst of 16,
+15 and 24)                                   and a one-leaf tile lost no grant
+SRAM scan-mode gate stuck (top 24)           ``scan_en`` is 0 in functional mode; the RTL has
+                                             no scan chains
+No prefetch before a tile switch (top 90)    The first read issues at the switch; the worst
+                                             warm start went from 12 to 14 cycles
+A tile's cursors complete after the first    The root still waits for the tree to settle, and
+(top 107)                                    a leaf without a word shows a placeholder
+Entries also set the tile mask (top 109)     A tile's cursor, which sets the bit, always comes
+                                             before its entries
+===========================================  ==================================================
+
+Found by a contention test outside the bench: three leaves asked one bank at a tile
+switch, and the leaf that was supplying the tile lost two grants in a row, leaving a
+one-cycle gap at the tile's 7th entry in 7 of 60 seeds. The testbench holds one entry
+a cycle only for tiles fed by one leaf, so this is open against the rate that the
+specification gives for every tile under way.

@@ -31,3 +31,5 @@ top-route-4,isb_top,finish,44025,87.8,0.0,0.3,2,0,,,top-route-3.rst
 top-route-5,isb_top,finish,,87.4,0.0,10.3,7,0,,,top-route-3.rst
 top-route-6,isb_top,finish,42722,96.0,0.0,8.9,4,0,6910,50.7,top-route-3.rst
 signoff-top-2,isb_top,sign-off,31384,104.3,0.0,10.3,,41,6831,50.7,signoff-top-2.rst
+top-route-7,isb_top,finish,42572,77.0,0.0,10.4,1,0,6868,50.5,signoff-top-3.rst
+signoff-top-3,isb_top,sign-off,31384,86.3,0.0,10.6,,0,6788,50.5,signoff-top-3.rst

@@ -1,5 +1,5 @@
 top-route-1 and top-route-2: the top's clock trunk, routing and GDS
-=================================================================
+===================================================================
 
 The top was taken from its synthesis through placement, clock trunk and trees,
 routing, finish and GDS on the routed slice's abstract and its three timing views

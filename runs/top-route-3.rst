@@ -39,3 +39,10 @@ scan shift through all 20 top chains (34,757 flops) and the four slice chains, S
 0%, top region utilization 50.7%, channels 8.03 um, and the four-state run. The
 trunk rule fails on 330 jogs of at most 0.27 um beside via stacks (10.3 um in all),
 and on 29 jogs in the slice.
+
+top-route-7 keeps the chunk buffers' stacks to four rows and widens the M9 straps to
+2.4 um (commit f1e90bc), after DRC in signoff-top-2. At the finish stage it reads setup
++77.0 ps at SS, hold +10.4 ps at FF and a flat skew of 67.4 ps, insertion 435.4 ps
+(latest pin a send register of stream 0). The own checks on it pass but for the trunk
+layer rule, which fails on 298 jogs of at most 0.18 um (9.7 um in all). It is the
+layout of signoff-top-3.
