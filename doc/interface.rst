@@ -112,7 +112,8 @@ APB registers
 Addresses are byte addresses in ``paddr``. Every register is 32 bits wide. ID is
 served on the ``pclk`` side. Every other register is in the core and is reached
 through the request and acknowledge handshake, which takes a few ``pclk`` cycles of
-wait states.
+wait states. An access starts on ``psel`` in its setup phase, and ``pready`` rises at
+the earliest in the second cycle of the access phase, so ``penable`` is not read.
 
 =======  ==========  ======  ========================================================
 Address  Name        Access  Content

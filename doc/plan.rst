@@ -377,6 +377,15 @@ gates, and at most 250 ps of trunk at the top, balanced so that all four slice p
 see the same latency and the top's own registers are delayed to match. That leaves
 about 45 ps of margin on insertion, so the trunk is built by script.
 
+The trunk runs from a root buffer at the port along the south channel, with a spine
+buffer west of each slice. Each spine buffer feeds a riser to its slice's clock pin,
+and a tap for the channel registers under that slice, so that the scatter's pipeline
+registers 400 um east are not clocked through the top tree. A further tap feeds the
+tree of the west region. The risers are padded until the four slice pins see the same
+arrival, and each tap until the mean arrival at its registers lies midway between the
+slice's shortest and longest internal clock paths, which the slice's timing view
+gives.
+
 At the slow corner a cycle is 1,111 ps less 33 ps of uncertainty, less about 5% for
 OCV, clock to output and setup, so about 900 ps remain for logic and wire. The known
 tight paths are the merge node (a 20-bit compare, a select and the handshake), bank
