@@ -122,8 +122,10 @@ Entries also set the tile mask (top 109)     A tile's cursor, which sets the bit
                                              before its entries
 ===========================================  ==================================================
 
-Found by a contention test outside the bench: three leaves asked one bank at a tile
-switch, and the leaf that was supplying the tile lost two grants in a row, leaving a
-one-cycle gap at the tile's 7th entry in 7 of 60 seeds. The testbench holds one entry
-a cycle only for tiles fed by one leaf, so this is open against the rate that the
-specification gives for every tile under way.
+Found by a contention test outside the bench: in a tile fed by three leaves, all
+three start with full queues, each pops into the tree's node slots in the first
+cycles, and all three then ask one bank for their next word. The leaf that supplies
+the tile can lose only one grant, so it lost the second and left a one-cycle gap at
+the tile's 7th entry (9 of 90 seeds). The testbench holds one entry a cycle only for
+tiles fed by one leaf, so this is open against the rate that the specification gives
+for every tile under way.
