@@ -68,7 +68,8 @@
       "+test=resets_apb +seed=8",
       "+test=resets_both +seed=9",
       "+test=apb +seed=10",
-      "+test=shapes +seed=11"
+      "+test=shapes +seed=11",
+      "+test=contention +seed=100"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -64,9 +64,9 @@ Second review
     serves an invented request, and so on every three               starts an access only while ack is low, and an     (resets swept over
     ``pclk`` cycles. Under both resets the two toggles              access caught by a core reset ends with            every cycle of an
     copy each other in a ring.                                      ``pslverr``                                        access)
-14  With two-word leaf queues, one leaf supplying a       medium    Three-word leaf queues counting reads in flight,   ``test=single_leaf``,
-    long presorted stretch has no spare cycle between               refill reads win over fill writes at a bank        ``test=shapes``
-    arbitration and the read, and a fill write to the
+14  With two-word leaf queues, one leaf supplying a       medium    Leaf queues counting reads in flight (three        ``test=single_leaf``,
+    long presorted stretch has no spare cycle between               words, four since the contention run), refill      ``test=shapes``,
+    arbitration and the read, and a fill write to the               reads win over fill writes at a bank               ``test=contention``
     same bank costs an entry that cannot be regained.
 15  A batch whose slice has entries only for local tile   medium    A non-empty mask per half, set by cursor words     ``test=latency`` (half with
     15 reads 240 cursors of empty tiles first, and tile             with a non-zero count, and the sequencer skips     only tile 15)
@@ -122,10 +122,11 @@ Entries also set the tile mask (top 109)     A tile's cursor, which sets the bit
                                              before its entries
 ===========================================  ==================================================
 
-Found by a contention test outside the bench: in a tile fed by three leaves, all
-three start with full queues, each pops into the tree's node slots in the first
-cycles, and all three then ask one bank for their next word. The leaf that supplies
-the tile can lose only one grant, so it lost the second and left a one-cycle gap at
-the tile's 7th entry (9 of 90 seeds). The testbench holds one entry a cycle only for
-tiles fed by one leaf, so this is open against the rate that the specification gives
-for every tile under way.
+A contention test found that three-word leaf queues were not enough. In a tile fed by
+three leaves, all three start with full queues, each pops into the tree's node slots
+in the first cycles, and all three then ask one bank for their next word. The leaf
+that supplies the tile could lose only one grant, so it lost the second and left a
+one-cycle gap at the tile's 7th entry (9 of 90 seeds). The queues now hold four words,
+and the testbench holds one entry a cycle in every tile under way, in the single-leaf,
+shapes and contention runs (``test=contention``, whose seed 100 shows the gap with
+three-word queues).

@@ -212,10 +212,13 @@ of leaves 0 to leaves-1 (at most 8) from the half's cursor table, and it reads t
 tile's cursors while the current tile drains, so that at the switch every leaf starts
 at once. The first tile of a half always starts cold.
 
-Each leaf keeps a three-word (six-entry) prefetch queue, counting reads in flight, and
+Each leaf keeps a four-word (eight-entry) prefetch queue, counting reads in flight, and
 refills it through the bank arbiter and the 64-bit return crossbar. A read word
 reaches the leaf two cycles after its grant, straight from the macro outputs, which
-leaves a leaf at full rate one cycle of slack. Refill reads win over fill writes at a
+leaves a leaf at full rate two cycles of slack. Three words would leave one, and that
+is not enough at a tile switch: the leaves of a tile pop into the tree's node slots
+before its first entry leaves the root, and up to three of them can then ask one bank
+for their next word at once. Refill reads win over fill writes at a
 bank, and the arbiter ranks a leaf's first refill of a segment first, then the current
 tile's refills, then prefetches for the next tile, so one leaf can supply a tile at one
 entry a cycle while the other half fills and the next tile is prefetched. A leaf issues its first refill as soon as its

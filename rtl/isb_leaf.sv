@@ -38,7 +38,7 @@ module isb_leaf
   input  logic        pop
 );
 
-  localparam int DEPTH = 6;
+  localparam int DEPTH = 8;
 
   // Next cursor
   logic    next_valid;
@@ -59,8 +59,8 @@ module isb_leaf
   logic [7:0] show_left;
   logic       fetch_more;
   logic       room;
-  logic [2:0] occupied;
-  logic [2:0] stored;
+  logic [3:0] occupied;
+  logic [3:0] stored;
 
   assign early = !advance & !ahead & !pending & next_valid & (show_left == 8'd0);
   assign load_current = (advance & !ahead & (next_valid | cursor_load))
@@ -119,7 +119,7 @@ module isb_leaf
   // The request is the AND of two flags kept one cycle ahead, so the
   // arbiter starts from flops. The room flag looks at the occupancy after
   // this cycle's grant and pop. A hidden segment's words are not urgent.
-  logic [2:0] occupied_next;
+  logic [3:0] occupied_next;
 
   assign req_valid = fetch_more & room;
   assign req_first = first & !ahead;
@@ -130,10 +130,10 @@ module isb_leaf
   always_comb begin
     occupied_next = occupied;
     if (req_grant) begin
-      occupied_next = occupied_next + 3'd2;
+      occupied_next = occupied_next + 4'd2;
     end
     if (pop) begin
-      occupied_next = occupied_next - 3'd1;
+      occupied_next = occupied_next - 4'd1;
     end
   end
 
@@ -160,7 +160,7 @@ module isb_leaf
         first <= 1'b0;
       end
       occupied <= occupied_next;
-      room <= occupied_next <= 3'd4;
+      room <= occupied_next <= 4'(DEPTH - 2);
     end
   end
 
@@ -185,15 +185,15 @@ module isb_leaf
   // FIFO fill level
   // Pad slots of an odd segment are stored like entries and dropped when the
   // leaf moves to the next tile.
-  logic [2:0] stored_next;
+  logic [3:0] stored_next;
 
   always_comb begin
     stored_next = stored;
     if (word_valid) begin
-      stored_next = stored_next + 3'd2;
+      stored_next = stored_next + 4'd2;
     end
     if (pop) begin
-      stored_next = stored_next - 3'd1;
+      stored_next = stored_next - 4'd1;
     end
   end
 
@@ -206,7 +206,7 @@ module isb_leaf
       head_arrived <= 1'b0;
     end else begin
       stored <= stored_next;
-      head_arrived <= stored_next != 3'd0;
+      head_arrived <= stored_next != 4'd0;
     end
   end
 
@@ -215,18 +215,18 @@ module isb_leaf
   // free slot after this cycle's pop and the high entry to the one above.
   logic [DEPTH-1:0] write_low;
   logic [DEPTH-1:0] write_high;
-  logic [2:0]       write_slot;
+  logic [3:0]       write_slot;
   logic             slots_enable;
   logic             gclk_slots;
   entry_t           slot [DEPTH];
   entry_t           slot_next [DEPTH];
 
-  assign write_slot = pop ? stored - 3'd1 : stored;
+  assign write_slot = pop ? stored - 4'd1 : stored;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      write_low[k] = word_valid & (write_slot == 3'(k));
-      write_high[k] = word_valid & (write_slot == 3'(k - 1));
+      write_low[k] = word_valid & (write_slot == 4'(k));
+      write_high[k] = word_valid & (write_slot == 4'(k - 1));
     end
   end
 
@@ -236,7 +236,7 @@ module isb_leaf
         slot_next[k] = word_data[31:0];
       end else if (write_high[k]) begin
         slot_next[k] = word_data[63:32];
-      end else if (pop && k < DEPTH - 1 && !(k == 0 && stored == 3'd1)) begin
+      end else if (pop && k < DEPTH - 1 && !(k == 0 && stored == 4'd1)) begin
         slot_next[k] = slot[(k + 1) % DEPTH];
       end else begin
         slot_next[k] = slot[k];
@@ -302,7 +302,7 @@ module isb_leaf
     pop |-> head_valid && head_arrived);
 
   fifo_bounded: assert property (@(posedge clk) disable iff (!checking)
-    occupied <= 3'(DEPTH) && stored <= occupied);
+    occupied <= 4'(DEPTH) && stored <= occupied);
 `endif
 
 endmodule
