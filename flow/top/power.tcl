@@ -162,6 +162,50 @@ foreach net_name {VDD VSS} {
 }
 puts "north margin M5 strap columns over raster pins: [llength $columns], $cut_shapes shapes"
 
+# straps under the slices' south pins
+# A channel M5 strap that runs up to a slice's south pin leaves the router
+# only an M6 via on the pin, whose pad reaches into the slice. Such straps
+# stop short of the slice's edge, vias included, so that the last stretch into
+# every pin is free on M5.
+set south_depth [expr {round(1.0 * $dbu)}]
+set south_spans {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "isb_slice"} continue
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mterm [[$inst getMaster] getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne $m5 || [$box yMin] > 0} continue
+                lappend south_spans [list [expr {[$box xMin] + $origin_x - $clearance}] \
+                    [expr {[$box xMax] + $origin_x + $clearance}] $origin_y]
+            }
+        }
+    }
+}
+set trimmed 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach shape [$swire getWires] {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            foreach span $south_spans {
+                lassign $span x1 x2 edge_y
+                if {$x < $x1 || $x > $x2 || [$shape yMax] > $edge_y || [$shape yMax] <= $edge_y - $south_depth} continue
+                if {[$shape isVia]} {
+                    odb::dbSBox_destroy $shape
+                } elseif {[$shape getTechLayer] eq $m5} {
+                    odb::dbSBox_create $swire $m5 [$shape xMin] [$shape yMin] [$shape xMax] [expr {$edge_y - $south_depth}] STRIPE
+                    odb::dbSBox_destroy $shape
+                    incr trimmed
+                } elseif {[$shape getTechLayer] ni $kept_layers} {
+                    odb::dbSBox_destroy $shape
+                }
+                break
+            }
+        }
+    }
+}
+puts "channel M5 straps stopped short of slice pins: $trimmed"
+
 # slice stacks
 # pdngen widens a stack's M7 pad to the height of the slice's M6 strap, which
 # covers a held track, so the slices are joined here. Under every M9 strap of a net, each
