@@ -14,6 +14,13 @@ foreach corner $corners {
 }
 source flow/top/trim.tcl
 read_sdc $sdc
+set_propagated_clock [all_clocks]
+
+# hold repair by ECO
+set hold_margin 10
+source flow/top/eco.tcl
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 # fill
 # Plain fillers only, since decap cells placed after routing can break
