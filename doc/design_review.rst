@@ -95,32 +95,35 @@ check is in simulation only and changes no logic.
 Mutants that survive
 --------------------
 
-The sign-off command's mutants leave these survivors, in the draws of signoff-slice-5
-and signoff-top-2. Each was traced at the raster ports against the unmutated design,
-and none changes what the ports show, so none has a test yet.
+The sign-off command's mutants leave these survivors, in the draws of signoff-slice-6
+and signoff-top-4. Each was traced at the raster ports against the unmutated design or
+argued from the RTL, and none changes what the ports show, so none has a test yet.
 
 ===========================================  ==================================================
 Mutant                                       Why no port shows it
 ===========================================  ==================================================
-Leaf queue slots lose their reset (slice     Every slot's valid flag is still reset, a slot is
-19 and 22 of the draw)                       read only after a write, and the tree ignores the
+Leaf queue slots lose their reset, or        Every slot's valid count is still reset, a slot is
+reset to ones (slice 27 and 107)             read only after a write, and the tree ignores the
                                              key of a leaf with no head
+High entry written in every cycle (slice     The write lands in the slot above the last valid
+16)                                          entry, which the next word overwrites
 Prefetch also while ahead (slice 92)         ``ahead`` and a second cursor never meet: the
                                              sequencer reads one cursor a leaf a tile
 Bank enable stuck on (slice 101)             Idle cycles read a held address; the crossbar
                                              passes data only after a real read. Power only
 A leaf's first refill always top class, or   The classes order grants, not words. Tile starts
 first and prefetch classes swapped (slice    moved by -3 to +2 cycles against a worst of 16,
-15 and 24)                                   and a one-leaf tile lost no grant
+17 and 23)                                   and a one-leaf tile lost no grant
 SRAM scan-mode gate stuck (top 24)           ``scan_en`` is 0 in functional mode; the RTL has
                                              no scan chains
 No prefetch before a tile switch (top 90)    The first read issues at the switch; the worst
                                              warm start went from 12 to 14 cycles
 A tile's cursors complete after the first    The root still waits for the tree to settle, and
-(top 107)                                    a leaf without a word shows a placeholder
-Entries also set the tile mask (top 109)     A tile's cursor, which sets the bit, always comes
-                                             before its entries
+(top 108)                                    a leaf without a word shows a placeholder
 ===========================================  ==================================================
+
+The port traces were taken with three-word leaf queues; the queues' depth does not
+enter any of these arguments.
 
 A contention test found that three-word leaf queues were not enough. In a tile fed by
 three leaves, all three start with full queues, each pops into the tree's node slots

@@ -33,3 +33,7 @@ top-route-6,isb_top,finish,42722,96.0,0.0,8.9,4,0,6910,50.7,top-route-3.rst
 signoff-top-2,isb_top,sign-off,31384,104.3,0.0,10.3,,41,6831,50.7,signoff-top-2.rst
 top-route-7,isb_top,finish,42572,77.0,0.0,10.4,1,0,6868,50.5,signoff-top-3.rst
 signoff-top-3,isb_top,sign-off,31384,86.3,0.0,10.6,,0,6788,50.5,signoff-top-3.rst
+slice-route-7,isb_slice,fill and views,27296,104.7,0.0,10.4,0,0,4340,47.0,signoff-slice-6.rst
+signoff-slice-6,isb_slice,sign-off,21933,117.2,0.0,10.3,,0,4281,47.0,signoff-slice-6.rst
+top-route-8,isb_top,finish,,26.2,0.0,12.0,3,0,,51.0,top-route-8.rst
+signoff-top-4,isb_top,sign-off,31384,35.3,0.0,12.6,,0,6910,51.0,signoff-top-4.rst
