@@ -188,12 +188,12 @@ $(CHECKS)/models/cells.f: checks/cell_models.py
 	python3 checks/cell_models.py $(@D)
 
 # scan shift through every chain of the placed slice
-check-scan-slice: $(SLICE_PLACED) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_tb.sv
+check-scan-slice: $(SLICE_PLACED) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_tb.sv checks/scan_shift/scan_shift_check.sv
 	@mkdir -p $(CHECKS)/scan_shift
 	ODB=$< NETLIST=$(CHECKS)/scan_shift/isb_slice.v $(PNR) checks/write_netlist.tcl \
 		> $(CHECKS)/scan_shift/netlist.log 2>&1 || (tail -20 $(CHECKS)/scan_shift/netlist.log; false)
 	{ cat $(CHECKS)/models/cells.f; printf -- '-v %s\n' $(abspath $(MACRO_MODELS)); \
-		printf '%s\n' $(abspath $(CHECKS)/scan_shift/isb_slice.v checks/scan_shift/scan_shift_tb.sv); \
+		printf '%s\n' $(abspath $(CHECKS)/scan_shift/isb_slice.v checks/scan_shift/scan_shift_check.sv checks/scan_shift/scan_shift_tb.sv); \
 		} > $(CHECKS)/scan_shift/files.f
 	flops=$$(grep -c '^ *SDFH' $(CHECKS)/scan_shift/isb_slice.v); \
 		cd $(CHECKS)/scan_shift && $(SIM_CELLS) -f files.f --top scan_shift_tb +flops=$$flops > sim.log 2>&1; \
@@ -285,14 +285,14 @@ check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 # The top's chains run through the slices' own chains and the plain pin
 # registers of the scan stage, which count as flops of the chains.
 SCAN_TOP := $(CHECKS)/scan_shift_top
-check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_top_tb.sv
+check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan_shift/scan_shift_top_tb.sv checks/scan_shift/scan_shift_check.sv
 	@mkdir -p $(SCAN_TOP)
 	ODB=$(TOP_FINAL) NETLIST=$(SCAN_TOP)/isb_top.v $(PNR) checks/write_netlist.tcl \
 		> $(SCAN_TOP)/top_netlist.log 2>&1 || (tail -20 $(SCAN_TOP)/top_netlist.log; false)
 	ODB=$(SLICE_FINAL) NETLIST=$(SCAN_TOP)/isb_slice.v $(PNR) checks/write_netlist.tcl \
 		> $(SCAN_TOP)/slice_netlist.log 2>&1 || (tail -20 $(SCAN_TOP)/slice_netlist.log; false)
 	{ cat $(CHECKS)/models/cells.f; printf -- '-v %s\n' $(abspath $(MACRO_MODELS)); \
-		printf '%s\n' $(abspath $(SCAN_TOP)/isb_slice.v $(SCAN_TOP)/isb_top.v checks/scan_shift/scan_shift_top_tb.sv); \
+		printf '%s\n' $(abspath $(SCAN_TOP)/isb_slice.v $(SCAN_TOP)/isb_top.v checks/scan_shift/scan_shift_check.sv checks/scan_shift/scan_shift_top_tb.sv); \
 		} > $(SCAN_TOP)/files.f
 	top=$$(grep -c '^ *SDFH' $(SCAN_TOP)/isb_top.v); stage=$$(grep -cE '^ *DFF[^ ]* .u_scan_stage' $(SCAN_TOP)/isb_top.v); \
 		slice=$$(grep -c '^ *SDFH' $(SCAN_TOP)/isb_slice.v); flops=$$((top + stage + 4 * slice)); \
