@@ -310,7 +310,7 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan
 signoff: slice-gds slice-views top-gds
 	$(SIGNOFF) run signoff/isb_slice.toml
 	$(SIGNOFF) run signoff/isb_top.toml
-	$(MAKE) -k own-checks
+	$(MAKE) own-checks
 
 own-checks:
 	$(MAKE) -k layout-checks check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
