@@ -307,9 +307,12 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan
 # databases: product rules, clock tree and flat timing over both levels, cell
 # mix, scan shift through every chain of each level and the four-state run.
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS passes --record or --release, and SIGNOFF_JOBS the cores of each run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 10
 signoff: slice-gds slice-views top-gds
-	$(SIGNOFF) run signoff/isb_slice.toml
-	$(SIGNOFF) run signoff/isb_top.toml
+	$(SIGNOFF) run signoff/isb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/isb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 
 own-checks:
