@@ -144,6 +144,27 @@ slice-gate: $(SLICE)/place.odb
 	    echo "slice gate failed in $$mode"; exit 1; fi; \
 	done
 
+# document tables
+# The pin and supply tables of the integration notes and the cell count by
+# unit of the specification, both from the final top. TABLE_RUN names the run
+# that made the database, and each generated file says so.
+TABLE_RUN ?= top-route-8
+TABLE_INPUTS := $(TOP)/final.odb $(TOP)/synth/isb_top.v $(SLICE)/views/isb_slice.lef $(SLICE)/views/isb_slice_slow.lib
+
+.PHONY: doc-tables
+doc-tables: doc/integration_pins.rst doc/unit_cells.rst
+doc/integration_pins.rst doc/unit_cells.rst: private THREADS = 4
+
+doc/integration_pins.rst: $(TABLE_INPUTS) flow/top/pin_table.tcl constraints/isb_top.sdc
+	ODB=$(TOP)/final.odb OUT=$@ RUN=$(TABLE_RUN) $(PNR) flow/top/pin_table.tcl > $(TOP)/pin_table.log 2>&1 \
+		|| (tail -20 $(TOP)/pin_table.log; false)
+	@tail -1 $(TOP)/pin_table.log
+
+doc/unit_cells.rst: $(TABLE_INPUTS) flow/top/unit_cells.tcl
+	ODB=$(TOP)/final.odb NETLIST=$(TOP)/synth/isb_top.v OUT=$@ RUN=$(TABLE_RUN) $(PNR) flow/top/unit_cells.tcl \
+		> $(TOP)/unit_cells.log 2>&1 || (tail -20 $(TOP)/unit_cells.log; false)
+	@tail -1 $(TOP)/unit_cells.log
+
 # continuous integration: every step, counted
 ci:
 	bash .ci/steps.sh
