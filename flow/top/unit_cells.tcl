@@ -171,9 +171,7 @@ puts $file ""
 puts $file $rule
 puts $file [line $widths $header]
 puts $file $rule
-foreach row [lrange $rows 0 end-1] { puts $file [line $widths $row] }
-puts $file $rule
-puts $file [line $widths [lindex $rows end]]
+foreach row $rows { puts $file [line $widths $row] }
 puts $file $rule
 close $file
 puts "unit cells: [number $synthesized_cells] synthesized, [number $kept] kept, [number $total_layout] added, written to $out"
