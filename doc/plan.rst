@@ -130,8 +130,8 @@ width. Its nodes hold a two-entry output buffer, so a pop and the refill from th
 smaller child complete in one cycle, and no combinational path crosses a tree level.
 In the slice it merges the leaves of one tile with ``LEAVES`` leaves. The plan allowed 8
 to 16, and the first synthesis gave 33,395 cells a slice at 16 leaves and 20,754 at 8
-(run leaves-synth-1 in ``runs/``), so we use 8, the count nearer the 27,000 cells that
-the specification expects. The chunk sorter's merger uses 8 leaves, one for each run
+(run leaves-synth-1 in ``runs/``), so we use 8, the count nearer the 27,000 cells first
+estimated for a slice. The chunk sorter's merger uses 8 leaves, one for each run
 of 16, whatever ``LEAVES`` is.
 
 The chunk sorter overlaps chunks. The merger loads the next chunk's runs while the
@@ -323,23 +323,83 @@ mid-height of its west edge. Each slice has its fill, reset and scan pins on its
 edge and its raster pins on its north edge, under the die's north edge, where the
 top's ``ras{k}_*`` pins stand above each slice.
 
-The sizes below are derived from the plan's estimates and are redone from each
-synthesis in the run records.
+Cell counts
+~~~~~~~~~~~
 
-===========================  ======================================  ================
+The first plan expected about 27,000 cells in a slice and 15,000 in the top's own
+logic. The measured counts replace those figures here. They are estimates for sizing
+the floorplan, taken from the current RTL, and not limits. The sign-off limits are
+kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
+
+=====================================  ========  ===============
+Level                                  Cells     Run
+=====================================  ========  ===============
+Slice at ``LEAVES`` = 8                21,933    signoff-slice-6
+Top, its own cells                     31,384    signoff-top-4
+Both levels, as the sign-off counts    119,090   signoff-top-4
+=====================================  ========  ===============
+
+These are synthesized standard cells, without the macros and the slices. The top's
+own count and four slices add up to 119,116, which is 26 cells more than the
+sign-off's count over both levels. We have not traced that difference.
+
+The top is about twice its first estimate. The table below counts the cells of the
+final top database (run top-route-8) by the unit that each belongs to, with
+``flow/top/unit_cells.tcl`` (``make doc-tables``). A register, a clock gate or a
+buffer that layout put at a macro pin carries its unit in its name. Logic that
+synthesis left without a name goes to the unit that most of the cells it drives
+belong to, so the split of shared logic between two units is itself an estimate.
+"From synthesis" counts the cells of the synthesized netlist that are still in the
+final database. "Added in layout" counts the hold, repair and port buffers and the
+clock tree, which do not enter the 31,384.
+
+.. include:: unit_cells.rst
+
+Four units hold most of the top, and each is large for the rate of one record a
+cycle that the throughput target needs:
+
+* ``isb_run_merger`` keeps a queue of four records in each of its eight leaves,
+  counting reads in flight, so that presorted input, which drains one leaf at a time,
+  still leaves the tree at one record a cycle (1,808 registers). Its seven nodes add
+  their two-entry output buffers (917 registers).
+* ``isb_scatter`` gives each slice its own entry queue of 16 words of 46 bits (2,868
+  registers for the four). The four streams then run apart from the reader, which is held up only
+  when a slow slice's queue is full, for example while a stream sends a chunk's 16
+  cursor words or waits for credits. Its count slot holds a chunk's 64 tile counts
+  until every stream has sent its cursors (512 registers).
+* ``isb_ingress`` counts the open chunk's 64 tiles (512 registers) and queues two
+  closed-chunk descriptors, each with all 64 counts (1,042 registers), so that the
+  next chunk can close while the allocator still holds the one before.
+* ``isb_run_former`` is the 16-entry sliding insertion sorter (800 slot registers).
+
+The register counts are from the synthesized netlist of the same top.
+
+Sizes
+~~~~~
+
+The sizes below follow from the measured counts, and the floorplan scripts redo them
+from each synthesis. The areas of cells count scan flops at their scan width with
+their padding, as the floorplan sees them.
+
+===========================  ======================================  =================
 Item                         Derivation                              Size
-===========================  ======================================  ================
+===========================  ======================================  =================
 Slice macros                 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0      3,559 um2
-Slice cells                  27,000 cells, padded scan flops         about 4,000 um2
-Slice core at 47%            (3,559 + 4,000) / 0.47                  16,100 um2, about
-                                                                     98 x 166 um
-Top logic region at 50%      (2,100 + 4 x 281) / 0.5                 6,450 um2, about
-                                                                     36 um wide
-South channel                about 260 wires at its west end on      about 14 um
-                             M4 and M6 at 60% of the tracks
-Die                          west region, 4 slices, 3 channels of    about 458 x 188 um
-                             8 um, south channel, 4 um north margin
-===========================  ======================================  ================
+Slice cells                  21,933 cells (signoff-slice-6)          4,331 um2
+Slice core at 47%            (3,559 + 4,331) / 0.47                  16,787 um2, laid
+                                                                     out as 99.36 x
+                                                                     169.02 um
+Top logic region at 50%      (6,450 + 4 x 281) / 0.5, over the       15,148 um2, 78.0 um
+                             194.13 um core height                   wide (78.41 um as
+                                                                     laid out)
+South channel                260 wires at its west end on M4 and     17.93 um
+                             M6 at 40% of the tracks
+Die                          west region, 4 slices, 3 channels of    511.00 x 196.29 um
+                             8 um, south channel, 5 um north margin
+===========================  ======================================  =================
+
+The areas of cells and the layout figures come from the floorplans of runs
+slice-route-7 and top-route-8, on which signoff-slice-6 and signoff-top-4 ran.
 
 In a slice the four banks stand in two columns against the west and east edges with
 their pins toward the centre (west column MY, east column R0), with a cursor table at
