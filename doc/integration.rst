@@ -210,6 +210,12 @@ the block lies on one of the chip's. Other orientations are not characterised. C
 between chip wires on held tracks and the block's own M7 wires beside them has not
 been analysed, so the block's timing assumes those tracks are empty.
 
+A chip wire on a held track needs the M7 spacing (0.032 um) on both sides, so the
+abstract must leave 0.096 um free around each held track, not only the track's own
+width. The block's own wires may use the neighbouring tracks, whose edges lie exactly
+0.032 um from a held track's edge. No rule deck has been run with a chip wire on a
+held track, and the abstract's gaps will be checked against this when the views land.
+
 Timing models
 -------------
 
@@ -297,8 +303,30 @@ Read against a chip, the three items judge less than integration needs:
   not taken as a sink. Its result on a chip means nothing for the block.
 * ``padding`` holds every placed standard cell of the chip with five or more signal
   pins to a free site on each side. It skips the block itself, so on a chip it judges
-  the chip's own cells against the product's padding rule.
+  the chip's own cells against the product's padding rule. It also fails a chip that
+  has no such cell at all.
 
 A check of the chip's shapes over the block's outline, which allows chip M7 only on
-held tracks and nothing on the other layers, does not exist yet. None of the three
-items has been run on a chip database.
+held tracks and nothing on the other layers, does not exist yet.
+
+We tried the check on three small chip databases made in the router outside the
+repository. Each holds the block as one instance of a stand-in abstract (the block's
+outline, two pins, full obstructions on every layer but M7, and M7 obstructions that
+leave 0.096 um free around each held track), a buffer and a register. None of this is
+the real abstract, which does not exist yet, or a real chip.
+
+=====================================================  ===============================
+Chip database                                          Result
+=====================================================  ===============================
+Block at x = 40.96 um, on the chip's held-track        ``PASS held_tracks``
+phase, no chip M7 wire
+Same, with chip M7 wires on a held track over the      ``FAIL held_tracks`` on the two
+block, on a held track outside it, and on a plain      held-track wires. The wire
+track over the block                                   through the block's obstruction
+                                                       is not reported
+Block at x = 41.024 um, one M7 pitch off that phase    ``FAIL held_tracks``, 1,996
+                                                       obstruction shapes of the block
+=====================================================  ===============================
+
+In all three ``trunk_layers`` passed on the chip's own clock net and ``padding`` failed
+because the small chip has no cell with five or more signal pins.
