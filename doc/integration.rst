@@ -101,11 +101,11 @@ The chip's clock tree should treat ``clk_core`` as one sink whose own delay is t
 mean arrival at the block's registers, because the port budgets count from that
 arrival. A chip register that talks to the record or raster port then sees the same
 edge as the block's registers, and its full budget. The mean over the top's own
-registers is given above. The figure that the timing models carry on their clock pin
-will replace it when the views land. The block's
-own limits are 595 ps of insertion and 100 ps of skew at SS. The skew has moved
-between 55 and 100 ps over the last six top layouts and is not settled (README,
-Open).
+registers is given above, and the figure that the timing models carry on their clock
+pin will replace it when the views land.
+
+The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew has
+moved between 55 and 100 ps over the last six top layouts and is not settled.
 
 Resets
 ------
@@ -292,10 +292,11 @@ signal wires and an M7 track grid, or the check fails on reading it.
 Read against a chip, the three items judge less than integration needs:
 
 * ``held_tracks`` takes the chip's M7 grid, which must start at 0.016 um with a pitch
-  of 0.064 um, and fails every M7 shape on a held track anywhere on the chip. It does
-  see the block's own M7 shapes at their placed position, from the block's abstract,
-  so a chip without M7 wires on held tracks can show that the block is placed on the
-  right phase. It does not limit itself to the block's outline, and it fails exactly
+  of 0.064 um, and fails every M7 shape on a held track anywhere on the chip. It sees
+  the block's own M7 shapes at their placed position, from the block's abstract.
+  Because it holds every fourth track of the chip's grid, it passes only when the
+  block's west edge lies on a multiple of 0.256 um from the chip's origin, which is
+  stricter than the placement rule under `Held M7 tracks`_. It does not limit itself to the block's outline, and it fails exactly
   the chip wires that the held tracks are for. Whether the chip keeps off M1 to M6,
   M8 and M9 over the block is not judged at all.
 * ``trunk_layers`` holds the chip's own clock nets to the block's trunk layers (M6
@@ -325,7 +326,7 @@ block, on a held track outside it, and on a plain      held-track wires. The wir
 track over the block                                   through the block's obstruction
                                                        is not reported
 Block at x = 41.024 um, one M7 pitch off that phase    ``FAIL held_tracks``, 1,996
-                                                       obstruction shapes of the block
+but still on the chip's M7 grid                        obstruction shapes of the block
 =====================================================  ===============================
 
 In all three ``trunk_layers`` passed on the chip's own clock net and ``padding`` failed
