@@ -363,9 +363,9 @@ cycle that the throughput target needs:
   still leaves the tree at one record a cycle (1,808 registers). Its seven nodes add
   their two-entry output buffers (917 registers).
 * ``isb_scatter`` gives each slice its own entry queue of 16 words of 46 bits (2,868
-  registers for the four). The four streams then run apart from the reader, which is held up only
-  when a slow slice's queue is full, for example while a stream sends a chunk's 16
-  cursor words or waits for credits. Its count slot holds a chunk's 64 tile counts
+  registers for the four). The four streams then run apart from the reader, which is
+  held up only when a slow slice's queue is full, for example while a stream sends a
+  chunk's 16 cursor words or waits for credits. Its count slot holds a chunk's 64 tile counts
   until every stream has sent its cursors (512 registers).
 * ``isb_ingress`` counts the open chunk's 64 tiles (512 registers) and queues two
   closed-chunk descriptors, each with all 64 counts (1,042 registers), so that the
@@ -389,6 +389,8 @@ Slice cells                  21,933 cells (signoff-slice-6)          4,331 um2
 Slice core at 47%            (3,559 + 4,331) / 0.47                  16,787 um2, laid
                                                                      out as 99.36 x
                                                                      169.02 um
+Top cells, west region       31,384 cells (signoff-top-4), less      6,450 um2
+                             129 um2 of channel registers
 Top logic region at 50%      (6,450 + 4 x 281) / 0.5, over the       15,148 um2, 78.0 um
                              194.13 um core height                   wide (78.41 um as
                                                                      laid out)
