@@ -43,8 +43,8 @@ span, as long as they share a clock. The two budget columns are the external del
 Supplies and static drop
 ------------------------
 
-``VDD`` and ``VSS`` are the block's M9 straps in the second table above, 2.4 um wide
-and alternating every 5.12 um, so each net repeats every 10.24 um. Every strap is a
+``VDD`` and ``VSS`` are the block's M9 straps in the second table above (top-route-8),
+2.4 um wide and alternating every 5.12 um, so each net repeats every 10.24 um. Every strap is a
 pin, and the chip's grid must reach every strap of both nets, because the block's
 drop analysis holds each strap at the ideal supply.
 
@@ -69,7 +69,8 @@ testbench (signoff-top-4). The SRAM macros count with a fixed 3 mW (256 x 64) an
 Clocks
 ------
 
-``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner, and
+``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner
+(top-route-8), and
 its trunk runs east in the south channel to a riser beside each slice. ``pclk`` enters
 on M4 on the west edge and clocks only the APB registers. It is asynchronous to
 ``clk_core``, and the block crosses between them only through two-flop synchronizers
