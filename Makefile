@@ -272,6 +272,24 @@ check-flat-timing: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
 		grep -E $(RESULT_LINES) $(CHECKS)/flat/timing_$$mode.log || { tail -20 $(CHECKS)/flat/timing_$$mode.log; status=1; }; \
 	done; exit $$status
 
+# worst paths, flat and at the top on the slice's views
+# A report, not a check. Its inputs are not prerequisites, so that it never
+# starts a layout run, and a missing one fails it instead.
+SLICE_VIEWS ?= $(SLICE)/views
+PATHS := $(CHECKS)/paths
+PATH_RUNS := flat_func flat_shift top_func_slow top_func_fast top_shift_slow top_shift_fast
+
+.PHONY: report-paths
+report-paths: private THREADS = 4
+report-paths:
+	@mkdir -p $(PATHS)
+	@status=0; for run in $(PATH_RUNS); do \
+		set -- $$(echo $$run | tr _ ' '); \
+		LEVEL=$$1 SIGNOFF_MODE=$$2 CORNER=$$3 PATHS_REPORT=$(PATHS)/$$run.rpt SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) \
+			$(PNR) checks/worst_paths.tcl > $(PATHS)/$$run.log 2>&1 || status=1; \
+		grep -E "^(check|setup|hold|FAIL|worst paths:) " $(PATHS)/$$run.log || { tail -20 $(PATHS)/$$run.log; status=1; }; \
+	done; exit $$status
+
 # Vt mix, utilization and channels
 check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 	@mkdir -p $(CHECKS)

@@ -1,0 +1,181 @@
+# Ten worst setup and hold paths of one mode, flat or at the top alone
+
+proc give_up {message} {
+    puts "FAIL read: $message"
+    exit 1
+}
+
+foreach name {LEVEL SIGNOFF_MODE PATHS_REPORT} {
+    if {![info exists ::env($name)]} { give_up "$name is not set" }
+}
+set level $::env(LEVEL)
+set mode $::env(SIGNOFF_MODE)
+set details $::env(PATHS_REPORT)
+
+# design
+# Flat, the top is linked with its four slices and both corners are loaded
+# in one session. At the top alone, each slice is its timing view, and only
+# one corner is loaded, because the views' arcs are then those that sign-off
+# times.
+if {$level eq "flat"} {
+    set corners {slow fast}
+    source checks/flat_design.tcl
+} elseif {$level eq "top"} {
+    foreach name {TOP_NETLIST TOP_SPEF SLICE_VIEWS CORNER} {
+        if {![info exists ::env($name)]} { give_up "$name is not set" }
+    }
+    set corners [list $::env(CORNER)]
+    if {$corners ni {slow fast}} { give_up "CORNER is $corners, not slow or fast" }
+    set slice_views $::env(SLICE_VIEWS)
+    set slice_lef $slice_views/isb_slice.lef
+    foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $slice_lef $slice_views/isb_slice_$corners.lib] {
+        if {![file readable $file]} { give_up "cannot read $file" }
+    }
+    set_thread_count 4
+
+    # The SPEF is read again after the constraints, because the SDC's loads
+    # are timed wrongly until then.
+    if {[catch {
+        source flow/top/corners.tcl
+        read_verilog $::env(TOP_NETLIST)
+        link_design isb_top
+        read_spef $::env(TOP_SPEF)
+        set ::clock_tree_built 1
+        read_sdc constraints/isb_top.sdc
+        set_propagated_clock [all_clocks]
+        read_spef $::env(TOP_SPEF)
+    } message]} { give_up "top design: $message" }
+    set views [llength [get_cells -filter {ref_name == isb_slice} *]]
+    if {$views != 4} { give_up "found $views slice views, not 4" }
+    puts "top design: $views slice views, mode $mode, corner $corners"
+} else {
+    give_up "LEVEL is $level, not flat or top"
+}
+
+# JSON path report
+# The report holds one key or bracket a line. Any other line stops the run
+# rather than lose a path.
+proc read_checks {text} {
+    set checks {}
+    set check {}
+    set section {}
+    set points {}
+    set in_point 0
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {$line in {"" "\{\"checks\": \[" "\]\}" "\{\"checks\": \[\]\}"}} continue
+        if {$line eq "\{"} {
+            if {$section eq ""} {
+                set check [dict create]
+            } else {
+                set point [dict create]
+                set in_point 1
+            }
+        } elseif {$line in {"\}" "\}," "\}\]\}"}} {
+            if {$in_point} {
+                lappend points $point
+                set in_point 0
+            } else {
+                lappend checks $check
+            }
+        } elseif {$line in {"\]" "\],"}} {
+            dict set check $section $points
+            set section {}
+        } elseif {[regexp {^"(\w+)": \[(\]?),?$} $line -> key empty]} {
+            if {$empty ne ""} {
+                dict set check $key {}
+            } else {
+                set section $key
+                set points {}
+            }
+        } elseif {[regexp {^"(\w+)": (.*?),?$} $line -> key value]} {
+            if {[regexp {^"(.*)"$} $value -> text]} {
+                set value [string map {\\\\ \\ \\\" \"} $text]
+            } elseif {![string is double -strict $value]} {
+                error "unread value: $line"
+            }
+            if {$in_point} { dict set point $key $value } else { dict set check $key $value }
+        } else {
+            error "unread line: $line"
+        }
+    }
+    return $checks
+}
+
+# one-line summary
+# The skew part is what the two clock paths add to the slack, the common
+# path's credit included. Cells count the data path's stages after the
+# startpoint, and the wire share is the part of the path from the launch
+# clock pin that lies in nets.
+proc summary {check side} {
+    foreach key {type path_group startpoint endpoint slack data_arrival_time source_path} {
+        if {![dict exists $check $key]} { error "path without $key" }
+    }
+    set path [dict get $check source_path]
+    if {[llength $path] == 0} { error "empty path to [dict get $check endpoint]" }
+    set ps [lmap point $path {expr {[dict get $point arrival] * 1e12}}]
+    set start [lindex $ps 0]
+    set launch {}
+    set capture {}
+    if {[dict exists $check source_clock_path] && [llength [dict get $check source_clock_path]] > 0} {
+        set launch [expr {[dict get [lindex [dict get $check source_clock_path] end] arrival] * 1e12}]
+        set start $launch
+    }
+    if {[dict exists $check target_clock_path] && [llength [dict get $check target_clock_path]] > 0} {
+        set capture [expr {[dict get [lindex [dict get $check target_clock_path] end] arrival] * 1e12}]
+    }
+    set skew -
+    if {[dict get $check type] eq "check" && $launch ne "" && $capture ne ""} {
+        set crpr [expr {[dict get $check crpr] * 1e12}]
+        set skew [format %+.1f [expr {$side eq "max" ? $capture - $launch + $crpr : $launch - $capture - $crpr}]]
+    }
+    set cells 0
+    set buffers 0
+    set wire 0.0
+    for {set i 1} {$i < [llength $path]} {incr i} {
+        set point [lindex $path $i]
+        if {[dict exists $point capacitance]} {
+            incr cells
+            if {[regexp {^(BUF|HB|INV)} [dict get $point cell]]} { incr buffers }
+        } else {
+            set wire [expr {$wire + [lindex $ps $i] - [lindex $ps $i-1]}]
+        }
+    }
+    set span [expr {[dict get $check data_arrival_time] * 1e12 - $start}]
+    set share [expr {$span > 0 ? round(100.0 * $wire / $span) : 0}]
+    return [list [expr {[dict get $check slack] * 1e12}] $skew $cells $buffers $share \
+        [dict get $check path_group] [dict get $check startpoint] [dict get $check endpoint]]
+}
+
+# ten worst of each check
+# One path an endpoint, so that a wide bus does not fill the list.
+set report [open $details w]
+puts $report "Ten worst paths of each group, level $level, mode $mode"
+close $report
+puts [format "%-5s %-5s %-4s %-4s %8s %7s %5s %4s %5s  %-10s %s" \
+    check mode corn level slack skew cells bufs wire group "startpoint -> endpoint"]
+set lists 0
+foreach corner $corners {
+    foreach side {max min} check {setup hold} {
+        if {[catch {
+            with_output_to_variable json {
+                report_checks -path_delay $side -scene $corner -group_path_count 10 \
+                    -endpoint_path_count 1 -sort_by_slack -format json
+            }
+            set checks [read_checks $json]
+        } message]} { give_up "$check/$corner: $message" }
+        if {[llength $checks] == 0} { give_up "$check/$corner: no paths" }
+        if {[catch {set lines [lmap path $checks {summary $path $side}]} message]} {
+            give_up "$check/$corner: $message"
+        }
+        foreach line [lrange [lsort -real -index 0 $lines] 0 9] {
+            lassign $line slack skew cells buffers share group from to
+            puts [format "%-5s %-5s %-4s %-4s %+8.1f %7s %5d %4d %4d%%  %-10s %s -> %s" \
+                $check $mode $corner $level $slack $skew $cells $buffers $share [string map {{ } _} $group] $from $to]
+        }
+        report_checks -path_delay $side -scene $corner -group_path_count 10 -endpoint_path_count 1 \
+            -sort_by_slack -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $details
+        incr lists
+    }
+}
+puts "worst paths: $lists lists, level $level, mode $mode, corners [join $corners {, }]"
