@@ -116,39 +116,51 @@ slice within +218 ps. At FF the first memory pin reads +15.3 ps of hold.
 Trials
 ------
 
-We tried the two fixes on scratch copies of the top, from ``place.odb`` of top-route-8
+We tried the fixes on scratch copies of the top, from ``place.odb`` of top-route-8
 through the tree, routing and finish with the flow of commit e1f0bfb at 4 threads, one
 change a copy. The copy without a change came out to the picosecond as top-route-8.
-Setup and hold are the report's, the rest the finish stage's.
+Setup and hold are the report's, skew, insertion and cells the finish stage's.
 
-================  ==========  ==========  ==========  ==========  ==========  ======
-Trial             Top setup   Flat setup  Top hold    Flat skew   Insertion   Cells
-                  SS          SS          FF          SS          SS
-================  ==========  ==========  ==========  ==========  ==========  ======
-No change         +26.2 ps    +26.2 ps    +12.4 ps    68.1 ps     444.6 ps    43,972
-Setup margin 60   +45.1 ps    +45.1 ps    +14.8 ps    69.4 ps     446.1 ps    44,003
-Skew, BUFx2 R     +59.5 ps    +64.5 ps    +15.2 ps    93.7 ps     471.2 ps    44,134
-Skew, BUFx2 L     +29.3 ps    +29.3 ps    +14.9 ps    83.2 ps     459.9 ps    44,024
-Both (margin, R)  +53.7 ps    +53.7 ps    +14.8 ps    98.2 ps     474.3 ps    44,219
-================  ==========  ==========  ==========  ==========  ==========  ======
+================  =========  =========  =========  =========  =========  =========  ======
+Trial             Top setup  Flat       Top hold   Flat hold  Flat skew  Insertion  Cells
+                  SS         setup SS   FF         FF         SS         SS
+================  =========  =========  =========  =========  =========  =========  ======
+No change         +26.2 ps   +26.2 ps   +12.4 ps   +10.4 ps   68.1 ps    444.6 ps   43,972
+Setup margin 40   +71.4 ps   +77.3 ps   +14.9 ps   +7.9 ps    70.3 ps    447.4 ps   43,853
+Setup margin 60   +45.1 ps   +45.1 ps   +14.8 ps   +10.4 ps   69.4 ps    446.1 ps   44,003
+Setup margin 100  +64.9 ps   +65.2 ps   +14.6 ps   +9.4 ps    66.7 ps    443.2 ps   44,109
+Skew, BUFx2 R     +59.5 ps   +64.5 ps   +15.2 ps   +10.4 ps   93.7 ps    471.2 ps   44,134
+Skew, BUFx2 L     +29.3 ps   +29.3 ps   +14.9 ps   +10.4 ps   83.2 ps    459.9 ps   44,024
+Margin 60 and R   +53.7 ps   +53.7 ps   +14.8 ps   +10.4 ps   98.2 ps    474.3 ps   44,219
+================  =========  =========  =========  =========  =========  =========  ======
 
-Flat hold stayed at +10.4 ps in every trial, and every routing ended with no router
-violation. With the low-threshold buffer the slice sums' clock came 24 ps later, but
-their data path came out 20 ps slower in that layout, so one trial can be off by about
-20 ps either way. The skew trial with ``BUFx2_ASAP7_75t_R`` also passed
-``check-clock-tree`` and ``check-flat-timing`` in both modes.
+Every routing ended with no router violation. The figures do not follow the margin
+in order, and with the low-threshold buffer the slice sums' clock came 24 ps later
+while their data path came out 20 ps slower in that layout. One trial can therefore
+be off by 20 ps or so either way, and only the gain over the unchanged top stands
+out. The skew trial with ``BUFx2_ASAP7_75t_R`` also passed ``check-clock-tree`` and
+``check-flat-timing`` in both modes.
+
+In the trials with margins of 40 and 100 ps, flat hold at FF was set in both modes by
+a scan input, ``scan_in[1]`` into ``u_ingress.entry[0].stored[125]``, at +7.9 and
++9.4 ps with about 40 ps of skew part. At the top alone the same path has at least 14.9 ps.
+The flow repairs hold on the top with the slices as views, where this input counts
+from another mean arrival than in flat timing, so flat hold of the inputs can drop
+below the repair margin after any change of the top.
 
 Proposed fixes
 --------------
 
-We propose the setup margin now. It lifted the worst setup by 18.9 ps for 31 cells and
-left the skew where it was. In ``flow/top/cts.tcl`` (timing repair) and in
-``flow/top/route.tcl`` (timing repair on the global routes)::
+We propose a larger setup margin now. Every margin tried lifted the worst setup by 19
+to 45 ps, for at most 137 cells more and without a cost in skew. We would take 60 ps, the
+only one of the three that kept flat hold at +10.4 ps. In ``flow/top/cts.tcl``
+(timing repair) and in ``flow/top/route.tcl`` (timing repair on the global routes)::
 
     set setup_margin 60
 
 in place of ``set setup_margin 10``. The hold margins and ``flow/top/eco.tcl`` stay as
-they are.
+they are. The first sign-off after it should be read against this record, because the
+gain holds only to the spread above.
 
 The useful skew removes the allocator's skew part (-38.0 to -0.9 ps in the combined
 trial), but it makes the slice sums the latest clock pins of both levels and spends 25
@@ -180,6 +192,5 @@ Not run
 
 No sign-off ran on a trial, and no GDS was made of one. The product rules, the cell
 mix and the scan shift were not checked on the trials, and the two timing checks only
-on the skew trial with ``BUFx2_ASAP7_75t_R``. Each change was tried once, so its gain
-holds to about 20 ps. The what-if figures are the timer's on the final database,
-without a new layout.
+on the skew trial with ``BUFx2_ASAP7_75t_R``. Each change was tried once. The what-if
+figures are the timer's on the final database, without a new layout.
