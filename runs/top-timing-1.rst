@@ -33,7 +33,7 @@ Class                      Worst       Limited by                    Comes from
 Allocator slice sums       +26.2 ps    20 cells of adder, 38 ps of   Top tree
                                        skew                          (buffering)
 Ingress pointer into the   +56.1 ps    Fanout of one pointer bit,    Buffering
-group sums                             then 10 full adders
+group sums                             then 9 full adders 
 Port budgets at FF         +352.0 ps   Fixed 445 and 500 ps budgets  Constraints
 Reset bound in shift       +236.4 ps   Buffered wire from the west   Buffering
                                        end to the channel streams
