@@ -9,6 +9,7 @@ FLOW_COMMON := flow/kit.tcl tools/tools.mk
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
 include flow/top/top.mk
+include flow/top/views.mk
 
 .PHONY: all synth slice-synth top-synth slice-place slice-image slice-early top-early slice-gate ci FORCE
 .DELETE_ON_ERROR:

@@ -1,7 +1,7 @@
 # Flat timing view of the whole hierarchy, for the mode in SIGNOFF_MODE and the corners in $corners
 # TOP_NETLIST and TOP_SPEF give the top, SLICE_NETLIST and SLICE_SPEF the slice.
 # TOP_CLOCKS is "tree" for a top with its clock tree built, or "ideal" for a
-# placed top.
+# placed top. FLAT_SDC names other constraints than constraints/isb_top.sdc.
 
 foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF TOP_CLOCKS SIGNOFF_MODE} {
     if {![info exists ::env($name)]} { give_up "$name is not set" }
@@ -12,6 +12,9 @@ foreach name {TOP_NETLIST TOP_SPEF SLICE_NETLIST SLICE_SPEF} {
 set top_clocks $::env(TOP_CLOCKS)
 if {$top_clocks ni {tree ideal}} { give_up "TOP_CLOCKS is $top_clocks, not tree or ideal" }
 set mode $::env(SIGNOFF_MODE)
+set flat_sdc constraints/isb_top.sdc
+if {[info exists ::env(FLAT_SDC)]} { set flat_sdc $::env(FLAT_SDC) }
+if {![file readable $flat_sdc]} { give_up "cannot read $flat_sdc" }
 set_thread_count 4
 
 if {[catch {
@@ -47,7 +50,7 @@ if {[catch read_parasitics message]} { give_up "parasitics: $message" }
 # top has no tree, and its clock nets would time as one unbuffered net into
 # each slice, so every clock stays ideal there, the slices' trees included.
 if {$top_clocks eq "tree"} { set ::clock_tree_built 1 }
-if {[catch {read_sdc constraints/isb_top.sdc} message]} { give_up "constraints: $message" }
+if {[catch {read_sdc $flat_sdc} message]} { give_up "constraints: $message" }
 if {$top_clocks eq "tree"} { set_propagated_clock [all_clocks] }
 if {[catch read_parasitics message]} { give_up "parasitics: $message" }
 

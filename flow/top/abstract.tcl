@@ -1,0 +1,47 @@
+# LEF abstract of isb_top, open on the held M7 tracks
+
+source flow/kit.tcl
+read_lef $::env(SLICE_LEF)
+read_db build/isb_top/final.odb
+source flow/top/held_tracks.tcl
+
+set work build/isb_top/views
+file mkdir $work build/views
+write_abstract_lef -bloat_occupied_layers $work/isb_top.bloated.lef
+
+# M7 strips between the held tracks
+# Each held track keeps a gap of its own width plus M7's spacing on both
+# sides, because a chip router keeps that spacing to an obstruction. Only a
+# wire on the held track itself then fits, and every other M7 track stays
+# covered.
+set gap_half [expr {$half_width + [$m7 getSpacing]}]
+set edges [list [$die xMin]]
+foreach x [lsort -integer $held_tracks] {
+    lappend edges [expr {max($x - $gap_half, [$die xMin])}] [expr {min($x + $gap_half, [$die xMax])}]
+}
+lappend edges [$die xMax]
+set strips {}
+foreach {left right} $edges {
+    if {$right > $left} {
+        lappend strips [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {double($left) / $dbu}] \
+            [expr {double([$die yMin]) / $dbu}] [expr {double($right) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+}
+
+# The bloated abstract covers M7 with one rectangle over the outline, which
+# is replaced by the strips.
+set source [open $work/isb_top.bloated.lef]
+set lines [split [read $source] \n]
+close $source
+set at [lsearch -regexp $lines {^\s*LAYER M7 ;}]
+if {$at < 0 || ![regexp {^\s*RECT\s} [lindex $lines $at+1]] || [regexp {^\s*RECT\s} [lindex $lines $at+2]]} {
+    puts "abstract: no single M7 obstruction in $work/isb_top.bloated.lef"
+    exit 1
+}
+set lines [lreplace $lines $at+1 $at+1 {*}$strips]
+set abstract [open build/views/isb_top.lef.part w]
+puts -nonewline $abstract [join $lines \n]
+close $abstract
+file rename -force build/views/isb_top.lef.part build/views/isb_top.lef
+puts [format "abstract: %d held tracks open on M7 in %d strips, gaps of %.3f um" \
+    [llength $held_tracks] [llength $strips] [expr {2.0 * $gap_half / $dbu}]]
