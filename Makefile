@@ -233,11 +233,14 @@ endif
 FLAT_INPUTS := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) SLICE_NETLIST=$(SLICE_NETLIST) \
 	SLICE_SPEF=$(SLICE_SPEF) TOP_CLOCKS=$(TOP_CLOCKS)
 LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-cell-mix
+VIEW_CHECKS := check-abstract check-models
+TOP_ABSTRACT ?= $(VIEWS)/isb_top.lef
+MODEL_VIEWS ?= $(VIEWS)
 RESULT_LINES := "^(PASS|FAIL) |^[a-z ]+: [0-9]+ passed"
 
-.PHONY: layout-checks $(LAYOUT_CHECKS)
+.PHONY: layout-checks $(LAYOUT_CHECKS) $(VIEW_CHECKS)
 layout-checks: $(LAYOUT_CHECKS)
-$(LAYOUT_CHECKS): private THREADS = 4
+$(LAYOUT_CHECKS) $(VIEW_CHECKS): private THREADS = 4
 
 # product rules on the routed databases
 check-rules-slice: $(SLICE_FINAL)
@@ -282,6 +285,30 @@ check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
 	done; exit $$status
 
+# the top's abstract against the routed top
+check-abstract: $(TOP_FINAL) $(TOP_ABSTRACT) $(SLICE_ABSTRACT)
+	@mkdir -p $(CHECKS)
+	ODB=$(TOP_FINAL) ABSTRACT=$(TOP_ABSTRACT) SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/abstract.tcl > $(CHECKS)/abstract.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/abstract.log || tail -20 $(CHECKS)/abstract.log; \
+		exit $$status
+
+# timing models against flat timing at SS and FF, one mode and corner a session
+MODEL_PORTS := $(CHECKS)/model_ports
+check-models: $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_VIEWS)/isb_top_$(mode)_$(corner).lib)) \
+		$(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
+	@mkdir -p $(MODEL_PORTS)
+	@rm -f $(MODEL_PORTS)/*.txt
+	@for mode in func shift; do for corner in slow fast; do \
+		SIGNOFF_MODE=$$mode CORNER=$$corner MODEL_SIDE=flat PORTS=$(MODEL_PORTS)/flat_$${mode}_$$corner.txt $(FLAT_INPUTS) \
+			$(PNR) checks/model_ports.tcl > $(MODEL_PORTS)/flat_$${mode}_$$corner.log 2>&1 || tail -5 $(MODEL_PORTS)/flat_$${mode}_$$corner.log; \
+		SIGNOFF_MODE=$$mode CORNER=$$corner MODEL_SIDE=model PORTS=$(MODEL_PORTS)/model_$${mode}_$$corner.txt \
+			MODEL=$(MODEL_VIEWS)/isb_top_$${mode}_$$corner.lib \
+			$(PNR) checks/model_ports.tcl > $(MODEL_PORTS)/model_$${mode}_$$corner.log 2>&1 || tail -5 $(MODEL_PORTS)/model_$${mode}_$$corner.log; \
+	done; done
+	tclsh checks/models.tcl $(MODEL_PORTS) > $(CHECKS)/models.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/models.log || tail -20 $(CHECKS)/models.log; \
+		exit $$status
+
 # scan shift through every chain of the final top and its slices
 # The top's chains run through the slices' own chains and the plain pin
 # registers of the scan stage, which count as flops of the chains.
@@ -306,7 +333,8 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan
 # The sign-off command on the slice and then on the top, which needs the
 # slice's passing run on the same GDS, then the own checks on the final
 # databases: product rules, clock tree and flat timing over both levels, cell
-# mix, scan shift through every chain of each level and the four-state run.
+# mix, the top's abstract and timing models against the routed top, scan shift
+# through every chain of each level and the four-state run.
 .PHONY: signoff own-checks
 signoff: slice-gds slice-views top-gds
 	$(SIGNOFF) run signoff/isb_slice.toml
@@ -314,4 +342,4 @@ signoff: slice-gds slice-views top-gds
 	$(MAKE) own-checks
 
 own-checks:
-	$(MAKE) -k layout-checks check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
+	$(MAKE) -k layout-checks $(VIEW_CHECKS) check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
