@@ -1,4 +1,4 @@
-# The top's abstract against its routed database: held M7 tracks, outline, pins and cover
+# The top's abstract against its routed database: held M7 tracks, spacing, outline, pins and cover
 # ODB names the routed top and ABSTRACT its LEF abstract.
 
 set passed 0
@@ -113,8 +113,34 @@ foreach item $abstract_m7 {
         lappend crowding "$what at x [um $x1]-[um $x2]"
     }
 }
+set rule_widths {}
+foreach box [$abstract getObstructions] {
+    if {[$box getTechLayer] eq $m7} { lappend rule_widths [$box getDesignRuleWidth] }
+}
+set rule_widths [lsort -unique $rule_widths]
+if {$rule_widths ne [$m7 getWidth]} {
+    set named [lmap width $rule_widths { expr {$width < 0 ? "none" : "[um $width] um"} }]
+    lappend crowding "M7 obstruction design rule width [join $named {, }], not the minimum width [um [$m7 getWidth]] um"
+}
 verdict held_clearance [expr {[llength $crowding] == 0 && [llength $abstract_m7] > 0}] \
-    [expr {$crowding eq "" ? "every held track clear by [um $spacing] um of M7 spacing on both sides" : "[llength $crowding] abstract shapes within [um $spacing] um of a held track: [join [lrange $crowding 0 9] {; }]"}]
+    [expr {$crowding eq "" ? "every held track clear by [um $spacing] um of M7 spacing on both sides, the obstruction spaced as [um [$m7 getWidth]] um metal" : "[llength $crowding] misses: [join [lrange $crowding 0 9] {; }]"}]
+
+# The obstruction's design rule width holds only if every routed M7 shape
+# keeps the spacing that its own width needs from a minimum-width wire on
+# the nearest held tracks.
+set step [expr {4 * $track_step}]
+set close {}
+set least {}
+foreach item $m7_shapes {
+    lassign $item what x1 y1 x2 y2
+    set need [$m7 findV55Spacing [expr {min($x2 - $x1, $y2 - $y1)}] [expr {$y2 - $y1}]]
+    set left [expr {$track_origin + int(floor(double($x1 - $track_origin) / $step)) * $step}]
+    set gap [expr {min($x1 - $left - $half_width, $left + $step - $half_width - $x2)}]
+    if {$least eq "" || $gap - $need < [lindex $least 0]} { set least [list [expr {$gap - $need}] $gap $need] }
+    if {$gap < $need} { lappend close "$what at x [um $x1]-[um $x2], [um $gap] um from a held wire, [um $need] needed" }
+}
+verdict spacing [expr {[llength $close] == 0 && [llength $m7_shapes] > 0}] \
+    [expr {$close eq "" ? "[llength $m7_shapes] routed M7 shapes, the closest [um [lindex $least 1]] um from a wire on a held track, [um [lindex $least 2]] um needed" : "[llength $close] routed shapes too close to a held wire: [join [lrange $close 0 9] {; }]"}]
 
 # pins
 # Every signal pin must have the routed pin's layers and shapes. VDD and VSS

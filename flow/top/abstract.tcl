@@ -29,7 +29,10 @@ foreach {left right} $edges {
 }
 
 # The bloated abstract covers M7 with one rectangle over the outline, which
-# is replaced by the strips.
+# is replaced by the strips. The strips are wider than 0.033 um, so a router
+# would keep the kit's wide-metal spacing (0.072 um) from them and find no
+# held track usable. DESIGNRULEWIDTH has them spaced as minimum-width metal,
+# which every M7 shape of the block is (check-abstract holds that).
 set source [open $work/isb_top.bloated.lef]
 set lines [split [read $source] \n]
 close $source
@@ -38,7 +41,8 @@ if {$at < 0 || ![regexp {^\s*RECT\s} [lindex $lines $at+1]] || [regexp {^\s*RECT
     puts "abstract: no single M7 obstruction in $work/isb_top.bloated.lef"
     exit 1
 }
-set lines [lreplace $lines $at+1 $at+1 {*}$strips]
+set rule_width [format %.3f [expr {double([$m7 getWidth]) / $dbu}]]
+set lines [lreplace $lines $at $at+1 "    LAYER M7 DESIGNRULEWIDTH $rule_width ;" {*}$strips]
 set abstract [open build/views/isb_top.lef.part w]
 puts -nonewline $abstract [join $lines \n]
 close $abstract
