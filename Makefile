@@ -285,12 +285,15 @@ check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
 	done; exit $$status
 
-# the top's abstract against the routed top
+# the top's abstract against the routed top, and two nets routed across it
 check-abstract: $(TOP_FINAL) $(TOP_ABSTRACT) $(SLICE_ABSTRACT)
-	@mkdir -p $(CHECKS)
-	ODB=$(TOP_FINAL) ABSTRACT=$(TOP_ABSTRACT) SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/abstract.tcl > $(CHECKS)/abstract.log 2>&1; status=$$?; \
-		grep -E $(RESULT_LINES) $(CHECKS)/abstract.log || tail -20 $(CHECKS)/abstract.log; \
-		exit $$status
+	@mkdir -p $(CHECKS)/abstract_route
+	@status=0; \
+	ODB=$(TOP_FINAL) ABSTRACT=$(TOP_ABSTRACT) SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/abstract.tcl > $(CHECKS)/abstract.log 2>&1 || status=1; \
+	grep -E $(RESULT_LINES) $(CHECKS)/abstract.log || { tail -20 $(CHECKS)/abstract.log; status=1; }; \
+	ABSTRACT=$(TOP_ABSTRACT) WORK=$(CHECKS)/abstract_route $(PNR) checks/abstract_route.tcl > $(CHECKS)/abstract_route.log 2>&1 || status=1; \
+	grep -E $(RESULT_LINES) $(CHECKS)/abstract_route.log || { tail -20 $(CHECKS)/abstract_route.log; status=1; }; \
+	exit $$status
 
 # timing models against flat timing at SS and FF, one mode and corner a session
 MODEL_PORTS := $(CHECKS)/model_ports
