@@ -4,7 +4,9 @@ views-1: the top's hand-off views and their two checks
 ``make views`` was run from an empty ``build/views`` on the top-route-8 and
 slice-route-7 databases, with four threads. It wrote the 14 files in 1 min 54 s:
 the GDS, netlist and SPEF copies, the abstract, six models and the two mode SDCs.
-The GDS is byte for byte the ``build/isb_top/final.gds`` that signoff-top-4 judged.
+The GDS is byte for byte ``build/isb_top/final.gds``, the file that
+``signoff/isb_top.toml`` gives sign-off. No GDS hash was kept by signoff-top-4, so
+that it is the same file as in that run rests on the build being unchanged since.
 A second ``make views`` reran nothing.
 
 Abstract
