@@ -47,8 +47,9 @@ Models
 ------
 
 The models were written from the flat hierarchy, one mode and corner a session.
-Each session warned that ``write_timing_model`` leaves out exceptions with ``-to``
-(LPN-0006), which here are the reset bounds to the register pins.
+Each session warned that the model leaves out the exceptions that end at pins,
+which here are the reset bounds to the register pins (the warning is quoted in
+``tools/README.rst``).
 
 The first comparison ran the model side without derates. ``rec_ready``, the one
 output looked at then, came out 35 ps early at its latest end and 29 ps late at its
