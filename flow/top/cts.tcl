@@ -31,57 +31,120 @@ foreach iterm [[$block findNet clk_core] getITerms] {
 }
 set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
 
-# channel taps
-# The channel registers under slice 3 stand 400 um east of the top tree's
-# root. Hung from that tree they came up to 100 ps later than the west
-# region. The registers of each stretch under a slice get a tap of their
-# own, which trunk.tcl feeds from the spine node beside that slice. Until
-# then the tap hangs on clk_core, so that the tree builder gives its net a
-# tree of its own.
-# A clock gate counts where its registers stand, and goes to their centre,
-# since one in the west region clocked send registers 100 um east in the
-# channel from the top tree.
+# zones
+# The clock taps serve zones: the west region on the top tree, and one
+# stretch of the south channel under each slice on a tap of its own, which
+# trunk.tcl feeds from the spine node beside that slice.
 set clock_net [$block findNet clk_core]
 set slice_boxes [lmap slice $slices {$slice getBBox}]
 set channel_top [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
-set sink_places [dict create]
-foreach iterm [$clock_net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set inst [$iterm getInst]
-    set place [$inst getLocation]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
-            expr {[$load getInst] eq $inst ? [continue] : [[$load getInst] getLocation]}
-        }]
-        if {[llength $gated] > 0} {
-            set place [list [expr {[tcl::mathop::+ {*}[lmap xy $gated {lindex $xy 0}]] / [llength $gated]}] \
-                [expr {[tcl::mathop::+ {*}[lmap xy $gated {lindex $xy 1}]] / [llength $gated]}]]
-        }
-    }
-    dict set sink_places $iterm $place
-}
-set channel_taps {}
-set moved_gates 0
+set stretches {}
 foreach box $slice_boxes k {0 1 2 3} {
     set x1 [expr {$k == 0 ? [$box xMin] : ([$box xMin] + [[lindex $slice_boxes [expr {$k - 1}]] xMax]) / 2}]
     set x2 [expr {$k == 3 ? [$box xMax] : ([$box xMax] + [[lindex $slice_boxes [expr {$k + 1}]] xMin]) / 2}]
-    set sinks {}
-    dict for {iterm place} $sink_places {
-        lassign $place x y
-        if {$y < $channel_top && $x >= $x1 && $x < $x2} {
-            lappend sinks $iterm
-            set inst [$iterm getInst]
-            if {[$inst getLocation] ne $place} {
-                $inst setLocation {*}$place
+    lappend stretches [list $x1 $x2]
+}
+proc zone {location} {
+    global stretches channel_top
+    lassign $location x y
+    if {$y < $channel_top} {
+        foreach stretch $stretches k {0 1 2 3} {
+            lassign $stretch x1 x2
+            if {$x >= $x1 && $x < $x2} { return channel$k }
+        }
+    }
+    return top
+}
+proc centre {insts} {
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+# clock gates split by zone
+# The placer spreads the registers behind one gate over up to 240 um (the
+# send registers of a fill stream reach from the west region far into the
+# channel), and a tap balanced on its registers' mean then leaves such a
+# group late or early. A share of a gate's registers in another zone, and
+# farther than gate_reach from the largest share, gets a copy of the gate
+# with the same enable and test enable. Nearer shares, which lie within
+# 40 um where the channel meets the west region, stay on the gate, because
+# copies there only reshaped the top tree and cost 2,700 hold buffers.
+set gate_reach 60.0
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { lappend gates $inst }
+}
+set gate_copies 0
+foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set zones [dict create]
+    foreach load [$gated_net getITerms] {
+        if {[$load getInst] eq $gate} continue
+        dict lappend zones [zone [[$load getInst] getLocation]] $load
+    }
+    if {[dict size $zones] < 2} continue
+    set kept {}
+    dict for {name loads} $zones {
+        if {$kept eq {} || [llength $loads] > [llength [dict get $zones $kept]]} { set kept $name }
+    }
+    lassign [centre [lmap load [dict get $zones $kept] {$load getInst}]] kept_x kept_y
+    dict for {name loads} $zones {
+        if {$name eq $kept} continue
+        lassign [centre [lmap load $loads {$load getInst}]] x y
+        if {abs($x - $kept_x) + abs($y - $kept_y) <= $gate_reach * [$block getDbUnitsPerMicron]} continue
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$name]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block [$gated_net getName]_$name]
+        $net setSigType [$gated_net getSigType]
+        [$copy findITerm GCLK] connect $net
+        foreach load $loads {
+            $load disconnect
+            $load connect $net
+        }
+        $copy setLocation {*}[centre [lmap load $loads {$load getInst}]]
+        $copy setPlacementStatus PLACED
+        incr gate_copies
+        puts [format "gate copy %s: %d registers, %.0f um from the gate's largest share" [$copy getName] [llength $loads] \
+            [expr {double(abs($x - $kept_x) + abs($y - $kept_y)) / [$block getDbUnitsPerMicron]}]]
+    }
+}
+puts "clock gates copied by zone: $gate_copies"
+
+# channel taps
+# Hung from the top tree, the channel registers under slice 3 came up to
+# 100 ps later than the west region. Every gate now has its registers in
+# one zone and goes to their centre, and a gate or register in a stretch
+# moves to that stretch's tap. Until trunk.tcl takes it over, the tap
+# hangs on clk_core, so that the tree builder gives its net a tree of its
+# own.
+set moved_gates 0
+set zone_sinks [dict create]
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set place [zone [$inst getLocation]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gated [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+            expr {[$load getInst] eq $inst ? [continue] : [$load getInst]}
+        }]
+        if {[llength $gated] > 0} {
+            set place [zone [centre $gated]]
+            if {$place ne "top"} {
+                $inst setLocation {*}[centre $gated]
                 incr moved_gates
             }
         }
     }
-    if {[llength $sinks] == 0} continue
-    set xs [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 0}]
-    set ys [lmap iterm $sinks {lindex [[$iterm getInst] getLocation] 1}]
+    dict lappend zone_sinks $place $iterm
+}
+set channel_taps {}
+foreach k {0 1 2 3} {
+    if {![dict exists $zone_sinks channel$k]} continue
+    set sinks [dict get $zone_sinks channel$k]
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clk_tap_channel$k]
-    $tap setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $tap setLocation {*}[centre [lmap iterm $sinks {$iterm getInst}]]
     $tap setPlacementStatus PLACED
     [$tap findITerm A] connect $clock_net
     set tap_net [odb::dbNet_create $block clk_channel$k]
@@ -97,12 +160,19 @@ foreach box $slice_boxes k {0 1 2 3} {
 puts "clock gates moved to their registers: $moved_gates"
 detailed_placement
 
+# The tree builder copied a channel tap into the top tree once, which
+# hung 50 channel registers under slice 2 on the top tree, so the taps
+# are held as they stand while it runs.
+set tap_cells [get_cells [lmap tap $channel_taps {$tap getName}]]
+set_dont_touch $tap_cells
+
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list $clock_buffers \
     -sink_clustering_size 24 \
     -sink_clustering_max_diameter 30 \
     -max_skew $max_tree_skew
+unset_dont_touch $tap_cells
 
 # clk_core trunk
 source flow/top/trunk.tcl
