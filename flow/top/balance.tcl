@@ -1,10 +1,10 @@
 # clk_core trunk balance, after the tree builder has built the top's tree
 # Arrivals are read at SS with the derates off. Pad buffers go in front of
 # the riser buffers until all four slice pins see the latest one's arrival,
-# then in front of the top tree's tap driver until the mean arrival at its
-# registers lies midway between the slice's own earliest and latest ones,
-# which its view gives. Each chain of pads is
-# spread evenly between the cell that feeds it and the cell that it feeds.
+# then in front of each tap driver until the mean arrival at its registers
+# lies midway between the slice's own earliest and latest ones, which its
+# view gives. Each chain of pads is spread evenly between the cell that
+# feeds it and the cell that it feeds.
 
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
@@ -19,21 +19,85 @@ estimate_parasitics -placement
 
 source flow/top/arrivals.tcl
 
+# branches
+# A branch is a riser with its slice pin, or a tap with its registers.
+set slice_pins [lmap slice $slices {$slice findITerm clk_core}]
+set branches {}
+foreach riser $risers pin $slice_pins { lappend branches $riser [list $pin] }
+foreach tap $taps { lappend branches $tap [tap_registers [[$tap findITerm Y] getNet]] }
+
+# global route offsets
+# On placement estimates the top tree's tap came out 37 ps later against
+# the slice pins once routed (top-route-8), more than the trim after
+# routing can take back, and the slice pins' slew came out twice the
+# routed one. A global route rates every branch 8 to 26 ps slower than the
+# extraction, but each within 10 ps of the others. Each branch is
+# therefore measured on a global route of the top, with the upper tree
+# nets on the clock layers as routing puts them, and the pads are counted
+# on the placement estimates plus that branch's offset.
+proc route_offsets {} {
+    global block branches slice_pins clock_layers offsets slice_slew
+    set tree_nets {}
+    set pending [list [$block findNet clk_core]]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set feeds_tree 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master getName] eq "isb_slice"} { set feeds_tree 1 }
+            if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
+            set feeds_tree 1
+            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+        if {$feeds_tree} { lappend tree_nets [$net getName] }
+    }
+    set_net_routing -layers $clock_layers [get_nets $tree_nets]
+
+    set placed [dict create]
+    foreach {load pins} $branches { dict set placed [$load getName] [mean_arrival $pins] }
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+    set offsets [dict create]
+    foreach {load pins} $branches {
+        set key [$load getName]
+        dict set offsets $key [expr {[mean_arrival $pins] - [dict get $placed $key]}]
+    }
+    set slice_slew [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property [sta::db_to_sta_pin $pin] slew_max_rise}]] / [llength $slice_pins]}]
+    estimate_parasitics -placement
+    puts [format "global route offsets: %s ps, slice pin slew %.1f ps" \
+        [join [lmap {key value} $offsets {format "%s %.1f" $key $value}] {, }] $slice_slew]
+}
+proc offset {load} { dict get $::offsets [$load getName] }
+
+set_global_routing_layer_adjustment $signal_layers 0.25
+route_offsets
+
 # pads
-# A new pad is wired in front of the chain's load, and the chain is then
-# spread out again.
+# A new pad is wired in front of the clock input of the chain's load, and
+# the chain is then spread out again.
 set chains [dict create]
+proc clock_input {inst} {
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst findITerm CLK] }
+    return [$inst findITerm A]
+}
 proc add_pad {load} {
     global chains pad_buffer dbu
     set block [ord::get_db_block]
     set key [$load getName]
+    set input [clock_input $load]
     if {![dict exists $chains $key]} {
-        dict set chains $key [list [[[[$load findITerm A] getNet] getFirstOutput] getInst] {}]
+        dict set chains $key [list [[[$input getNet] getFirstOutput] getInst] {}]
     }
     lassign [dict get $chains $key] source pads
     set count [expr {[llength $pads] + 1}]
-    set name clk_trunk_pad_${key}_$count
-    set input [$load findITerm A]
+    if {[string match ICG* [[$load getMaster] getName]]} {
+        set name clk_gate_pad_[regsub -all {[^A-Za-z0-9]+} $key _]_$count
+    } elseif {[regexp {^clk_(trunk|tap)_} $key]} {
+        set name clk_trunk_pad_${key}_$count
+    } else {
+        set name clk_leaf_pad_${key}_$count
+    }
     set net [$input getNet]
     $input disconnect
     set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_buffer] $name]
@@ -90,28 +154,73 @@ proc pad_count {load} {
     expr {[dict exists $chains $key] ? [llength [lindex [dict get $chains $key] 1]] : 0}
 }
 
-# slice pins
-set slice_pins [lmap slice $slices {$slice findITerm clk_core}]
-set start [lmap pin $slice_pins {arrival $pin}]
-set latest [tcl::mathfunc::max {*}$start]
-foreach riser $risers pin $slice_pins {
-    pad_to $riser [list $pin] $latest
+# early clusters
+# The tree builder balances a gated branch only coarsely against the rest
+# of its tree. The west share of the send registers of stream 3 came 40 ps
+# ahead of the top tree's mean once its far registers had gates of their
+# own, and leaves of the tree up to 33 ps. A cluster is the registers
+# behind one clock gate, or behind one leaf buffer of the tree. Gates are
+# taken first and leaves then, and a cluster whose registers come early
+# against their tap's mean by more than half a pad gets pads in front of
+# its clock input.
+set cluster_pads 0
+foreach level {gate leaf} {
+    foreach tap $taps {
+        set tap_pins [tap_registers [[$tap findITerm Y] getNet]]
+        set tap_mean [mean_arrival $tap_pins]
+        set clusters [dict create]
+        foreach pin $tap_pins {
+            set head [[[$pin getNet] getFirstOutput] getInst]
+            if {$level eq "gate"} {
+                while {[regexp {^(BUF|INV|CKINV|HB)} [[$head getMaster] getName]] && $head ne $tap} {
+                    set head [[[[$head findITerm A] getNet] getFirstOutput] getInst]
+                }
+                if {![string match ICG* [[$head getMaster] getName]]} continue
+            } elseif {$head eq $tap || ![regexp {^(BUF|INV|CKINV|HB)} [[$head getMaster] getName]]} {
+                continue
+            }
+            dict lappend clusters $head $pin
+        }
+        dict for {head pins} $clusters {
+            set start [mean_arrival $pins]
+            if {$tap_mean - $start <= $pad_step / 2} continue
+            set mean [pad_to $head $pins $tap_mean]
+            incr cluster_pads [pad_count $head]
+            puts [format "%s %s: %d registers, mean arrival %.1f ps, %.1f before, %d pads, %s mean %.1f ps" \
+                $level [$head getName] [llength $pins] $mean $start [pad_count $head] [$tap getName] $tap_mean]
+        }
+    }
 }
-set slice_arrival [tcl::mathfunc::max {*}[lmap pin $slice_pins {arrival $pin}]]
-puts [format "slice clock pins: %s ps, %s before pads, %s pads" \
-    [join [lmap pin $slice_pins {format %.1f [arrival $pin]}] " "] \
-    [join [lmap value $start {format %.1f $value}] " "] [join [lmap riser $risers {pad_count $riser}] " "]]
+puts "cluster pads: $cluster_pads"
 
-# taps
-set slew [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property [sta::db_to_sta_pin $pin] slew_max_rise}]] / 4}]
-lassign [slice_tree_paths $slice_lib $slew] shortest longest
-set target [expr {$slice_arrival + ($shortest + $longest) / 2}]
-foreach tap $taps {
-    set pins [tap_registers [[$tap findITerm Y] getNet]]
-    set start [mean_arrival $pins]
-    set mean [pad_to $tap $pins $target]
-    puts [format "%s: %d registers, mean arrival %.1f ps, %.1f before pads, %d pads, target %.1f ps" \
-        [$tap getName] [llength $pins] $mean $start [pad_count $tap] $target]
+# rounds
+# The pads change each branch's wires, so the offsets are measured again
+# with the pads in place, and every branch is padded and trimmed once more.
+foreach round {1 2} {
+    if {$round == 2} { route_offsets }
+
+    # slice pins
+    set start [lmap riser $risers pin $slice_pins {expr {[arrival $pin] + [offset $riser]}}]
+    set latest [tcl::mathfunc::max {*}$start]
+    foreach riser $risers pin $slice_pins {
+        pad_to $riser [list $pin] [expr {$latest - [offset $riser]}]
+    }
+    set padded [lmap riser $risers pin $slice_pins {expr {[arrival $pin] + [offset $riser]}}]
+    set slice_arrival [tcl::mathfunc::max {*}$padded]
+    puts [format "round %d, slice clock pins: %s ps, %s before, %s pads" $round \
+        [join [lmap value $padded {format %.1f $value}] " "] \
+        [join [lmap value $start {format %.1f $value}] " "] [join [lmap riser $risers {pad_count $riser}] " "]]
+
+    # taps
+    lassign [slice_tree_paths $slice_lib $slice_slew] shortest longest
+    set target [expr {$slice_arrival + ($shortest + $longest) / 2}]
+    foreach tap $taps {
+        set pins [tap_registers [[$tap findITerm Y] getNet]]
+        set start [expr {[mean_arrival $pins] + [offset $tap]}]
+        set mean [expr {[pad_to $tap $pins [expr {$target - [offset $tap]}]] + [offset $tap]}]
+        puts [format "round %d, %s: %d registers, mean arrival %.1f ps, %.1f before, %d pads, target %.1f ps" \
+            $round [$tap getName] [llength $pins] $mean $start [pad_count $tap] $target]
+    }
 }
 
 set pad_insts {}

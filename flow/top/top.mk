@@ -40,7 +40,7 @@ top-gds: $(TOP)/final.gds
 $(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl $(TOP_STAGE)
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts.stamp
 	$(PNR) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; false)
-	@grep -E "^slice clock pins|^clk_tap" $(TOP)/cts.log
+	@grep -E "^clock gates copied|^channel tap|^global route offsets|^round" $(TOP)/cts.log
 	@cat $(TOP)/reports/cts_summary.txt
 
 $(TOP)/stamps/route.stamp: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE)
