@@ -91,7 +91,12 @@ foreach port [get_ports {ras*_valid}] {
 puts "south channel: $channel_count instances, north margin: $margin_count"
 
 # global placement
-global_placement -timing_driven -density $place_density
+# Further options, the placer's seed among them, come from the make
+# variable TOP_PLACE_OPTIONS.
+set options_file [open $build/place_options.txt]
+set place_options [string trim [read $options_file]]
+close $options_file
+global_placement -timing_driven -density $place_density {*}$place_options
 source flow/top/scan_stitch.tcl
 
 # The regions steer global placement only. The detailed placer fences every

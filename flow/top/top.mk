@@ -6,6 +6,8 @@ SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical f
 
 .PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images
 
+include tools/place.mk
+
 # top layout
 top-place: $(TOP)/place.odb
 
@@ -21,7 +23,14 @@ $(TOP)/stamps/power.stamp: $(TOP)/scan.odb flow/top/power.tcl $(TOP_TRACKS) $(TO
 $(TOP)/power.odb: $(TOP)/stamps/power.stamp
 	$(PNR) flow/top/power.tcl > $(TOP)/power.log 2>&1 || (tail -20 $(TOP)/power.log; false)
 
-$(TOP)/stamps/place.stamp: $(TOP)/power.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+# The placement options are kept in a file that changes only with them, so
+# that the place stamp sees a new seed.
+$(TOP)/place_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_PLACE_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/stamps/place.stamp: $(TOP)/power.odb $(TOP)/place_options.txt flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/stamps/place.stamp
 	$(PNR) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
 	@cat $(TOP)/reports/place_summary.txt
