@@ -199,19 +199,16 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 
 # timing repair
-# Repair runs on a global route, as the balance did. On placement estimates
-# the slice pins read about 22 ps later against the taps, and hold repair
-# put in buffers for a skew that the routed top does not have.
+# Repair runs on placement estimates. On a global route here, as the
+# balance measures, hold repair put in about 750 more buffers on the
+# seed-2 layout, and the top region reached 52.3%.
 set setup_margin 10
 set hold_margin 10
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
-global_route -start_incremental
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -end_incremental
 
 write_db $build/cts.odb
 write_def $build/cts.def
