@@ -4,7 +4,7 @@ TOP_SETTINGS := flow/top/settings.tcl $(FLOW_COMMON) constraints/isb_top.sdc
 TOP_TRACKS := flow/top/held_tracks.tcl flow/rules.tcl
 SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images
+.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images top-clock-report
 
 include tools/place.mk
 
@@ -63,6 +63,12 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/sta
 	$(PNR) flow/top/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
 	@grep -E "^trim:|^eco:|DRT-0199" $(TOP)/finish.log | tail -8
 	@cat $(TOP)/reports/final_summary.txt
+
+# clock sinks of the top by tap and clock gate, on the final top by default
+CLOCK_STAGE ?= final
+top-clock-report: $(TOP)/$(CLOCK_STAGE).odb
+	STAGE=$(CLOCK_STAGE) $(PNR) flow/top/clock_report.tcl > $(TOP)/clock_report.log 2>&1 || (tail -20 $(TOP)/clock_report.log; false)
+	@sed -n 3,15p $(TOP)/reports/$(CLOCK_STAGE)_clock_sinks.rpt
 
 # top GDS
 # As for the slice, the merge runs in the DEF's folder. The slice comes from
