@@ -38,3 +38,6 @@ signoff-slice-6,isb_slice,sign-off,21933,117.2,0.0,10.3,,0,4281,47.0,signoff-sli
 top-route-8,isb_top,finish,,26.2,0.0,12.0,3,0,,51.0,top-route-8.rst
 signoff-top-4,isb_top,sign-off,31384,35.3,0.0,12.6,,0,6910,51.0,signoff-top-4.rst
 leaf-queue-1,isb_slice,RTL simulation,,,,,,,,,leaf-queue-1.rst
+top-clock-1,isb_top,finish,43829,51.9,0.0,15.2,2,0,6993,51.2,top-clock-1.rst
+top-clock-2-base,isb_top,finish,45193,32.3,0.0,14.2,1,0,7073,51.7,top-clock-1.rst
+top-clock-2,isb_top,finish,44882,73.7,0.0,12.2,2,0,7062,51.6,top-clock-1.rst
