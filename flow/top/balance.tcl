@@ -29,12 +29,12 @@ foreach tap $taps { lappend branches $tap [tap_registers [[$tap findITerm Y] get
 # global route offsets
 # On placement estimates the top tree's tap came out 37 ps later against
 # the slice pins once routed (top-route-8), more than the trim after
-# routing can take back, and the slice pins' slew came out twice the
-# routed one. A global route rates every branch 8 to 26 ps slower than the
-# extraction, but each within 10 ps of the others. Each branch is
-# therefore measured on a global route of the top, with the upper tree
-# nets on the clock layers as routing puts them, and the pads are counted
-# on the placement estimates plus that branch's offset.
+# routing can take back. A global route rates every branch 8 to 26 ps
+# slower than the extraction, a spread of 18 ps against 50 ps on placement
+# estimates. Each branch is therefore measured on a global route of the
+# top, with the upper tree nets on the clock layers as routing puts them,
+# and the pads are counted on the placement estimates plus that branch's
+# offset. The slice pins' slew for the tap target is read there too.
 proc route_offsets {} {
     global block branches slice_pins clock_layers offsets slice_slew
     set tree_nets {}

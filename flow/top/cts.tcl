@@ -69,7 +69,8 @@ proc centre {insts} {
 # farther than gate_reach from the largest share, gets a copy of the gate
 # with the same enable and test enable. Nearer shares, which lie within
 # 40 um where the channel meets the west region, stay on the gate, because
-# copies there only reshaped the top tree and cost 2,700 hold buffers.
+# copies there only reshaped the top tree and cost about 2,700 cells of
+# hold repair.
 set gate_reach 60.0
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -114,9 +115,9 @@ puts "clock gates copied by zone: $gate_copies"
 
 # channel taps
 # Hung from the top tree, the channel registers under slice 3 came up to
-# 100 ps later than the west region. Every gate now has its registers in
-# one zone and goes to their centre, and a gate or register in a stretch
-# moves to that stretch's tap. Until trunk.tcl takes it over, the tap
+# 100 ps later than the west region. A gate counts where the centre of its
+# registers lies and goes there, and a gate or register in a stretch moves
+# to that stretch's tap. Until trunk.tcl takes it over, the tap
 # hangs on clk_core, so that the tree builder gives its net a tree of its
 # own.
 set moved_gates 0
