@@ -131,7 +131,8 @@ Failed and unchecked
   inconclusive after 908 s. It paired no register of the two copies and 130 registers
   of the reference, and the final netlist of top-route-8 was not tried for comparison.
 * The sign-off command's slack, clocks and electrical checks pass on top-clock-1
-  (setup +61.4 ps, hold +14.0 ps, ``build/signoff/isb_top-timing``). The whole
-  sign-off, scan shift through the top's chains and the four-state run were not
-  rerun, and the product rules were not run on top-clock-2.
+  (setup +61.4 ps, hold +14.0 ps, ``build/signoff/isb_top-timing``), and so does the
+  scan shift through all 20 top chains (``check-scan-top``, 36,869 flops). The whole
+  sign-off and the four-state run were not rerun, and neither the product rules nor
+  the scan shift were run on top-clock-2.
 * ``signoff/pending`` still gives the top's trunk jogs of top-route-8 (274 jogs).
