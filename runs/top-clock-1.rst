@@ -12,9 +12,9 @@ repository (top-clock-2-base).
 Classes of clock pins
 ---------------------
 
-We read the final top of top-route-8 with the clock report (``make top-clock-report``),
-which lists every clock pin of the top with the tap and the clock gate it hangs on. The pins fall into
-five classes.
+We read the final top of top-route-8 with the clock report
+(``make top-clock-report``), which lists every clock pin of the top with the tap and
+the clock gate it hangs on. The pins fall into five classes.
 
 * Slice registers. Their arrival is the slice pin's plus the slice's own tree, 173 to
   210 ps by its view, and the earliest pin of top-route-8 was one of them
