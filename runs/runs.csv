@@ -40,3 +40,6 @@ signoff-top-4,isb_top,sign-off,31384,35.3,0.0,12.6,,0,6910,51.0,signoff-top-4.rs
 leaf-queue-1,isb_slice,RTL simulation,,,,,,,,,leaf-queue-1.rst
 top-timing-1,isb_top,worst paths,,26.2,0.0,10.4,,,,,top-timing-1.rst
 views-1,isb_top,views,,,,,,,,,views-1.rst
+top-clock-1,isb_top,finish,43829,51.9,0.0,15.2,2,0,6993,51.2,top-clock-1.rst
+top-clock-2-base,isb_top,finish,45193,32.3,0.0,14.2,1,0,7073,51.7,top-clock-1.rst
+top-clock-2,isb_top,finish,44882,73.7,0.0,12.2,2,0,7062,51.6,top-clock-1.rst

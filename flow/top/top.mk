@@ -4,7 +4,9 @@ TOP_SETTINGS := flow/top/settings.tcl $(FLOW_COMMON) constraints/isb_top.sdc
 TOP_TRACKS := flow/top/held_tracks.tcl flow/rules.tcl
 SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images
+.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images top-clock-report
+
+include tools/place.mk
 
 # top layout
 top-place: $(TOP)/place.odb
@@ -21,7 +23,14 @@ $(TOP)/stamps/power.stamp: $(TOP)/scan.odb flow/top/power.tcl $(TOP_TRACKS) $(TO
 $(TOP)/power.odb: $(TOP)/stamps/power.stamp
 	$(PNR) flow/top/power.tcl > $(TOP)/power.log 2>&1 || (tail -20 $(TOP)/power.log; false)
 
-$(TOP)/stamps/place.stamp: $(TOP)/power.odb flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+# The placement options are kept in a file that changes only with them, so
+# that the place stamp sees a new seed.
+$(TOP)/place_options.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_PLACE_OPTIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TOP)/stamps/place.stamp: $(TOP)/power.odb $(TOP)/place_options.txt flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/place.odb $(TOP)/place.def &: $(TOP)/stamps/place.stamp
 	$(PNR) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
 	@cat $(TOP)/reports/place_summary.txt
@@ -40,7 +49,7 @@ top-gds: $(TOP)/final.gds
 $(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl $(TOP_STAGE)
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts.stamp
 	$(PNR) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; false)
-	@grep -E "^slice clock pins|^clk_tap" $(TOP)/cts.log
+	@grep -E "^clock gates copied|^channel tap|^global route offsets|^round" $(TOP)/cts.log
 	@cat $(TOP)/reports/cts_summary.txt
 
 $(TOP)/stamps/route.stamp: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE)
@@ -54,6 +63,12 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/sta
 	$(PNR) flow/top/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
 	@grep -E "^trim:|^eco:|DRT-0199" $(TOP)/finish.log | tail -8
 	@cat $(TOP)/reports/final_summary.txt
+
+# clock sinks of the top by tap and clock gate, on the final top by default
+CLOCK_STAGE ?= final
+top-clock-report: $(TOP)/$(CLOCK_STAGE).odb
+	STAGE=$(CLOCK_STAGE) $(PNR) flow/top/clock_report.tcl > $(TOP)/clock_report.log 2>&1 || (tail -20 $(TOP)/clock_report.log; false)
+	@sed -n 3,15p $(TOP)/reports/$(CLOCK_STAGE)_clock_sinks.rpt
 
 # top GDS
 # As for the slice, the merge runs in the DEF's folder. The slice comes from
