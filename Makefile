@@ -74,7 +74,7 @@ $(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/stamps/cts.stamp
 	$(PNR) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1 || (tail -20 $(SLICE)/cts.log; false)
 	@cat $(SLICE)/reports/cts_summary.txt
 
-$(SLICE)/stamps/route.stamp: $(SLICE)/cts.odb flow/slice/route.tcl flow/trunk_layers.tcl $(SLICE_STAGE)
+$(SLICE)/stamps/route.stamp: $(SLICE)/cts.odb flow/slice/route.tcl flow/trunk_layers.tcl tools/net_layers.tcl $(SLICE_STAGE)
 $(SLICE)/route.odb $(SLICE)/route.spef &: $(SLICE)/stamps/route.stamp
 	$(PNR) flow/slice/route.tcl > $(SLICE)/route.log 2>&1 || (tail -20 $(SLICE)/route.log; false)
 	@grep -E "GRT-9038|DRT-0199" $(SLICE)/route.log | tail -2

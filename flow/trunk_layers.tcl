@@ -1,24 +1,369 @@
-# Clock trunk layers
-# The trunk runs from the clock port through the tree's buffers and inverters.
-# Its nets get the trunk layers as a routing rule of their own, because the
-# clock layer range of set_routing_layers still lets the detailed router jog
-# on lower layers between via stacks.
-set trunk_nets {}
-set pending [list [[ord::get_db_block] findNet clk_core]]
-while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    set feeds_buffer 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        if {![regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
-        set feeds_buffer 1
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend pending [$output getNet]
+# Clock trunk nets and the via stacks at their pins
+
+# trunk nets
+# From each clock port through the tree's buffers and inverters, every net
+# that drives another buffer or inverter, or the clock pin of a hardened
+# block among block_masters. Leaf nets, which reach only registers, memories
+# and clock gates, are left out.
+proc trunk_nets {ports block_masters} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach port $ports {
+        set pending [list [$block findNet $port]]
+        set seen [dict create]
+        while {[llength $pending] > 0} {
+            set pending [lassign $pending net]
+            if {[dict exists $seen $net]} continue
+            dict set seen $net 1
+            set feeds_tree 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set master [[$iterm getInst] getMaster]
+                if {[$master getName] in $block_masters} {
+                    set feeds_tree 1
+                    continue
+                }
+                if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
+                set feeds_tree 1
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+            if {$feeds_tree} { lappend nets $net }
+        }
+    }
+    return $nets
+}
+
+# via stacks
+# Left to itself, the detailed router lands a trunk net's stack wherever the
+# pin's access point and the free tracks above happen to lie, and jogs on the
+# lower layers in between. The stacks are drawn here before it runs, from an
+# M1 shape of each pin up to the lowest trunk layer, each via on the crossing
+# of its two layers' tracks, so that every lower piece lies over a pin of the
+# net within one pitch plus the via enclosure of its layer. The router keeps
+# most of them and joins their tops on the trunk layers. It still reroutes a
+# few and adds its own min-area patches, and a pin with no free stack (under
+# a supply strap, or next to another pin of the net) is left to it.
+
+proc stack_tracks {layer low high} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+        set patterns [$grid getNumGridPatternsX]
+        set pattern getGridPatternX
+    } else {
+        set patterns [$grid getNumGridPatternsY]
+        set pattern getGridPatternY
+    }
+    set tracks {}
+    for {set i 0} {$i < $patterns} {incr i} {
+        lassign [$grid $pattern $i] origin count step
+        set first [expr {max(0, int(ceil(double($low - $origin) / $step)))}]
+        for {set k $first} {$k < $count} {incr k} {
+            set track [expr {$origin + $k * $step}]
+            if {$track > $high} break
+            lappend tracks $track
+        }
+    }
+    lsort -integer -unique $tracks
+}
+
+proc boxes_touch {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
+}
+
+proc via_metal {via layer x y} {
+    foreach box [$via getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+            return [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
+    }
+}
+
+proc placed_box {transform box} {
+    set rect [odb::Rect]
+    $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $transform apply $rect
+    list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+}
+
+# blockages by layer in buckets of 1 um
+proc block_shape {layer box owner} {
+    global stack_blockages
+    lassign $box x1 y1 x2 y2
+    set wide [expr {min($x2 - $x1, $y2 - $y1) > 40}]
+    for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000} {incr i} {
+        for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+            dict lappend stack_blockages "$layer,$i,$j" [list $box $owner $wide]
+        }
+    }
+}
+
+# Supply straps are wider than a wire, and M4 and up keep 0.072 um from them
+# where a wire needs 0.024, so wide shapes get the larger gap there.
+proc shape_free {layer box gap owner} {
+    global stack_blockages
+    lassign $box x1 y1 x2 y2
+    for {set i [expr {($x1 - $gap) / 1000}]} {$i <= ($x2 + $gap) / 1000} {incr i} {
+        for {set j [expr {($y1 - $gap) / 1000}]} {$j <= ($y2 + $gap) / 1000} {incr j} {
+            if {![dict exists $stack_blockages "$layer,$i,$j"]} continue
+            foreach entry [dict get $stack_blockages "$layer,$i,$j"] {
+                lassign $entry other who wide
+                if {$who eq $owner} continue
+                set clearance $gap
+                if {$wide && $layer ni {M1 M2 M3}} { set clearance [expr {max($gap, 80)}] }
+                lassign $other ox1 oy1 ox2 oy2
+                if {$x2 + $clearance > $ox1 && $ox2 + $clearance > $x1 && $y2 + $clearance > $oy1 && $oy2 + $clearance > $y1} { return 0 }
             }
         }
     }
-    if {$feeds_buffer} { lappend trunk_nets [$net getName] }
+    return 1
 }
-puts "clock trunk nets on $clock_layers: [llength $trunk_nets]"
-set_net_routing -layers $clock_layers [get_nets $trunk_nets]
+
+proc stack_allowance {layer} {
+    set enclosure 0
+    foreach via [[ord::get_db_tech] getVias] {
+        set metal {}
+        set cut {}
+        foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $layer} { set metal $box }
+            if {[[$box getTechLayer] getType] eq "CUT"} { set cut $box }
+        }
+        if {$metal eq "" || $cut eq ""} continue
+        set enclosure [expr {max($enclosure, ([$metal dx] - [$cut dx]) / 2, ([$metal dy] - [$cut dy]) / 2)}]
+    }
+    expr {[$layer getPitch] + $enclosure}
+}
+
+# The stack climbs one via at a time. The via onto the next layer moves along
+# the current layer to a track of the next one, and the piece it leaves on
+# the current layer (both via pads and the jog) must lie over a pin of the
+# net and stay within the allowance, less 4 nm for the router's patches.
+proc extend_stack {points index net pins cost} {
+    global stack_layers stack_vias stack_gaps stack_allowances
+    set layer [lindex $stack_layers $index]
+    set below [lindex $stack_layers [expr {$index - 1}]]
+    set last_via [lindex $stack_vias [expr {$index - 1}]]
+    lassign [lindex $points end] px py
+    if {![shape_free [$below getName] [via_metal $last_via $below $px $py] [lindex $stack_gaps [expr {$index - 1}]] $net]} { return "" }
+    if {![shape_free [$layer getName] [via_metal $last_via $layer $px $py] [lindex $stack_gaps $index] $net]} { return "" }
+    if {$index == [llength $stack_vias]} { return [list $cost $points] }
+
+    set via [lindex $stack_vias $index]
+    set above [lindex $stack_layers [expr {$index + 1}]]
+    set reach [$layer getPitch]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set steps [lmap x [stack_tracks $above [expr {$px - $reach}] [expr {$px + $reach}]] {list $x $py}]
+    } else {
+        set steps [lmap y [stack_tracks $above [expr {$py - $reach}] [expr {$py + $reach}]] {list $px $y}]
+    }
+    set half [expr {[$layer getWidth] / 2}]
+    set best {}
+    set best_cost 1e18
+    foreach point $steps {
+        lassign $point x y
+        lassign [via_metal $last_via $layer $px $py] ax1 ay1 ax2 ay2
+        lassign [via_metal $via $layer $x $y] bx1 by1 bx2 by2
+        set piece [list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+        lassign $piece x1 y1 x2 y2
+        if {max($x2 - $x1, $y2 - $y1) - [$layer getWidth] > [lindex $stack_allowances $index] - 4} continue
+        set over 0
+        foreach pin $pins {
+            lassign $pin level box
+            if {$level <= $index + 1 && [boxes_touch $piece $box]} { set over 1; break }
+        }
+        if {!$over} continue
+        set jog [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
+        if {![shape_free [$layer getName] $jog [lindex $stack_gaps $index] $net]} continue
+        set result [extend_stack [concat $points [list $point]] [expr {$index + 1}] $net $pins \
+            [expr {$cost + abs($x - $px) + abs($y - $py)}]]
+        if {$result eq "" || [lindex $result 0] >= $best_cost} continue
+        lassign $result best_cost best
+    }
+    if {$best eq ""} { return "" }
+    list $best_cost $best
+}
+
+# The first via sits inside one M1 shape of the pin, on an M2 track and on
+# an M1 track where the shape holds one.
+proc pin_stack {rect net pins} {
+    global stack_layers stack_vias
+    lassign $rect rx1 ry1 rx2 ry2
+    set m1 [lindex $stack_layers 0]
+    lassign [via_metal [lindex $stack_vias 0] $m1 0 0] px1 py1 px2 py2
+    set xs [stack_tracks $m1 [expr {$rx1 - $px1}] [expr {$rx2 - $px2}]]
+    if {[llength $xs] == 0 && $rx2 - $rx1 >= $px2 - $px1} { set xs [list [expr {($rx1 + $rx2) / 2}]] }
+    set ys [stack_tracks [lindex $stack_layers 1] [expr {$ry1 - $py1}] [expr {$ry2 - $py2}]]
+    set best {}
+    set best_cost 1e18
+    foreach x $xs {
+        foreach y $ys {
+            set result [extend_stack [list [list $x $y]] 1 $net $pins 0]
+            if {$result eq "" || [lindex $result 0] >= $best_cost} continue
+            lassign $result best_cost best
+        }
+    }
+    if {$best eq ""} { return "" }
+    list $best_cost $best
+}
+
+proc draw_trunk_stacks {nets top_layer} {
+    global stack_blockages stack_layers stack_vias stack_gaps stack_allowances
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+    set stack_layers {}
+    for {set level 1} {$level <= $top_level} {incr level} { lappend stack_layers [$tech findRoutingLayer $level] }
+    set stack_vias {}
+    foreach lower [lrange $stack_layers 0 end-1] upper [lrange $stack_layers 1 end] {
+        lappend stack_vias [$tech findVia "VIA[string index [$lower getName] 1][string index [$upper getName] 1]"]
+    }
+    set stack_gaps [lmap layer $stack_layers {expr {[$layer getSpacing] + 14}}]
+    set stack_allowances [lmap layer $stack_layers {stack_allowance $layer}]
+
+    # supplies and blockages
+    set stack_blockages [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lassign [$box getViaXY] x y
+                    foreach metal [$via getBoxes] {
+                        set layer [$metal getTechLayer]
+                        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+                        block_shape [$layer getName] [list [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
+                            [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]] supply
+                    }
+                } elseif {[[$box getTechLayer] getRoutingLevel] <= $top_level} {
+                    block_shape [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] supply
+                }
+            }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+        block_shape [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] blockage
+    }
+
+    # pins and obstructions of the cells around trunk pins, and of every macro
+    set near [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            for {set i [expr {([$box xMin] - 2000) / 1000}]} {$i <= ([$box xMax] + 2000) / 1000} {incr i} {
+                for {set j [expr {([$box yMin] - 2000) / 1000}]} {$j <= ([$box yMax] + 2000) / 1000} {incr j} {
+                    dict set near "$i,$j" 1
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {![[$inst getMaster] isBlock] && ![dict exists $near "[expr {[$box xMin] / 1000}],[expr {[$box yMin] / 1000}]"]} continue
+        set transform [$inst getTransform]
+        foreach iterm [$inst getITerms] {
+            set owner [$iterm getNet]
+            if {$owner eq "NULL"} { set owner "[$inst getName]/[[$iterm getMTerm] getName]" }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+                    block_shape [$layer getName] [placed_box $transform $shape] $owner
+                }
+            }
+        }
+        foreach shape [[$inst getMaster] getObstructions] {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+            block_shape [$layer getName] [placed_box $transform $shape] [$inst getName]
+        }
+    }
+
+    # one stack for each cell pin below the top layer
+    set drawn 0
+    set missed {}
+    foreach net $nets {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set transform [[$iterm getInst] getTransform]
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    lappend pins [list [$layer getRoutingLevel] [placed_box $transform $shape] $iterm]
+                }
+            }
+        }
+        set stacks {}
+        foreach iterm [$net getITerms] {
+            set best {}
+            set best_cost 1e18
+            set lowest 99
+            foreach pin $pins {
+                lassign $pin level box owner
+                if {$owner ne $iterm} continue
+                set lowest [expr {min($lowest, $level)}]
+                if {$level != 1} continue
+                set result [pin_stack $box $net $pins]
+                if {$result eq "" || [lindex $result 0] >= $best_cost} continue
+                lassign $result best_cost best
+            }
+            if {$lowest >= $top_level} continue
+            if {$best eq ""} {
+                lappend missed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            lappend stacks $best
+            incr drawn
+            # later stacks keep clear of this one
+            set index 0
+            set previous {}
+            foreach point $best {
+                set via [lindex $stack_vias $index]
+                foreach layer [lrange $stack_layers $index [expr {$index + 1}]] {
+                    block_shape [$layer getName] [via_metal $via $layer {*}$point] $net
+                }
+                if {$previous ne ""} {
+                    set layer [lindex $stack_layers $index]
+                    set half [expr {[$layer getWidth] / 2}]
+                    lassign $previous px py
+                    lassign $point x y
+                    block_shape [$layer getName] [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
+                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]] $net
+                }
+                set previous $point
+                incr index
+            }
+        }
+        if {[llength $stacks] == 0} continue
+
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { set wire [odb::dbWire_create $net] }
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        foreach points $stacks {
+            lassign [lindex $points 0] x y
+            $encoder newPath [lindex $stack_layers 0] ROUTED
+            $encoder addPoint $x $y
+            foreach point $points via $stack_vias {
+                lassign $point via_x via_y
+                if {$via_x != $x || $via_y != $y} { $encoder addPoint $via_x $via_y }
+                set x $via_x
+                set y $via_y
+                $encoder addTechVia $via
+            }
+        }
+        $encoder end
+    }
+    puts "trunk via stacks drawn up to $top_layer: $drawn, pins left to the router: [llength $missed]"
+    if {[llength $missed] > 0} { puts "  [join $missed { }]" }
+}

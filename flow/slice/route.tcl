@@ -10,6 +10,15 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 source flow/rules.tcl
 source flow/trunk_layers.tcl
+source tools/net_layers.tcl
+
+# trunk layers
+# The clock layer range of set_routing_layers still lets the detailed router
+# jog on lower layers between via stacks, so the trunk nets get M5 and M6 as
+# a rule of their own.
+set trunk [trunk_nets {clk_core} {}]
+puts "clock trunk nets on $clock_layers: [llength $trunk]"
+keep_net_layers $clock_layers [get_nets [lmap net $trunk {$net getName}]]
 
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
@@ -29,6 +38,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # detailed routing
+draw_trunk_stacks [trunk_nets {clk_core} {}] [lindex [split $clock_layers -] 0]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -bottom_routing_layer $bottom_layer \

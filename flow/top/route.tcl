@@ -13,39 +13,14 @@ source flow/top/held_tracks.tcl
 source flow/rules.tcl
 
 # trunk layers
-# The request does not travel with the database, so the trunk is found again:
-# from each clock port through the buffers and inverters of its tree, every
-# net that feeds another buffer or inverter, a slice's clock pin among them.
+# The request does not travel with the database, so the trunk is found again.
 # That is the spliced clk_core trunk with its pads and the upper levels of
-# the tree builder's trees. Leaf nets, which reach only registers, memories
-# and clock gates, route on the signal layers.
-set block [ord::get_db_block]
-set trunk_nets {}
-foreach port {clk_core pclk} {
-    set pending [list [$block findNet $port]]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        set feeds_tree 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master getName] eq "isb_slice"} {
-                set feeds_tree 1
-                continue
-            }
-            if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
-            set feeds_tree 1
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
-        if {$feeds_tree} { lappend trunk_nets [$net getName] }
-    }
-}
-puts "clock trunk nets on $clock_layers: [llength $trunk_nets]"
-set_net_routing -layers $clock_layers [get_nets $trunk_nets]
+# the tree builder's trees for clk_core and pclk.
+source flow/trunk_layers.tcl
+source tools/net_layers.tcl
+set trunk [trunk_nets {clk_core pclk} {isb_slice}]
+puts "clock trunk nets on $clock_layers: [llength $trunk]"
+keep_net_layers $clock_layers [get_nets [lmap net $trunk {$net getName}]]
 
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
@@ -89,6 +64,7 @@ check_placement -verbose
 global_route -end_incremental
 
 # detailed routing
+draw_trunk_stacks [trunk_nets {clk_core pclk} {isb_slice}] [lindex [split $clock_layers -] 0]
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -bottom_routing_layer $bottom_layer \

@@ -37,13 +37,13 @@ top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.def
 top-gds: $(TOP)/final.gds
 
-$(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl $(TOP_STAGE)
+$(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl tools/net_layers.tcl $(TOP_STAGE)
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts.stamp
 	$(PNR) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; false)
 	@grep -E "^slice clock pins|^clk_tap" $(TOP)/cts.log
 	@cat $(TOP)/reports/cts_summary.txt
 
-$(TOP)/stamps/route.stamp: $(TOP)/cts.odb flow/top/route.tcl $(TOP_STAGE)
+$(TOP)/stamps/route.stamp: $(TOP)/cts.odb flow/top/route.tcl flow/trunk_layers.tcl tools/net_layers.tcl $(TOP_STAGE)
 $(TOP)/route.odb $(TOP)/route.spef &: $(TOP)/stamps/route.stamp
 	$(PNR) flow/top/route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; false)
 	@grep -E "^global route overflow|DRT-0199" $(TOP)/route.log | tail -2

@@ -94,4 +94,5 @@ foreach tap $channel_taps {
 
 set trunk_insts [concat [list $root] $spine $risers]
 set trunk_nets [concat [list $port_net] [lmap inst $trunk_insts {output_net $inst}]]
-set_net_routing -layers $clock_layers [get_nets [lmap net $trunk_nets {$net getName}]]
+source tools/net_layers.tcl
+keep_net_layers $clock_layers [get_nets [lmap net $trunk_nets {$net getName}]]
