@@ -45,8 +45,9 @@ proc trunk_nets {ports block_masters} {
 # of its two layers' tracks, so that every lower piece lies over a pin of the
 # net within one pitch plus the via enclosure of its layer. The router keeps
 # most of them and joins their tops on the trunk layers. It still reroutes a
-# few and adds its own min-area patches, and a pin with no free stack (under
-# a supply strap, or next to another pin of the net) is left to it.
+# few and adds its own min-area patches. A pin that has no free stack even
+# after clear_trunk_pins has moved its cell is left to the router.
+# Sizes and gaps are in database units, which are nanometres in the kit.
 
 proc stack_tracks {layer low high} {
     set grid [[ord::get_db_block] findTrackGrid $layer]
@@ -92,13 +93,13 @@ proc placed_box {transform box} {
 }
 
 # blockages by layer in buckets of 1 um
-proc block_shape {layer box owner} {
+proc block_shape {layer box owner {inst {}}} {
     global stack_blockages
     lassign $box x1 y1 x2 y2
     set wide [expr {min($x2 - $x1, $y2 - $y1) > 40}]
     for {set i [expr {$x1 / 1000}]} {$i <= $x2 / 1000} {incr i} {
         for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
-            dict lappend stack_blockages "$layer,$i,$j" [list $box $owner $wide]
+            dict lappend stack_blockages "$layer,$i,$j" [list $box $owner $wide $inst]
         }
     }
 }
@@ -112,8 +113,8 @@ proc shape_free {layer box gap owner} {
         for {set j [expr {($y1 - $gap) / 1000}]} {$j <= ($y2 + $gap) / 1000} {incr j} {
             if {![dict exists $stack_blockages "$layer,$i,$j"]} continue
             foreach entry [dict get $stack_blockages "$layer,$i,$j"] {
-                lassign $entry other who wide
-                if {$who eq $owner} continue
+                lassign $entry other who wide inst
+                if {$who eq $owner || ($inst ne "" && $inst eq $::stack_moving)} continue
                 set clearance $gap
                 if {$wide && $layer ni {M1 M2 M3}} { set clearance [expr {max($gap, 80)}] }
                 lassign $other ox1 oy1 ox2 oy2
@@ -179,13 +180,39 @@ proc extend_stack {points index net pins cost} {
         if {!$over} continue
         set jog [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
         if {![shape_free [$layer getName] $jog [lindex $stack_gaps $index] $net]} continue
+        set penalty [expr {[patch_safe $layer $piece $index $pins] ? 0 : 1000}]
         set result [extend_stack [concat $points [list $point]] [expr {$index + 1}] $net $pins \
-            [expr {$cost + abs($x - $px) + abs($y - $py)}]]
+            [expr {$cost + abs($x - $px) + abs($y - $py) + $penalty}]]
         if {$result eq "" || [lindex $result 0] >= $best_cost} continue
         lassign $result best_cost best
     }
     if {$best eq ""} { return "" }
     list $best_cost $best
+}
+
+# Metal short of its layer's minimum area gets a patch from the router at
+# one end, which counts as a piece of its own where it misses the pin. A
+# stack whose metal has a pin under both ends, or needs no patch, is
+# preferred.
+proc patch_safe {layer piece index pins} {
+    set width [$layer getWidth]
+    set along [expr {[$layer getDirection] eq "HORIZONTAL" ? 0 : 1}]
+    set low [lindex $piece $along]
+    set high [lindex $piece [expr {$along + 2}]]
+    set short [expr {int(ceil(double([$layer getArea]) / $width)) + 1 - ($high - $low)}]
+    if {$short <= 0} { return 1 }
+    foreach ends [list [list [expr {$low - $short}] [expr {$low + 12}]] [list [expr {$high - 12}] [expr {$high + $short}]]] {
+        set box $piece
+        lset box $along [lindex $ends 0]
+        lset box [expr {$along + 2}] [lindex $ends 1]
+        set over 0
+        foreach pin $pins {
+            lassign $pin level pin_box
+            if {$level <= $index + 1 && [boxes_touch $box $pin_box]} { set over 1; break }
+        }
+        if {!$over} { return 0 }
+    }
+    return 1
 }
 
 # The first via sits inside one M1 shape of the pin, on an M2 track and on
@@ -211,11 +238,12 @@ proc pin_stack {rect net pins} {
     list $best_cost $best
 }
 
-proc draw_trunk_stacks {nets top_layer} {
-    global stack_blockages stack_layers stack_vias stack_gaps stack_allowances
+proc stack_setup {nets top_layer} {
+    global stack_blockages stack_layers stack_vias stack_gaps stack_allowances stack_top_level
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+    set stack_top_level $top_level
     set stack_layers {}
     for {set level 1} {$level <= $top_level} {incr level} { lappend stack_layers [$tech findRoutingLayer $level] }
     set stack_vias {}
@@ -227,6 +255,7 @@ proc draw_trunk_stacks {nets top_layer} {
 
     # supplies and blockages
     set stack_blockages [dict create]
+    set ::stack_moving {}
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND}} continue
         foreach swire [$net getSWires] {
@@ -277,47 +306,67 @@ proc draw_trunk_stacks {nets top_layer} {
                 foreach shape [$mpin getGeometry] {
                     set layer [$shape getTechLayer]
                     if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
-                    block_shape [$layer getName] [placed_box $transform $shape] $owner
+                    block_shape [$layer getName] [placed_box $transform $shape] $owner $inst
                 }
             }
         }
         foreach shape [[$inst getMaster] getObstructions] {
             set layer [$shape getTechLayer]
             if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
-            block_shape [$layer getName] [placed_box $transform $shape] [$inst getName]
+            block_shape [$layer getName] [placed_box $transform $shape] [$inst getName] $inst
         }
     }
+}
+
+# pin shapes of a net as {level box iterm}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set transform [[$iterm getInst] getTransform]
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                lappend pins [list [$layer getRoutingLevel] [placed_box $transform $shape] $iterm]
+            }
+        }
+    }
+    return $pins
+}
+
+# the cheapest stack of one pin, "" if it has none, or "above" for a pin
+# on the trunk layers
+proc pin_best_stack {iterm net pins} {
+    global stack_top_level
+    set best {}
+    set best_cost 1e18
+    set lowest 99
+    foreach pin $pins {
+        lassign $pin level box owner
+        if {$owner ne $iterm} continue
+        set lowest [expr {min($lowest, $level)}]
+        if {$level != 1} continue
+        set result [pin_stack $box $net $pins]
+        if {$result eq "" || [lindex $result 0] >= $best_cost} continue
+        lassign $result best_cost best
+    }
+    if {$lowest >= $stack_top_level} { return above }
+    return $best
+}
+
+proc draw_trunk_stacks {nets top_layer} {
+    global stack_layers stack_vias
+    stack_setup $nets $top_layer
 
     # one stack for each cell pin below the top layer
     set drawn 0
     set missed {}
     foreach net $nets {
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set transform [[$iterm getInst] getTransform]
-            foreach mpin [[$iterm getMTerm] getMPins] {
-                foreach shape [$mpin getGeometry] {
-                    set layer [$shape getTechLayer]
-                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
-                    lappend pins [list [$layer getRoutingLevel] [placed_box $transform $shape] $iterm]
-                }
-            }
-        }
+        set pins [net_pins $net]
         set stacks {}
         foreach iterm [$net getITerms] {
-            set best {}
-            set best_cost 1e18
-            set lowest 99
-            foreach pin $pins {
-                lassign $pin level box owner
-                if {$owner ne $iterm} continue
-                set lowest [expr {min($lowest, $level)}]
-                if {$level != 1} continue
-                set result [pin_stack $box $net $pins]
-                if {$result eq "" || [lindex $result 0] >= $best_cost} continue
-                lassign $result best_cost best
-            }
-            if {$lowest >= $top_level} continue
+            set best [pin_best_stack $iterm $net $pins]
+            if {$best eq "above"} continue
             if {$best eq ""} {
                 lappend missed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
                 continue
@@ -366,4 +415,115 @@ proc draw_trunk_stacks {nets top_layer} {
     }
     puts "trunk via stacks drawn up to $top_layer: $drawn, pins left to the router: [llength $missed]"
     if {[llength $missed] > 0} { puts "  [join $missed { }]" }
+}
+
+# trunk pin placement
+# A pin under a supply strap, or right beside another pin of its net, has no
+# straight stack, and the router then steps on the lower layers to a free
+# track or joins the two pins below the trunk. Such a cell moves along its
+# row to the nearest sites, clear of fixed cells and other trunk cells, where
+# each of its trunk pins has a stack and keeps 0.5 um from the net's other
+# pins. It is held there (FIRM), and the placer then moves the cells around
+# it.
+proc trunk_pins_clear {inst terms} {
+    foreach term $terms {
+        lassign $term iterm net
+        set pins [net_pins $net]
+        if {[pin_best_stack $iterm $net $pins] eq ""} { return 0 }
+        set box [$iterm getBBox]
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            set other_box [$other getBBox]
+            set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
+            set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
+            if {max($dx, $dy) < 500} { return 0 }
+        }
+    }
+    return 1
+}
+
+proc clear_trunk_pins {nets top_layer padded_masters} {
+    stack_setup $nets $top_layer
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set terms [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            dict lappend terms [$iterm getInst] [list $iterm $net]
+        }
+    }
+
+    # cells by 1 um bucket, for the free-site test
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set i [expr {[$box xMin] / 1000}]} {$i <= [$box xMax] / 1000} {incr i} {
+            for {set j [expr {[$box yMin] / 1000}]} {$j <= [$box yMax] / 1000} {incr j} {
+                dict lappend cells "$i,$j" $inst
+            }
+        }
+    }
+    set rows {}
+    foreach row [$block getRows] { lappend rows [$row getBBox] }
+
+    set moved {}
+    set stuck {}
+    dict for {inst inst_terms} $terms {
+        if {[trunk_pins_clear $inst $inst_terms]} continue
+        set ::stack_moving $inst
+        set status [$inst getPlacementStatus]
+        if {$status eq "FIXED"} continue
+        $inst setPlacementStatus PLACED
+        set box [$inst getBBox]
+        lassign [$inst getLocation] x0 y0
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set padded [expr {[[$inst getMaster] getName] in $padded_masters}]
+        set found 0
+        foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+            set x1 [expr {[$box xMin] + $k * $site}]
+            set x2 [expr {$x1 + $width}]
+            set inside 0
+            foreach row $rows {
+                if {[$row yMin] == [$box yMin] && [$row xMin] <= $x1 && $x2 <= [$row xMax]} { set inside 1; break }
+            }
+            if {!$inside} continue
+            set free 1
+            for {set i [expr {($x1 - $site) / 1000}]} {$free && $i <= ($x2 + $site) / 1000} {incr i} {
+                if {![dict exists $cells "$i,[expr {[$box yMin] / 1000}]"] && ![dict exists $cells "$i,[expr {([$box yMax] - 1) / 1000}]"]} continue
+                foreach key [list "$i,[expr {[$box yMin] / 1000}]" "$i,[expr {([$box yMax] - 1) / 1000}]"] {
+                    if {![dict exists $cells $key]} continue
+                    foreach other [dict get $cells $key] {
+                        if {$other eq $inst} continue
+                        if {[$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER} && ![[$other getMaster] isBlock] && ![dict exists $terms $other]} continue
+                        set other_box [$other getBBox]
+                        if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+                        set gap [expr {($padded || [[$other getMaster] getName] in $padded_masters) ? $site : 0}]
+                        if {$x1 < [$other_box xMax] + $gap && [$other_box xMin] < $x2 + $gap} { set free 0; break }
+                    }
+                    if {!$free} break
+                }
+            }
+            if {!$free} continue
+            $inst setLocation [expr {$x0 + $k * $site}] $y0
+            if {[trunk_pins_clear $inst $inst_terms]} { set found 1; break }
+            $inst setLocation $x0 $y0
+        }
+        set ::stack_moving {}
+        if {$found} {
+            $inst setPlacementStatus FIRM
+            lappend moved [$inst getName]
+            set box [$inst getBBox]
+            for {set i [expr {[$box xMin] / 1000}]} {$i <= [$box xMax] / 1000} {incr i} {
+                for {set j [expr {[$box yMin] / 1000}]} {$j <= [$box yMax] / 1000} {incr j} {
+                    dict lappend cells "$i,$j" $inst
+                }
+            }
+        } else {
+            $inst setPlacementStatus $status
+            lappend stuck [$inst getName]
+        }
+    }
+    puts "trunk cells moved to clear their pins: [llength $moved], left in place: [llength $stuck]"
+    if {[llength $stuck] > 0} { puts "  [join $stuck { }]" }
 }

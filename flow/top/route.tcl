@@ -60,6 +60,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+clear_trunk_pins $trunk [lindex [split $clock_layers -] 0] $padded_masters
+detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
