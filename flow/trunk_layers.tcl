@@ -190,10 +190,10 @@ proc extend_stack {points index net pins cost} {
     list $best_cost $best
 }
 
-# Metal short of its layer's minimum area gets a patch from the router at
-# one end, which counts as a piece of its own where it misses the pin. A
-# stack whose metal has a pin under both ends, or needs no patch, is
-# preferred.
+# Metal short of its layer's minimum area gets a patch from the router, a
+# rectangle over the last 12 nm of one end, which counts as a piece of its
+# own where it misses the pin. A stack whose metal has a pin under both ends,
+# or needs no patch, is preferred.
 proc patch_safe {layer piece index pins} {
     set width [$layer getWidth]
     set along [expr {[$layer getDirection] eq "HORIZONTAL" ? 0 : 1}]
@@ -201,7 +201,7 @@ proc patch_safe {layer piece index pins} {
     set high [lindex $piece [expr {$along + 2}]]
     set short [expr {int(ceil(double([$layer getArea]) / $width)) + 1 - ($high - $low)}]
     if {$short <= 0} { return 1 }
-    foreach ends [list [list [expr {$low - $short}] [expr {$low + 12}]] [list [expr {$high - 12}] [expr {$high + $short}]]] {
+    foreach ends [list [list [expr {$low - 2}] [expr {$low + 12}]] [list [expr {$high - 12}] [expr {$high + 2}]]] {
         set box $piece
         lset box $along [lindex $ends 0]
         lset box [expr {$along + 2}] [lindex $ends 1]
@@ -350,6 +350,7 @@ proc pin_best_stack {iterm net pins} {
         if {$result eq "" || [lindex $result 0] >= $best_cost} continue
         lassign $result best_cost best
     }
+    set ::stack_cost $best_cost
     if {$lowest >= $stack_top_level} { return above }
     return $best
 }
@@ -420,16 +421,20 @@ proc draw_trunk_stacks {nets top_layer} {
 # trunk pin placement
 # A pin under a supply strap, or right beside another pin of its net, has no
 # straight stack, and the router then steps on the lower layers to a free
-# track or joins the two pins below the trunk. Such a cell moves along its
-# row to the nearest sites, clear of fixed cells and other trunk cells, where
-# each of its trunk pins has a stack and keeps 0.5 um from the net's other
-# pins. It is held there (FIRM), and the placer then moves the cells around
-# it.
-proc trunk_pins_clear {inst terms} {
+# track or joins the two pins below the trunk. A pin whose metal only just
+# misses the tracks above gets a stack that leaves router patches beside it.
+# Such a cell moves along its row, up to 16 sites, to the nearest place clear
+# of fixed and other trunk cells where each of its trunk pins has a stack
+# without that risk (or, failing that, any stack) and keeps 0.5 um from the
+# net's other pins. It is held there (FIRM), and the placer then moves the
+# cells around it.
+proc trunk_pins_clear {inst terms strict} {
     foreach term $terms {
         lassign $term iterm net
         set pins [net_pins $net]
-        if {[pin_best_stack $iterm $net $pins] eq ""} { return 0 }
+        set stack [pin_best_stack $iterm $net $pins]
+        if {$stack eq ""} { return 0 }
+        if {$strict && $stack ne "above" && $::stack_cost >= 1000} { return 0 }
         set box [$iterm getBBox]
         foreach other [$net getITerms] {
             if {[$other getInst] eq $inst} continue
@@ -470,17 +475,26 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
     set moved {}
     set stuck {}
     dict for {inst inst_terms} $terms {
-        if {[trunk_pins_clear $inst $inst_terms]} continue
-        set ::stack_moving $inst
+        if {[trunk_pins_clear $inst $inst_terms 1]} continue
         set status [$inst getPlacementStatus]
         if {$status eq "FIXED"} continue
+        set usable [trunk_pins_clear $inst $inst_terms 0]
+        set ::stack_moving $inst
         $inst setPlacementStatus PLACED
         set box [$inst getBBox]
         lassign [$inst getLocation] x0 y0
         set width [expr {[$box xMax] - [$box xMin]}]
         set padded [expr {[[$inst getMaster] getName] in $padded_masters}]
         set found 0
-        foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+        set tries {}
+        foreach strict {1 0} {
+            if {!$strict && $usable} break
+            foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+                lappend tries [list $strict $k]
+            }
+        }
+        foreach try $tries {
+            lassign $try strict k
             set x1 [expr {[$box xMin] + $k * $site}]
             set x2 [expr {$x1 + $width}]
             set inside 0
@@ -490,7 +504,6 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
             if {!$inside} continue
             set free 1
             for {set i [expr {($x1 - $site) / 1000}]} {$free && $i <= ($x2 + $site) / 1000} {incr i} {
-                if {![dict exists $cells "$i,[expr {[$box yMin] / 1000}]"] && ![dict exists $cells "$i,[expr {([$box yMax] - 1) / 1000}]"]} continue
                 foreach key [list "$i,[expr {[$box yMin] / 1000}]" "$i,[expr {([$box yMax] - 1) / 1000}]"] {
                     if {![dict exists $cells $key]} continue
                     foreach other [dict get $cells $key] {
@@ -506,10 +519,14 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
             }
             if {!$free} continue
             $inst setLocation [expr {$x0 + $k * $site}] $y0
-            if {[trunk_pins_clear $inst $inst_terms]} { set found 1; break }
+            if {[trunk_pins_clear $inst $inst_terms $strict]} { set found 1; break }
             $inst setLocation $x0 $y0
         }
         set ::stack_moving {}
+        if {!$found && $usable} {
+            $inst setPlacementStatus $status
+            continue
+        }
         if {$found} {
             $inst setPlacementStatus FIRM
             lappend moved [$inst getName]
@@ -524,6 +541,6 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
             lappend stuck [$inst getName]
         }
     }
-    puts "trunk cells moved to clear their pins: [llength $moved], left in place: [llength $stuck]"
+    puts "trunk cells moved to clear their pins: [llength $moved], left without a stack: [llength $stuck]"
     if {[llength $stuck] > 0} { puts "  [join $stuck { }]" }
 }
