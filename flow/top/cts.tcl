@@ -203,7 +203,11 @@ unset_case_analysis [get_ports scan_en]
 # Repair runs on placement estimates. On a global route here, as the
 # balance measures, hold repair put in about 750 more buffers on the
 # seed-2 layout, and the top region reached 52.3%.
-set setup_margin 10
+# Setup is repaired to 60 ps. The allocator's adder paths lose about 38 ps
+# at sign-off to the 5% derate on clock branches that launch and capture do
+# not share, and repair leaves every path above its margin alone
+# (run top-timing-1).
+set setup_margin 60
 set hold_margin 10
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -53,7 +53,7 @@ close $report
 puts "global route overflow: $overflow gcell edges, $channel_overflow in the south channel"
 
 # timing repair on the global routes
-set setup_margin 10
+set setup_margin 60
 set hold_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
