@@ -253,7 +253,7 @@ TOP_CLOCKS := tree
 endif
 FLAT_INPUTS := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) SLICE_NETLIST=$(SLICE_NETLIST) \
 	SLICE_SPEF=$(SLICE_SPEF) TOP_CLOCKS=$(TOP_CLOCKS)
-LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-cell-mix
+LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-cell-mix check-gate-copies
 VIEW_CHECKS := check-abstract check-models
 TOP_ABSTRACT ?= $(VIEWS)/isb_top.lef
 MODEL_VIEWS ?= $(VIEWS)
@@ -323,6 +323,13 @@ check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 		ODB=$$odb LEVEL=$$level SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $(CHECKS)/cell_mix_$$level.log 2>&1 || status=1; \
 		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
 	done; exit $$status
+
+# copies of the top's clock gates against their gates
+check-gate-copies: $(TOP_FINAL)
+	@mkdir -p $(CHECKS)
+	ODB=$< $(PNR) checks/gate_copies.tcl > $(CHECKS)/gate_copies.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES)"|^gate copies found" $(CHECKS)/gate_copies.log || tail -20 $(CHECKS)/gate_copies.log; \
+		exit $$status
 
 # the top's abstract against the routed top, and two nets routed across it
 check-abstract: $(TOP_FINAL) $(TOP_ABSTRACT) $(SLICE_ABSTRACT)
