@@ -276,6 +276,19 @@ check-rules-top: $(TOP_FINAL) $(SLICE_ABSTRACT)
 		grep -E $(RESULT_LINES) $(CHECKS)/rules_top.log || tail -20 $(CHECKS)/rules_top.log; \
 		exit $$status
 
+# product rules on a chip's layout over the block
+# It needs a chip database, so it is not part of own-checks. Without CHIP_DB
+# and BLOCK it fails on reading.
+CHIP_DB ?=
+BLOCK ?=
+.PHONY: check-rules-chip
+check-rules-chip: private THREADS = 4
+check-rules-chip:
+	@mkdir -p $(CHECKS)
+	CHIP_DB=$(CHIP_DB) BLOCK=$(BLOCK) $(PNR) checks/rules_chip.tcl > $(CHECKS)/rules_chip.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES) $(CHECKS)/rules_chip.log || tail -20 $(CHECKS)/rules_chip.log; \
+		exit $$status
+
 # placed top for the timing checks
 $(CHECKS)/flat/isb_top_place.v $(CHECKS)/flat/isb_top_place.spef &: $(TOP_PLACED) checks/placed_top.tcl
 	@mkdir -p $(@D)
