@@ -34,9 +34,9 @@ Pins
 The table is written from the final top database by ``flow/top/pin_table.tcl``
 (``make doc-tables``). A position is the centre of the pin along its edge, measured
 from the south-west corner of the die, and the bits of a bus share a row, with their
-span, as long as they share a clock. The two budget columns are the external delays of each mode, explained under
-`Port budgets`_. The exact pin shapes will be in the abstract
-(``isb_top.lef``).
+span, as long as they share a clock. The two budget columns are the external
+delays of each mode, explained under `Port budgets`_. The exact pin shapes are
+in the abstract (``isb_top.lef``).
 
 .. include:: integration_pins.rst
 
@@ -101,8 +101,9 @@ The chip's clock tree should treat ``clk_core`` as one sink whose own delay is t
 mean arrival at the block's registers, because the port budgets count from that
 arrival. A chip register that talks to the record or raster port then sees the same
 edge as the block's registers, and its full budget. The mean over the top's own
-registers is given above, and the figure that the timing models carry on their clock
-pin will replace it when the views land.
+registers is given above. The timing models need no such figure, because their
+arcs start at the edge on the ``clk_core`` pin and already contain the block's
+insertion delay, which is how ``check-models`` compares them with flat timing.
 
 The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew has
 moved between 55 and 100 ps over the last six top layouts and is not settled.
@@ -210,18 +211,26 @@ the block lies on one of the chip's. Other orientations are not characterised. C
 between chip wires on held tracks and the block's own M7 wires beside them has not
 been analysed, so the block's timing assumes those tracks are empty.
 
-A chip wire on a held track needs the M7 spacing (0.032 um) on both sides, so the
-abstract must leave 0.096 um free around each held track, not only the track's own
-width. The block's own wires may use the neighbouring tracks, whose edges lie exactly
-0.032 um from a held track's edge. No rule deck has been run with a chip wire on a
-held track, and the abstract's gaps will be checked against this when the views land.
+A chip wire on a held track needs the M7 spacing (0.032 um) on both sides. The
+abstract therefore cuts its M7 obstruction into strips that leave a gap of 0.096 um
+centred on every held track, the track's own width plus the spacing on each side.
+The first gaps lie at 0 to 0.064 um and 0.224 to 0.320 um from the west edge. The
+block's own wires may use the neighbouring tracks, whose edges lie exactly 0.032 um
+from a held track's edge. The strips are 0.160 um wide, and the kit asks 0.072 um of
+spacing from metal that wide, which would close the gaps. They carry
+``DESIGNRULEWIDTH 0.032`` instead, so a chip router spaces them as minimum-width
+metal, which every M7 shape of the routed top is. A router then sees exactly the held
+tracks free on M7. In ``check-abstract`` the router takes a held track for each of
+two nets across the block and leaves every other M7 track alone (run views-1). No
+rule deck has been run with a chip wire on a held track.
 
 Timing models
 -------------
 
-The views are built from the routed hierarchy with its extracted parasitics, one
-corner per session, so each model is written with only its own corner loaded. There
-are six Liberty models, one for each mode and corner.
+There are six Liberty models, one for each mode (``func`` and ``shift``) and corner.
+Each is written from the routed hierarchy, the top's final netlist linked with the
+slice's and each slice copy with its own SPEF, in a session with only its own corner
+loaded.
 
 ============  =====================================================
 Corner        Rests on
@@ -236,98 +245,127 @@ typical views only. Their arcs carry twice the cells' derate (10% against 5%), b
 path through a macro at SS or FF is an estimate, and so is every figure that rests on
 one. Inside the block both modes meet setup and hold at all three corners when both
 levels are timed flat (``check-flat-timing`` on top-route-8, worst setup +26.2 ps at
-SS and worst hold +10.4 ps at FF, both in ``func``). How closely the models follow
-that flat timing at the ports will be measured by ``check-models`` when the views
-land.
+SS and worst hold +10.4 ps at FF, both in ``func``).
+
+The models are written from a copy of ``constraints/isb_top.sdc`` without its
+``set_driving_cell`` lines. The setup and hold checks at the inputs contain the
+block's 5% derates. The clock-to-output arcs are nominal, so the chip must apply its
+own derate to them, as it does to its own cells. The reset bounds of the SDC end at
+register pins, and the model writer leaves such exceptions out. The reset ports'
+arcs are therefore tighter than the block needs. The chip need not time the resets
+at all (`Resets`_).
+
+``check-models`` times every record, raster and APB port at SS and FF in both modes,
+once on the model and once on the flat hierarchy, with the same 5% derates on both
+sides, and compares the worst setup and hold slack of each port. The tolerance is
+5 ps. That is below the 8 ps hold uncertainty of both clocks, so a model error within
+it cannot use up the hold margin that the SDC keeps, and it still leaves room for the
+model's table interpolation in load and slew. On views-1 the worst difference was
+-1.33 ps (clock-to-output of ``ras1_valid`` in ``shift`` at SS). The typical models
+and the reset, scan and test ports are not compared.
 
 Views and make targets
 ----------------------
 
-The views are written by ``make views`` into ``build/views/``. This target is not in
-the Makefile yet, so its details and any figures will be added when it lands.
+``make views`` writes the views into ``build/views/`` from the final databases of
+both levels, and a stage reruns only when the content of its inputs changes. On
+views-1 it wrote all 14 files in 1 min 54 s.
 
 ==================================================  ==============================================
 File                                                Content
 ==================================================  ==============================================
-``isb_top.gds``                                     Layout of the block with the slices' GDS
-                                                    merged in
-``isb_top.lef``                                     Abstract. Its M7 obstruction leaves the held
-                                                    tracks free, so a chip router sees them open
-                                                    over the block
+``isb_top.gds``                                     Layout of the block with the slice's GDS
+                                                    merged in, the file that sign-off reads
+``isb_top.lef``                                     Abstract with the outline, the signal pins,
+                                                    ``VDD`` and ``VSS`` on the M9 straps,
+                                                    obstructions over the whole outline on M1 to
+                                                    M6, M8 and M9, and the M7 strips of
+                                                    `Held M7 tracks`_
 ``isb_top_{func,shift}_{slow,typical,fast}.lib``    Timing models of each mode and corner
-``isb_top.v``, ``isb_slice.v``                      Netlists of both levels
-``isb_top.spef``, ``isb_slice.spef``                Extracted parasitics of both levels
-``isb_top_func.sdc``, ``isb_top_shift.sdc``         Constraints of each mode
+``isb_top.v``, ``isb_slice.v``                      Routed netlists of both levels
+``isb_top.spef``, ``isb_slice.spef``                Parasitics of both levels. ASAP7 has one set
+                                                    of extraction rules, so there is one SPEF a
+                                                    level.
+``isb_top_func.sdc``, ``isb_top_shift.sdc``         Constraints of each mode as the routed
+                                                    hierarchy holds them, with the mode's case
+                                                    analysis
 ==================================================  ==============================================
 
-Two checks come with the views. ``check-abstract`` holds the abstract to the held
-track rule, and ``check-models`` compares the Liberty models with flat timing of the
-routed hierarchy on the record, raster and APB ports. The steps that exist today are:
+The mode SDCs are written by the timer, so the reset bounds list every register pin of
+both levels, about 113,000 lines a mode. They have been read back by the timer and
+not checked further.
 
-========================  ============================================================
-Target                    What it makes
-========================  ============================================================
-``make top-gds``          ``build/isb_top/final.gds``, with the slice's GDS merged in
-``make slice-views``      The slice's abstract and one timing view per corner
-``make layout-checks``    The product rules, clock tree, flat timing and cell mix
-                          checks of both levels
-``make doc-tables``       The pin and supply tables above and the cell count by unit
-                          in :doc:`plan`, from the final top
-========================  ============================================================
+``check-abstract`` holds the abstract to the routed top. It compares the outline and
+every pin, checks that M1 to M6 are covered and every routed M7 shape lies in a strip,
+that no strip overlaps or crowds a held track, and that the design rule width holds
+for every routed M7 shape. It then routes two nets across the abstract in a small
+chip, one of which enters between two held tracks, and needs both to cross on held
+tracks without violations. On views-1 all 1,996 held tracks were open in 1,996 strips
+and every item passed.
+
+===========================  ==========================================================
+Target                       What it makes
+===========================  ==========================================================
+``make views``               The hand-off views in ``build/views``
+``make check-abstract``      The abstract against the routed top, and the route trial
+``make check-models``        The SS and FF models against flat timing, within 5 ps
+``make check-rules-chip``    The product rules on a chip's layout over the block
+``make doc-tables``          The pin and supply tables above and the cell count by unit
+                             in :doc:`plan`, from the final top
+===========================  ==========================================================
+
+The supply pins have not been tried in a chip router, and the abstract obstructs M8
+and M9 over them as well.
 
 Product rules on the chip's layout
 ----------------------------------
 
-The product rules check is ``checks/rules.tcl``. It runs in the router on one routed
-database and prints three items (held tracks, clock trunk layers and padding). On a
-chip database it is called like the top's own check, with the chip's database as the
-top::
+``check-rules-chip`` judges a chip's routed database over the block's outline. It is
+given the database and the instance name of ``isb_top`` in it::
 
-    make check-rules-top TOP_FINAL=path/to/chip.odb THREADS=4
+    make check-rules-chip CHIP_DB=path/to/chip.odb BLOCK=u_isb THREADS=4
 
-The target also brings the slice's abstract up to date, which needs the block's
-build. ``LEVEL=top`` is what the target passes, and a chip database needs its routed
-signal wires and an M7 track grid, or the check fails on reading it.
+A chip held as DEF is first read with the kit's LEFs and ``isb_top.lef`` and written
+as a database. Without either variable the check fails with ``FAIL read``. Every
+shape that the chip itself holds counts (wires, vias, supply, pins, obstructions,
+fill and cells), while the abstract's own shapes do not.
 
-Read against a chip, the three items judge less than integration needs:
+=============  ==============================================================
+Item           Rule
+=============  ==============================================================
+placement      The block is placed R0, and the chip's M7 grid (pitch
+               0.064 um) has a track 0.016 um east of the block's west edge
+held_m7        Every chip M7 shape over the block lies within the width of a
+               held track
+other_layers   No chip shape on M1 to M6, M8 or M9 and no chip cell over the
+               block
+=============  ==============================================================
 
-* ``held_tracks`` takes the chip's M7 grid, which must start at 0.016 um with a pitch
-  of 0.064 um, and fails every M7 shape on a held track anywhere on the chip. It sees
-  the block's own M7 shapes at their placed position, from the block's abstract.
-  Because it holds every fourth track of the chip's grid, it passes only when the
-  block's west edge lies on a multiple of 0.256 um from the chip's origin, which is
-  stricter than the placement rule under `Held M7 tracks`_. It does not limit itself to the block's outline, and it fails exactly
-  the chip wires that the held tracks are for. Whether the chip keeps off M1 to M6,
-  M8 and M9 over the block is not judged at all.
-* ``trunk_layers`` holds the chip's own clock nets to the block's trunk layers (M6
-  and M7). It knows only ``isb_slice`` as a partition, so the block's clock pin is
-  not taken as a sink. Its result on a chip means nothing for the block.
-* ``padding`` holds every placed standard cell of the chip with five or more signal
-  pins to a free site on each side. It skips the block itself, so on a chip it judges
-  the chip's own cells against the product's padding rule. It also fails a chip that
-  has no such cell at all.
+The held tracks are counted from the block's west edge, so that edge may lie
+0.016 um west of any of the chip's M7 tracks, not only of every fourth one. A chip
+supply shape on M9 that lies on one of the block's straps of the same net is
+allowed, because the chip's grid must reach those straps. The check needs a chip
+database, so it is not part of ``make own-checks``.
 
-A check of the chip's shapes over the block's outline, which allows chip M7 only on
-held tracks and nothing on the other layers, does not exist yet.
-
-We tried the check on three small chip databases made in the router outside the
-repository. Each holds the block as one instance of a stand-in abstract (the block's
-outline, two pins, full obstructions on every layer but M7, and M7 obstructions that
-leave 0.096 um free around each held track), a buffer and a register. None of this is
-the real abstract, which does not exist yet, or a real chip.
+We tried the check on small chip databases made in the router outside the
+repository. Each holds the block as one instance of ``isb_top.lef`` at x = 0.576 um
+(nine M7 pitches), with two chip nets routed across it on held tracks 100 and 1,000.
 
 =====================================================  ===============================
 Chip database                                          Result
 =====================================================  ===============================
-Block at x = 40.96 um, on the chip's held-track        ``PASS held_tracks``
-phase, no chip M7 wire
-Same, with chip M7 wires on a held track over the      ``FAIL held_tracks`` on the two
-block, on a held track outside it, and on a plain      held-track wires. The wire
-track over the block                                   through the block's obstruction
-                                                       is not reported
-Block at x = 41.024 um, one M7 pitch off that phase    ``FAIL held_tracks``, 1,996
-but still on the chip's M7 grid                        obstruction shapes of the block
+As routed                                              3 passed
+With a chip ``VDD`` wire on the westmost ``VDD``       3 passed, 1 supply shape on the
+strap                                                  block's straps
+With a chip wire on M7 two tracks east of held track   ``FAIL held_m7`` (1 of 3 shapes)
+500, and one on M6 across the block                    and ``FAIL other_layers``
+                                                       (1 shape)
+With the block moved 0.032 um east                     ``FAIL placement`` and
+                                                       ``FAIL held_m7`` (2 of 2 shapes)
 =====================================================  ===============================
 
-In all three ``trunk_layers`` passed on the chip's own clock net and ``padding`` failed
-because the small chip has no cell with five or more signal pins.
+The check does not judge the Pad layer, spacing between chip shapes and the block's
+outline, coupling onto the block's M7 wires, or anything outside the outline.
+``check-rules-top`` is meant for the block's own database. Given a chip, it judges
+the chip's whole M7 against the chip's own grid and fails exactly the wires on held
+tracks.
