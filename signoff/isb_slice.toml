@@ -66,3 +66,46 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# The same testbench with the probes that reach inside the design, bound from
+# their own file because the main bench keeps to the ports
+[[extra_bench]]
+top = "isb_tb"
+files = [
+  "macros/fakeregfile_128x64.v",
+  "rtl/isb_sync2.sv",
+  "rtl/isb_reset_sync.sv",
+  "rtl/isb_rf_128x64.sv",
+  "rtl/isb_ingress.sv",
+  "rtl/isb_run_former.sv",
+  "rtl/isb_run_leaf.sv",
+  "rtl/isb_run_merger.sv",
+  "rtl/isb_seg_alloc.sv",
+  "rtl/isb_scatter_queue.sv",
+  "rtl/isb_fill_stream.sv",
+  "rtl/isb_fill_channel.sv",
+  "rtl/isb_scatter.sv",
+  "rtl/isb_event_counter.sv",
+  "rtl/isb_core_regs.sv",
+  "rtl/isb_apb_regs.sv",
+  "rtl/isb_scan_stage.sv",
+  "rtl/isb_top.sv",
+  "model/isb_ref_model.sv",
+  "tb/isb_tb.sv",
+  "tb/isb_probes.sv"
+]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=latency +seed=2",
+  "+test=frames +seed=3",
+  "+test=frame_ends +seed=4",
+  "+test=stalls +seed=5",
+  "+test=single_leaf +seed=6",
+  "+test=resets_core +seed=7",
+  "+test=resets_apb +seed=8",
+  "+test=resets_both +seed=9",
+  "+test=apb +seed=10",
+  "+test=shapes +seed=11",
+  "+test=contention +seed=100"
+]
+timescale = "1ns/1ps"

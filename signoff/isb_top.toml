@@ -85,3 +85,28 @@ scheme = "other"
 from = ["rst_core_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous assertion through the synchronizers' clear: the synchronized reset falls with the pin, stops the ports at once and holds every register in reset for at least the minimum reset length, so a register that samples it in the assertion cycle is reset at the following edges; release is synchronized"
+
+# The same testbench with the probes that reach inside the design, bound from
+# their own file because the main bench keeps to the ports
+[[extra_bench]]
+top = "isb_tb"
+files = [
+  "model/isb_ref_model.sv",
+  "tb/isb_tb.sv",
+  "tb/isb_probes.sv"
+]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=latency +seed=2",
+  "+test=frames +seed=3",
+  "+test=frame_ends +seed=4",
+  "+test=stalls +seed=5",
+  "+test=single_leaf +seed=6",
+  "+test=resets_core +seed=7",
+  "+test=resets_apb +seed=8",
+  "+test=resets_both +seed=9",
+  "+test=apb +seed=10",
+  "+test=shapes +seed=11",
+  "+test=contention +seed=100"
+]
+timescale = "1ns/1ps"
