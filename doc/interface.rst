@@ -164,10 +164,8 @@ cursor table                                   the fill side writes only the hal
 A fill write and refill reads at one bank      The refill read wins, the write waits in
 in the same cycle                              the bank's write queue. At most one access
                                                per bank per cycle.
-Several leaves ask for the same bank           One read per bank per cycle. A leaf's first
-                                               refill of a segment goes first, then refills
-                                               of the current tile, then prefetches for the
-                                               next tile, each class in rotating order.
+Several leaves ask for the same bank           One read per bank per cycle, in the order
+                                               given under Bank order below.
 Two entries with equal keys in one tile        The one from the earlier chunk (lower leaf)
                                                leaves first, and inside a chunk the earlier
                                                record. The output is fully determined.
@@ -189,3 +187,29 @@ The four raster ports, and the record port against the raster ports, are indepen
 their relative order is free. A stalled raster port stalls its own slice only, until
 the batches waiting for that slice fill both halves, after which the record port
 stops taking records.
+
+Bank order
+~~~~~~~~~~
+
+Each run bank serves one read or one write a cycle, and a refill read always wins
+over a fill write. When several leaves ask for one bank in the same cycle, the
+arbiter takes the best class that is present:
+
+1. a leaf's first refill of a segment that the tree can see, that is its first
+   request since it loaded the cursor,
+2. any other refill of a segment that the tree can see,
+3. a refill of a hidden segment, which the leaf prefetches for the next tile (its
+   first word included).
+
+Within the class, the leaf served is the first asking leaf after the one last
+served at that bank, counting on from leaf 0 after leaf 7. The last leaf served
+changes only with a read of that bank, and after a reset the count starts at
+leaf 0. For example, if leaves 1, 4 and 6 ask for bank 2 with second words and
+leaf 4 was the last served there, leaf 6 is served first, then leaf 1, then
+leaf 4.
+
+A leaf asks for its next word only while its stored and requested entries leave room
+for a whole word, and it prefetches a hidden segment from the cycle after its current
+segment has been given out to the tree and its next cursor is loaded. Every macro is
+enabled only for a read or a write that a leaf, the fill side or the tile sequencer
+asked for, so a slice with no work leaves its macros idle.
