@@ -105,7 +105,10 @@ module isb_arbiter_probe
   input logic [LEAVES-1:0][1:0] req_bank,
   input logic [LEAVES-1:0]      grant
 );
-  int last_served [4] = '{LEAVES - 1, LEAVES - 1, LEAVES - 1, LEAVES - 1};
+  int    last_served [4] = '{LEAVES - 1, LEAVES - 1, LEAVES - 1, LEAVES - 1};
+  string where;
+
+  initial where = $sformatf("%m");
 
   function automatic int class_of(int i);
     return req_first[i] ? 0 : !req_hidden[i] ? 1 : 2;
@@ -131,7 +134,7 @@ module isb_arbiter_probe
         end
         for (int i = 0; i < LEAVES; i++) begin
           if (req_bank[i] == 2'(b) && (grant[i] && req_valid[i]) != (i == chosen)) begin
-            isb_tb.fail($sformatf("%m: bank %0d granted leaf %0d, expected leaf %0d", b, i, chosen));
+            isb_tb.fail($sformatf("%s: bank %0d granted leaf %0d, expected leaf %0d", where, b, i, chosen));
           end
         end
         if (chosen >= 0) begin
