@@ -95,35 +95,107 @@ check is in simulation only and changes no logic.
 Mutants that survive
 --------------------
 
-The sign-off command's mutants leave these survivors, in the draws of signoff-slice-6
-and signoff-top-4. Each was traced at the raster ports against the unmutated design or
-argued from the RTL, and none changes what the ports show, so none has a test yet.
+The sign-off command's mutants left ten survivors in the draws of signoff-slice-6 and
+signoff-top-4. Seven of them now fail a check of the testbench, and three stay as
+equivalent, each argued below.
 
-===========================================  ==================================================
-Mutant                                       Why no port shows it
-===========================================  ==================================================
-Leaf queue slots lose their reset, or        Every slot's valid count is still reset, a slot is
-reset to ones (slice 27 and 107)             read only after a write, and the tree ignores the
-                                             key of a leaf with no head
-High entry written in every cycle (slice     The write lands in the slot above the last valid
-16)                                          entry, which the next word overwrites
-Prefetch also while ahead (slice 92)         ``ahead`` and a second cursor never meet: the
-                                             sequencer reads one cursor a leaf a tile
-Bank enable stuck on (slice 101)             Idle cycles read a held address; the crossbar
-                                             passes data only after a real read. Power only
-A leaf's first refill always top class, or   The classes order grants, not words. Tile starts
-first and prefetch classes swapped (slice    moved by -3 to +2 cycles against a worst of 16,
-17 and 23)                                   and a one-leaf tile lost no grant
-SRAM scan-mode gate stuck (top 24)           ``scan_en`` is 0 in functional mode; the RTL has
-                                             no scan chains
-No prefetch before a tile switch (top 90)    The first read issues at the switch; the worst
-                                             warm start went from 12 to 14 cycles
-A tile's cursors complete after the first    The root still waits for the tree to settle, and
-(top 108)                                    a leaf without a word shows a placeholder
-===========================================  ==================================================
+The checks that see them reach inside the design, which the sign-off's main bench may
+not do, so they stand in ``tb/isb_probes.sv`` and run as an extra bench of both
+levels with the same twelve runs. Probes at the macro pins are bound to the macro
+models, which the sign-off's mutant build keeps as instances, so they catch their
+mutants in its own runs. The probes of the slice's contracts are bound to the leaf,
+the bank arbiter and the tile sequencer. The mutant build flattens the design and
+leaves them out, so we showed them on the RTL with the mutant written into the
+module for the one instance that the sign-off names, under the same testbench and
+plusargs. Those mutants are still counted as survivors by the sign-off command.
 
-The port traces were taken with three-word leaf queues; the queues' depth does not
-enter any of these arguments.
+==================================  ====================================  =================================================
+Mutant                              Check that catches it                 Run that shows it, first message
+==================================  ====================================  =================================================
+Slice 101, a bank's enable stuck    No macro is enabled from 8 to 40      Sign-off mutant run of the slice, extra bench,
+on (``isb_bank_arbiter.sv:120``)    cycles after the last raster          ``test=latency`` seed 2, cycle 3043:
+                                    transfer of a drained stretch, while  ``u_slice0.u_bank2.u_macro.u_pin_probe enabled
+                                    the block is idle                     while the block is idle``
+Top 24, slice 3 bank 2's scan       No macro is enabled while             Sign-off mutant run of the top, extra bench,
+gate stuck (``isb_sram_256x64.sv``  ``scan_en`` is high. The              ``test=resets_both`` seed 9, cycle 1022:
+line 15)                            ``resets_both`` run raises            ``u_slice3.u_bank2.u_macro.u_pin_probe enabled
+                                    ``scan_en`` for four cycles each      while scan_en is high``
+                                    time it pulses both resets
+Slice 17, leaf 3 sets ``first``     A shown refill is asked as first      RTL, ``test=workload`` seed 1, cycle 1445:
+again whenever it loads no cursor   exactly when it is the leaf's first   ``u_slice0.leaf[3].u_leaf.u_contract_probe: refill
+(``isb_leaf.sv:148``)               request since its cursor load, and    asked as first 1 hidden 0``, also 6 other runs
+                                    a hidden refill is asked as hidden
+Slice 23, leaf 0 asks its first     The same check                        RTL, ``test=workload`` seed 1, cycle 1441:
+refill as first only while hidden                                         ``u_slice0.leaf[0].u_leaf.u_contract_probe: refill
+(``isb_leaf.sv:125``)                                                     asked as first 0 hidden 0``, also the 11 other runs
+Top 90, slice 3 leaf 1 never        A leaf whose segment is given out     RTL, ``test=workload`` seed 1, cycle 1495:
+prefetches (``isb_leaf.sv:65``)     and whose next cursor is loaded is    ``u_slice3.leaf[1].u_leaf.u_contract_probe: segment
+                                    hidden and prefetching one cycle      given out and next cursor held, but no prefetch``,
+                                    later                                 also 9 other runs
+Top 108, slice 2 takes every        The tile counts as counted, which     RTL, ``test=workload`` seed 1, cycle 1445:
+cursor count as the tile's last     lets the root open, only once all     ``u_slice2.u_tile_seq.u_contract_probe: tile
+(``isb_tile_seq.sv:189``)           its leaves' cursors are counted       counted after 1 of 8 cursors``, also 9 other runs
+Slice 27, leaf 1's queue slots      The slots are known in the first      RTL in the four-state simulator,
+lose their reset                    cycle after reset                     ``test=workload`` seed 1, cycle 58:
+(``isb_leaf.sv:266``)                                                     ``u_slice0.leaf[1].u_leaf.u_contract_probe: queue
+                                                                          slots unknown after reset``, also the 11 other runs
+==================================  ====================================  =================================================
+
+Every message above is prefixed with ``isb_tb.dut.``. The same checks pass in all
+twelve runs of both benches on the unmutated RTL, in the sign-off's runs and in the
+four-state simulator, and the bank order check of
+:doc:`interface` (Bank order) passes with them. Note that top 108 is more than a
+change of an internal flag. Going by the RTL, a cold tile whose last three or more
+segments are empty lets the root open one cycle early, in the cycle in which the last
+count is added, and no port check sees a start that is one cycle short.
+
+The two-state runs cannot show slice 27, because a slot without a reset starts at a
+random known value there and no slot is read before it is written (see slice 107
+below). In the four-state simulator the slot starts unknown.
+
+Each of the other new checks was also seen to fail on a fault written into the RTL.
+With the rotation taken out of the bank arbiter, the bank order check fails in 11 of
+the 12 runs (``test=workload`` seed 1, cycle 1527: ``u_slice1.u_arbiter.u_contract_probe:
+bank 3 granted leaf 3, expected leaf 5``). With the root of every slice held shut for
+30 cycles after each take, the tile start check fails in all 12 runs
+(``test=workload`` seed 1: ``port 0 tile 0 of batch 0: tile start took 35 cycles, limit
+28``). The checks that every cold tile finds a take of its half, and that every take
+is followed by entries, have not been seen to fail.
+
+Three survivors change nothing that an output, a register or a stated contract can
+show. All twelve runs of the extra bench pass with each of them written into the RTL.
+
+=======================================  ===============================================
+Mutant                                   Why no check can see it
+=======================================  ===============================================
+Slice 16, leaf 0 writes the high entry   With no word returned, the crossbar drives the
+in every cycle (``isb_leaf.sv:229``)     word to 0, and the extra write lands in slot
+                                         ``write_slot`` + 1. Without a pop that is slot
+                                         ``stored`` + 1, with a pop slot ``stored``,
+                                         both at or above the count of stored entries
+                                         after the cycle. A pop moves such a slot down by
+                                         one, as the count goes down by one, so it stays
+                                         above the count until a word overwrites it.
+                                         Slot 0 would need ``stored`` = 0 with a pop,
+                                         and a pop needs an arrived head.
+Slice 92, leaf 5 prefetches without      ``ahead`` is set only by ``early``, which
+looking at ``ahead``                     clears ``next_valid`` in the same cycle.
+(``isb_leaf.sv:65``)                     ``next_valid`` is set again only by a cursor
+                                         load, and the tile sequencer loads no cursor
+                                         into a hidden leaf before ``advance`` clears
+                                         ``ahead`` (the leaf's ``hidden_not_popped``
+                                         assertion, which holds in every run). So
+                                         ``next_valid`` is 0 whenever ``ahead`` is 1.
+Slice 107, leaf 0's queue slots reset    A slot reaches an output only through slot 0
+to ones (``isb_leaf.sv:266``)            while ``head_valid`` is 1. ``head_valid`` rises
+                                         only with a cursor load, which writes the
+                                         cursor key into slot 0, or as a pending leaf,
+                                         which writes 0 there. A higher slot reaches
+                                         slot 0 only by a pop with two or more stored
+                                         entries, each written by a returned word, so
+                                         no reset value is ever shown. The plan asks for
+                                         a reset, not for its value.
+=======================================  ===============================================
 
 A contention test found that three-word leaf queues were not enough. In a tile fed by
 three leaves, all three start with full queues, each pops into the tree's node slots
@@ -133,3 +205,26 @@ one-cycle gap at the tile's 7th entry (9 of 90 seeds). The queues now hold four 
 and the testbench holds one entry a cycle in every tile under way, in the single-leaf,
 shapes and contention runs (``test=contention``, whose seed 100 shows the gap with
 three-word queues).
+
+Tile start from the take
+------------------------
+
+The testbench used to count the first tile of a half from the previous tile's end, and
+only once the tile's batch had closed 400 cycles earlier, so that its half could be
+taken as handed over. Outside the latency run that estimate could overstate a start by
+19 cycles, so its figure was read in the latency run only. With the probes bound, the
+testbench now sees the take at the cursor table pins. A half's first cursor read after
+its table was written marks the drain side's take of that half. The read falls in the
+handover cycle when the drain side is idle, and one cycle after the take when the half
+waited for the previous one. The first tile is counted from the cycle before that read,
+so it starts at the take itself when the half waited, and one cycle before the
+handover when the drain side was idle. Tiles inside a half are still counted from the
+previous tile's last entry at the port, and a start is counted only while the port's
+ready stayed high.
+
+The 28-cycle limit is now held in every run of the extra bench. Over its twelve runs,
+as the top's mutant check ran them without a mutant, 9,238 starts were counted, 1,027
+of them first tiles of a half, and the worst was 20 cycles (``test=shapes`` seed 11,
+port 1 tile 4 of batch 5). The main bench, which sees only the ports, keeps the
+estimate and reads it in the latency run only, where it gives the same 16 cycles as the
+take does, so the goal's figure still comes from there.
