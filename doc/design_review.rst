@@ -109,43 +109,45 @@ leaves them out, so we showed them on the RTL with the mutant written into the
 module for the one instance that the sign-off names, under the same testbench and
 plusargs. Those mutants are still counted as survivors by the sign-off command.
 
-==================================  ====================================  =================================================
-Mutant                              Check that catches it                 Run that shows it, first message
-==================================  ====================================  =================================================
-Slice 101, a bank's enable stuck    No macro is enabled from 8 to 40      Sign-off mutant run of the slice, extra bench,
-on (``isb_bank_arbiter.sv:120``)    cycles after the last raster          ``test=latency`` seed 2, cycle 3043:
-                                    transfer of a drained stretch, while  ``u_slice0.u_bank2.u_macro.u_pin_probe enabled
-                                    the block is idle                     while the block is idle``
-Top 24, slice 3 bank 2's scan       No macro is enabled while             Sign-off mutant run of the top, extra bench,
-gate stuck (``isb_sram_256x64.sv``  ``scan_en`` is high. The              ``test=resets_both`` seed 9, cycle 1022:
-line 15)                            ``resets_both`` run raises            ``u_slice3.u_bank2.u_macro.u_pin_probe enabled
-                                    ``scan_en`` for four cycles each      while scan_en is high``
-                                    time it pulses both resets
-Slice 17, leaf 3 sets ``first``     A shown refill is asked as first      RTL, ``test=workload`` seed 1, cycle 1445:
-again whenever it loads no cursor   exactly when it is the leaf's first   ``u_slice0.leaf[3].u_leaf.u_contract_probe: refill
-(``isb_leaf.sv:148``)               request since its cursor load, and    asked as first 1 hidden 0``, also 6 other runs
-                                    a hidden refill is asked as hidden
-Slice 23, leaf 0 asks its first     The same check                        RTL, ``test=workload`` seed 1, cycle 1441:
-refill as first only while hidden                                         ``u_slice0.leaf[0].u_leaf.u_contract_probe: refill
-(``isb_leaf.sv:125``)                                                     asked as first 0 hidden 0``, also the 11 other runs
-Top 90, slice 3 leaf 1 never        A leaf whose segment is given out     RTL, ``test=workload`` seed 1, cycle 1495:
-prefetches (``isb_leaf.sv:65``)     and whose next cursor is loaded is    ``u_slice3.leaf[1].u_leaf.u_contract_probe: segment
-                                    hidden and prefetching one cycle      given out and next cursor held, but no prefetch``,
-                                    later                                 also 9 other runs
-Top 108, slice 2 takes every        The tile counts as counted, which     RTL, ``test=workload`` seed 1, cycle 1445:
-cursor count as the tile's last     lets the root open, only once all     ``u_slice2.u_tile_seq.u_contract_probe: tile
-(``isb_tile_seq.sv:189``)           its leaves' cursors are counted       counted after 1 of 8 cursors``, also 9 other runs
-Slice 27, leaf 1's queue slots      The slots are known in the first      RTL in the four-state simulator,
-lose their reset                    cycle after reset                     ``test=workload`` seed 1, cycle 58:
-(``isb_leaf.sv:266``)                                                     ``u_slice0.leaf[1].u_leaf.u_contract_probe: queue
-                                                                          slots unknown after reset``, also the 11 other runs
-==================================  ====================================  =================================================
+=========  ==============================  ==================================  ==================================================
+Mutant     Change                          Check that catches it               Run that shows it, first message
+=========  ==============================  ==================================  ==================================================
+Slice 101  A bank's enable stuck on        No macro is enabled from 8 to 40    bench-probes-1 (slice), extra bench,
+           (``isb_bank_arbiter.sv:120``)   cycles after the last raster        ``test=latency`` seed 2, cycle 3043:
+                                           transfer of a drained stretch,      ``u_slice0.u_bank2.u_macro.u_pin_probe`` ``enabled
+                                           while the block is idle             while the block is idle``
+Top 24     Slice 3 bank 2's scan gate      No macro is enabled while           bench-probes-1 (top), extra bench,
+           stuck                           ``scan_en`` is high. The            ``test=resets_both`` seed 9, cycle 1022:
+           (``isb_sram_256x64.sv:15``)     ``resets_both`` run raises          ``u_slice3.u_bank2.u_macro.u_pin_probe`` ``enabled
+                                           ``scan_en`` for four cycles each    while scan_en is high``
+                                           time it pulses both resets
+Slice 17   Leaf 3 sets ``first`` again     A shown refill is asked as first    RTL, ``test=workload`` seed 1, cycle 1445:
+           whenever it loads no cursor     exactly when it is the leaf's       ``u_slice0.leaf[3].u_leaf.u_contract_probe``
+           (``isb_leaf.sv:148``)           first request since its cursor      ``refill asked as first 1 hidden 0``, also 6 other
+                                           load, and a hidden refill is asked  runs
+                                           as hidden
+Slice 23   Leaf 0 asks its first refill    The same check                      RTL, ``test=workload`` seed 1, cycle 1441:
+           as first only while hidden                                          ``u_slice0.leaf[0].u_leaf.u_contract_probe``
+           (``isb_leaf.sv:125``)                                               ``refill asked as first 0 hidden 0``, also the 11
+                                                                               other runs
+Top 90     Slice 3 leaf 1 never            A leaf whose segment is given out   RTL, ``test=workload`` seed 1, cycle 1495:
+           prefetches                      and whose next cursor is loaded is  ``u_slice3.leaf[1].u_leaf.u_contract_probe``
+           (``isb_leaf.sv:65``)            hidden and prefetching one cycle    ``segment given out and next cursor held, but no
+                                           later                               prefetch``, also 9 other runs
+Top 108    Slice 2 takes every cursor      The tile counts as counted, which   RTL, ``test=workload`` seed 1, cycle 1445:
+           count as the tile's last        lets the root open, only once all   ``u_slice2.u_tile_seq.u_contract_probe`` ``tile
+           (``isb_tile_seq.sv:189``)       its leaves' cursors are counted     counted after 1 of 8 cursors``, also 9 other runs
+Slice 27   Leaf 1's queue slots lose       The slots are known in the first    RTL in the four-state simulator, ``test=workload``
+           their reset                     cycle after reset                   seed 1, cycle 58:
+           (``isb_leaf.sv:266``)                                               ``u_slice0.leaf[1].u_leaf.u_contract_probe``
+                                                                               ``queue slots unknown after reset``, also the 11
+                                                                               other runs
+=========  ==============================  ==================================  ==================================================
 
-Every message above is prefixed with ``isb_tb.dut.``. The same checks pass in all
-twelve runs of both benches on the unmutated RTL, in the sign-off's runs and in the
-four-state simulator, and the bank order check of
-:doc:`interface` (Bank order) passes with them. Note that top 108 is more than a
-change of an internal flag. Going by the RTL, a cold tile whose last three or more
+Every message above is prefixed with ``isb_tb.dut.``. The same checks, and the bank
+order check of :doc:`interface` (Bank order), pass in all twelve runs of both benches
+on the unmutated RTL, in the sign-off's runs and in the four-state simulator. Note
+that top 108 is more than a change of an internal flag. Going by the RTL, a cold tile whose last three or more
 segments are empty lets the root open one cycle early, in the cycle in which the last
 count is added, and no port check sees a start that is one cycle short.
 
@@ -165,37 +167,26 @@ is followed by entries, have not been seen to fail.
 Three survivors change nothing that an output, a register or a stated contract can
 show. All twelve runs of the extra bench pass with each of them written into the RTL.
 
-=======================================  ===============================================
-Mutant                                   Why no check can see it
-=======================================  ===============================================
-Slice 16, leaf 0 writes the high entry   With no word returned, the crossbar drives the
-in every cycle (``isb_leaf.sv:229``)     word to 0, and the extra write lands in slot
-                                         ``write_slot`` + 1. Without a pop that is slot
-                                         ``stored`` + 1, with a pop slot ``stored``,
-                                         both at or above the count of stored entries
-                                         after the cycle. A pop moves such a slot down by
-                                         one, as the count goes down by one, so it stays
-                                         above the count until a word overwrites it.
-                                         Slot 0 would need ``stored`` = 0 with a pop,
-                                         and a pop needs an arrived head.
-Slice 92, leaf 5 prefetches without      ``ahead`` is set only by ``early``, which
-looking at ``ahead``                     clears ``next_valid`` in the same cycle.
-(``isb_leaf.sv:65``)                     ``next_valid`` is set again only by a cursor
-                                         load, and the tile sequencer loads no cursor
-                                         into a hidden leaf before ``advance`` clears
-                                         ``ahead`` (the leaf's ``hidden_not_popped``
-                                         assertion, which holds in every run). So
-                                         ``next_valid`` is 0 whenever ``ahead`` is 1.
-Slice 107, leaf 0's queue slots reset    A slot reaches an output only through slot 0
-to ones (``isb_leaf.sv:266``)            while ``head_valid`` is 1. ``head_valid`` rises
-                                         only with a cursor load, which writes the
-                                         cursor key into slot 0, or as a pending leaf,
-                                         which writes 0 there. A higher slot reaches
-                                         slot 0 only by a pop with two or more stored
-                                         entries, each written by a returned word, so
-                                         no reset value is ever shown. The plan asks for
-                                         a reset, not for its value.
-=======================================  ===============================================
+=========  ==============================  ====================================================================================
+Mutant     Change                          Why no check can see it
+=========  ==============================  ====================================================================================
+Slice 16   Leaf 0 writes the high entry    With no word returned, the crossbar drives the word to 0, and the extra write lands
+           in every cycle                  in slot ``write_slot`` + 1. Without a pop that is slot ``stored`` + 1, with a pop
+           (``isb_leaf.sv:229``)           slot ``stored``, both at or above the count of stored entries after the cycle. A pop
+                                           moves such a slot down by one, as the count goes down by one, so it stays above the
+                                           count until a word overwrites it. Slot 0 would need ``stored`` = 0 with a pop, and a
+                                           pop needs an arrived head.
+Slice 92   Leaf 5 prefetches without       ``ahead`` is set only by ``early``, which clears ``next_valid`` in the same cycle.
+           looking at ``ahead``            ``next_valid`` is set again only by a cursor load, and the tile sequencer loads no
+           (``isb_leaf.sv:65``)            cursor into a hidden leaf before ``advance`` clears ``ahead`` (the leaf's
+                                           ``hidden_not_popped`` assertion, which holds in every run). So ``next_valid`` is 0
+                                           whenever ``ahead`` is 1.
+Slice 107  Leaf 0's queue slots reset to   A slot reaches an output only through slot 0 while ``head_valid`` is 1.
+           ones (``isb_leaf.sv:266``)      ``head_valid`` rises only with a cursor load, which writes the cursor key into slot
+                                           0, or as a pending leaf, which writes 0 there. A higher slot reaches slot 0 only by
+                                           a pop with two or more stored entries, each written by a returned word, so no reset
+                                           value is ever shown. The plan asks for a reset, not for its value.
+=========  ==============================  ====================================================================================
 
 A contention test found that three-word leaf queues were not enough. In a tile fed by
 three leaves, all three start with full queues, each pops into the tree's node slots

@@ -38,3 +38,4 @@ signoff-slice-6,isb_slice,sign-off,21933,117.2,0.0,10.3,,0,4281,47.0,signoff-sli
 top-route-8,isb_top,finish,,26.2,0.0,12.0,3,0,,51.0,top-route-8.rst
 signoff-top-4,isb_top,sign-off,31384,35.3,0.0,12.6,,0,6910,51.0,signoff-top-4.rst
 leaf-queue-1,isb_slice,RTL simulation,,,,,,,,,leaf-queue-1.rst
+bench-probes-1,both,RTL simulation,,,,,,,,,bench-probes-1.rst
