@@ -118,9 +118,10 @@ Slice 101  A bank's enable stuck on        No macro is enabled from 8 to 40    b
                                            while the block is idle             while the block is idle``
 Top 24     Slice 3 bank 2's scan gate      No macro is enabled while           bench-probes-1 (top), extra bench,
            stuck                           ``scan_en`` is high. The            ``test=resets_both`` seed 9, cycle 1022:
-           (``isb_sram_256x64.sv:15``)     ``resets_both`` run raises          ``u_slice3.u_bank2.u_macro.u_pin_probe`` ``enabled
-                                           ``scan_en`` for four cycles each    while scan_en is high``
-                                           time it pulses both resets
+           (``isb_sram_256x64.sv:15``)     ``resets_both`` run of the extra    ``u_slice3.u_bank2.u_macro.u_pin_probe`` ``enabled
+                                           bench raises ``scan_en`` for four   while scan_en is high``
+                                           cycles each time it pulses both
+                                           resets
 Slice 17   Leaf 3 sets ``first`` again     A shown refill is asked as first    RTL, ``test=workload`` seed 1, cycle 1445:
            whenever it loads no cursor     exactly when it is the leaf's       ``u_slice0.leaf[3].u_leaf.u_contract_probe``
            (``isb_leaf.sv:148``)           first request since its cursor      ``refill asked as first 1 hidden 0``, also 6 other

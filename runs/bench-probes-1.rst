@@ -41,6 +41,10 @@ mutant written in, slice 27 only in the four-state simulator
 took 16.2 s (main bench) and 15.7 s (extra bench) of simulation in the slice, and
 27.5 s and 28.4 s at the top, so the two benches together pass 40 s there.
 
-Not run here: the gate-level runs, which now also raise ``scan_en`` with both reset
-pulses in ``test=resets_both`` and so shift a netlist's scan chains for four cycles
-before its reset, and the whole sign-off of either level.
+Not run here: the gate-level runs and the whole sign-off of either level. The
+sign-off's gate-level check, run afterwards on the next layout, failed the top's
+final netlist in ``test=resets_both`` seed 9 (``isb_fill.sv:546``, ``a_tag_known`` in
+``u_slice0``): the scan pulse shifted the top's chains, the slices' reset register
+among them, so the slices ran on with unknown inputs. The pulse is now raised only
+when the probes are bound, that is in the extra bench, which the gate-level check does
+not run.
