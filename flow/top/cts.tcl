@@ -214,13 +214,13 @@ source flow/top/trunk.tcl
 # trunk balance
 estimate_parasitics -placement
 source flow/top/balance.tcl
-source flow/top/gate_drivers.tcl
 
 # west edge
 # The VSS strap on M5 along the core's west edge covers the input pins of
 # cells in the first sites, and their trunk stacks then step east on M4.
 # Cells on the trunk move five sites in from the edge, which clears the
 # strap and its 0.072 um gap to the next M5 track, before they are legalized.
+source flow/trunk_layers.tcl
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set west_limit [expr {[[$block getCoreArea] xMin] + 5 * $site}]
 set edge_moves 0
@@ -239,7 +239,7 @@ puts "trunk cells moved off the west strap: $edge_moves"
 # The trunk, its pads and the tap drivers keep their places and sizes from
 # here on.
 detailed_placement
-set fixed_insts [concat $trunk_insts $taps $pad_insts $gate_drivers]
+set fixed_insts [concat $trunk_insts $taps $pad_insts]
 foreach inst $fixed_insts { $inst setPlacementStatus FIRM }
 set_dont_touch [get_cells [lmap inst $fixed_insts {$inst getName}]]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
