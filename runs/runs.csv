@@ -44,4 +44,4 @@ top-clock-1,isb_top,finish,43829,51.9,0.0,15.2,2,0,6993,51.2,top-clock-1.rst
 top-clock-2-base,isb_top,finish,45193,32.3,0.0,14.2,1,0,7073,51.7,top-clock-1.rst
 top-clock-2,isb_top,finish,44882,73.7,0.0,12.2,2,0,7062,51.6,top-clock-1.rst
 trunk-layers-1,isb_slice,fill and views,27296,105.9,0.0,10.2,1,0,4340,47.0,trunk-layers-1.rst
-trunk-layers-1,isb_top,finish,,32.7,0.0,14.8,10,0,,51.1,trunk-layers-1.rst
+trunk-layers-1,isb_top,finish,44592,40.7,0.0,14.4,6,0,,51.3,trunk-layers-1.rst

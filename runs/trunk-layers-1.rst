@@ -133,3 +133,90 @@ level (``signoff run signoff/isb_slice.toml --only routing,drc`` and the same fo
 Scan shift through the chains, the four-state run, the slice's and the top's timing
 checks in the sign-off command and the whole sign-off of either level were not run on
 this layout.
+
+Attempt four: the pclk port, the west edge and the clock gates
+--------------------------------------------------------------
+
+This attempt went after the classes that the via stacks and the cell moves could not
+reach. It started from the branch's current layout, on which ``check-rules-top`` gave:
+
+::
+
+    FAIL trunk_layers: 91 pieces below M6 outside via stacks, 0.000 to 0.192 um, 3.2 um in all
+      pclk M4 0.192 um at 0.000 72.336; ... clk_tap_top_out M4 0.123 um at 1.221 9.888;
+      clknet_0_pclk M4 0.123 um at 1.221 63.360
+
+The pin placer had put ``pclk`` on M4, and a port has no drawn stack, so the router
+left 0.192 um of M4 at the die edge. The three M4 pieces at x = 1.221 um belong to
+cells in the second site of their rows (``clk_tap_top``, ``clkbuf_0_clk_core`` and
+``clkbuf_leaf_1_pclk``), whose A pins at x = 1.206 to 1.262 um lie under the M5 VSS
+strap along the core's west edge (1.108 to 1.228 um). Their stacks step east on M4
+to the first free M5 track at 1.344 um. The moves of the route stage did not clear
+them (``clk_tap_top`` and ``clkbuf_0_clk_core`` were left without a stack), because
+the trunk root and the pads beside them are held.
+
+53 ICG CLK pins sat on 15 trunk nets. None of them came from the balance pads: the
+tree builder itself hangs clock gates on the same nets as the buffers of the next
+level (``clknet_leaf_25_clk_core`` fed 8 gates and one buffer), and the tap drivers of
+the channel feed a few gates next to their tree's root buffer.
+
+Fix
+~~~
+
+The clock stage now moves ``pclk`` to the nearest M6 track that keeps the pin
+placer's four tracks from the other M6 pins, at 72.656 um. This happens after
+placement, because a port moved in the floorplan changed the placement and the tree
+(132 and 110 trunk nets instead of 91 on the two layouts built that way, both with
+the gate copies below, and both over the utilization limit at 52.6% and 52.7%).
+After the balance, every cell on a trunk net that stands in the first five sites of
+its row is moved east of the strap before it is legalized.
+
+We also tried to take the clock gates off the trunk (ce86d42). Each trunk net with
+gates handed them to a copy of its driver, fed from the driver's input, and the copy
+and the driver were then sized back to the arrivals they had. That layout took 25
+more pieces away, but hold repair grew and the top region reached 52.1% against the
+limit of 52%, so the copies were taken out again (93cc933). Note that the message
+of ce86d42 reads as a revert although that commit adds the copies.
+
+Results
+~~~~~~~
+
+Both layouts were built with ``make top-gds`` on the slice views of the branch, which
+did not change. The checks are ``check-rules-top``, ``check-flat-timing``,
+``check-clock-tree`` and ``check-cell-mix``.
+
+================================  ==============  ==============  ==============
+Figure                            before          kept            gate copies
+                                                  (48e1bd1)       (ce86d42)
+================================  ==============  ==============  ==============
+Top trunk pieces, longest         91, 0.192 um    72, 0.180 um    47, 0.256 um
+Top trunk length in all           3.2 um          2.2 um          2.2 um
+Pieces at ICG CLK pins            not counted     39              none on trunk
+held_tracks, padding              PASS, PASS      PASS, PASS      PASS, PASS
+Router violations                 0               0               0
+Global route overflow, top        not read        6 (1 channel)   5 (2 channel)
+Flat setup (func, SS)             +77.8 ps        +35.4 ps        +63.2 ps
+Flat hold (func, FF)              +10.2 ps        +10.2 ps        passes
+Flat skew / insertion at SS       52.1 / 421.8    51.5 / 422.4    53.2 / 429.6
+Top region utilization            51.4%           51.3%           52.1% (FAIL)
+================================  ==============  ==============  ==============
+
+Skew and insertion are in ps. The kept layout has no piece at the ``pclk`` port and
+none at x = 1.221 um. Its longest piece is an M4 step at a pad of the riser of
+slice 1 (``clk_trunk_pad_clk_trunk_riser1_1_out`` at 185.328 10.320), and 39 of its
+72 pieces are still at ICG CLK pins, 35 of them router patches on M5.
+
+What is still open
+~~~~~~~~~~~~~~~~~~
+
+The rule still fails at both levels. The slice was not changed in this attempt, and
+``check-rules-slice`` gives the same three pieces (0.060 to 0.075 um). The flat
+setup slack of the kept layout is 42 ps below the one before, at the ``ras3_ready``
+input into the raster skid registers of ``u_slice3`` (+35.2 ps), a path that neither
+change touches. Every change before routing moves the top's repair, and we could not
+tell in one layout how much of the loss that is. It still passes with margin, but the
+loss is real on this layout. The gate copies were measured once, on one layout, and
+the flat hold at FF of that layout was not written down beyond its pass. The sign-off
+command, the scan checks and ``doc-tables`` for ``doc/unit_cells.rst`` were not run
+on the kept layout. The pin table in ``doc/integration_pins.rst`` was regenerated
+from it.
