@@ -71,8 +71,7 @@ Clocks
 
 ``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner
 (top-route-8), and its trunk runs east in the south channel to a riser beside each
-slice. ``pclk`` enters on M6 on the west edge, 72.656 um above the south-west corner
-(trunk-layers-1), and clocks only the APB registers. It is asynchronous to
+slice. ``pclk`` enters on M4 on the west edge and clocks only the APB registers. It is asynchronous to
 ``clk_core``, and the block crosses between them only through two-flop synchronizers
 and the four-phase request handshake (:doc:`plan`, Clocks, resets and modes). The
 chip needs no phase relation between the two clocks.

@@ -220,3 +220,9 @@ the flat hold at FF of that layout was not written down beyond its pass. The sig
 command, the scan checks and ``doc-tables`` for ``doc/unit_cells.rst`` were not run
 on the kept layout. The pin table in ``doc/integration_pins.rst`` was regenerated
 from it.
+
+The release layout does not carry attempt four. On its one layout flat setup fell from
++77.8 to +35.4 ps, on a raster ready path into ``u_slice3`` that neither change
+touches, and the rule fails there too (72 pieces against 91). We kept the layout with
+the larger setup margin, so the clock stage's ``pclk`` move and west-edge step are
+taken out again, and ``pclk`` stays on M4.

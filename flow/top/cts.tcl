@@ -15,46 +15,13 @@ source flow/rules.tcl
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 detailed_placement
 
-# pclk on M6
-# The pin placer puts pclk on M4, and the stack from there to the trunk
-# layers leaves an M4 piece at the port. The pin moves to the nearest M6
-# track that keeps four tracks from the other M6 pins on the west edge. It
-# moves here and not in the floorplan because any move of the port before
-# placement reshuffled the placement, and with it the tree and the repair.
-set block [ord::get_db_block]
-set m6 [[ord::get_db_tech] findLayer M6]
-set m6_pitch [$m6 getPitch]
-set m6_pins {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "pclk"} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] eq $m6 && [$box xMin] == 0} { lappend m6_pins [expr {([$box yMin] + [$box yMax]) / 2}] }
-        }
-    }
-}
-lassign [[$block findTrackGrid $m6] getGridPatternY 0] m6_origin
-set pclk_box [[$block findBTerm pclk] getBBox]
-set pclk_track [expr {round(double(([$pclk_box yMin] + [$pclk_box yMax]) / 2 - $m6_origin) / $m6_pitch)}]
-foreach k {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
-    set y [expr {$m6_origin + ($pclk_track + $k) * $m6_pitch}]
-    set clear 1
-    foreach other $m6_pins {
-        if {abs($other - $y) < 4 * $m6_pitch} { set clear 0; break }
-    }
-    if {$clear} break
-}
-if {!$clear} { error "no free M6 track for pclk near y = $y" }
-set pclk_y [expr {double($y) / [$block getDbUnitsPerMicron]}]
-place_pin -pin_name pclk -layer M6 -location [list 0 $pclk_y] -force_to_die_boundary
-puts [format "pclk on M6 at %.3f um" $pclk_y]
-
 # top's own tree
 # The slices are taken off clk_core first, and the tree builder then builds
 # both clocks from their ports, balancing the top's registers, clock gates and
 # chunk buffers with the gated branches included. With -clk_nets it builds a
 # gated branch only if listed, and then as a tree of its own: the branches
 # ended 337 ps apart. The trunk is spliced in front of the tree afterwards.
+set block [ord::get_db_block]
 set slices {}
 foreach iterm [[$block findNet clk_core] getITerms] {
     set inst [$iterm getInst]
@@ -214,27 +181,6 @@ source flow/top/trunk.tcl
 # trunk balance
 estimate_parasitics -placement
 source flow/top/balance.tcl
-
-# west edge
-# The VSS strap on M5 along the core's west edge covers the input pins of
-# cells in the first sites, and their trunk stacks then step east on M4.
-# Cells on the trunk move five sites in from the edge, which clears the
-# strap and its 0.072 um gap to the next M5 track, before they are legalized.
-source flow/trunk_layers.tcl
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set west_limit [expr {[[$block getCoreArea] xMin] + 5 * $site}]
-set edge_moves 0
-foreach net [trunk_nets {clk_core pclk} {isb_slice}] {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        lassign [$inst getLocation] x y
-        if {$x >= $west_limit} continue
-        $inst setLocation $west_limit $y
-        incr edge_moves
-    }
-}
-puts "trunk cells moved off the west strap: $edge_moves"
 
 # The trunk, its pads and the tap drivers keep their places and sizes from
 # here on.
