@@ -149,7 +149,7 @@ slice-gate: $(SLICE)/place.odb
 # The pin and supply tables of the integration notes and the cell count by
 # unit of the specification, both from the final top. TABLE_RUN names the run
 # that made the database, and each generated file says so.
-TABLE_RUN ?= top-route-8
+TABLE_RUN ?= release-1.0
 TABLE_INPUTS := $(TOP)/final.odb $(TOP)/synth/isb_top.v $(SLICE)/views/isb_slice.lef $(SLICE)/views/isb_slice_slow.lib
 
 .PHONY: doc-tables
