@@ -344,7 +344,7 @@ own count and four slices add up to 119,116, which is 26 cells more than the
 sign-off's count over both levels. We have not traced that difference.
 
 The top is about twice its first estimate. The table below counts the cells of the
-final top database (run top-route-8) by the unit that each belongs to, with
+final top database (run release-1.0) by the unit that each belongs to, with
 ``flow/top/unit_cells.tcl`` (``make doc-tables``). A register, a clock gate or a
 buffer that layout put at a macro pin carries its unit in its name. Logic that
 synthesis left without a name goes to the unit that most of the cells it drives
@@ -400,8 +400,8 @@ Die                          west region, 4 slices, 3 channels of    511.00 x 19
                              8 um, south channel, 5 um north margin
 ===========================  ======================================  =================
 
-The areas of cells and the layout figures come from the floorplans of runs
-slice-route-7 and top-route-8, on which signoff-slice-6 and signoff-top-4 ran.
+The areas of cells and the layout figures come from the floorplans of run
+release-1.0. The cell counts are still those of the sign-off runs named beside them.
 
 In a slice the four banks stand in two columns against the west and east edges with
 their pins toward the centre (west column MY, east column R0), with a cursor table at
