@@ -2,17 +2,16 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-4) in ASAP7. It contains the top ``isb_top`` with its four chunk
+run signoff-top-5) in ASAP7. It contains the top ``isb_top`` with its four chunk
 buffers and four copies of the slice ``isb_slice``, and runs at 900 MHz on
 ``clk_core``, with the APB registers on ``pclk``. The function and the register map
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
 Every figure names the run that made it. The layout and check figures come from the
-release layout (run release-1.0). The die size, the static drop and the power are
-still those of the sign-off runs signoff-top-4 (top) and signoff-slice-6 (slice),
-and a few figures of the views come from run views-1. These will be renewed after
-the final runs.
+release layout (run release-1.0), and the die size, the static drop and the power
+from its sign-off runs signoff-top-5 (top) and signoff-slice-7 (slice). A few
+figures of the views come from run views-1.
 
 Outline and orientation
 -----------------------
@@ -58,14 +57,14 @@ up to the straps is outside this budget.
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-4
+Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-5
 the slices' pins
-Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-6
+Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-7
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(34.89 mW, signoff-slice-6). The whole block draws 178.0 mW at TT on the workload
-testbench (signoff-top-4). The SRAM macros count with a fixed 3 mW (256 x 64) and
+(34.89 mW, signoff-slice-7). The whole block draws 178.0 mW at TT on the workload
+testbench (signoff-top-5). The SRAM macros count with a fixed 3 mW (256 x 64) and
 2 mW (the others) in both analyses, so the power and drop figures are estimates.
 
 Clocks
@@ -271,8 +270,8 @@ Views and make targets
 ----------------------
 
 ``make views`` writes the views into ``build/views/`` from the final databases of
-both levels, and a stage reruns only when the content of its inputs changes. On
-views-1 it wrote all 14 files in 1 min 54 s.
+both levels, and a stage reruns only when the content of its inputs changes. On the
+release layout it wrote all 14 files in 1 min 22 s (run release-1.0).
 
 ==================================================  ==============================================
 File                                                Content
@@ -295,7 +294,7 @@ File                                                Content
 ==================================================  ==============================================
 
 The mode SDCs are written by the timer, so the reset bounds list every register pin of
-both levels, about 113,000 lines a mode. They have been read back by the timer and
+both levels, 113,712 lines a mode (release-1.0). They have been read back by the timer and
 not checked further.
 
 ``check-abstract`` holds the abstract to the routed top. It compares the outline and

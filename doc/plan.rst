@@ -334,9 +334,9 @@ kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
 =====================================  ========  ===============
 Level                                  Cells     Run
 =====================================  ========  ===============
-Slice at ``LEAVES`` = 8                21,933    signoff-slice-6
-Top, its own cells                     31,384    signoff-top-4
-Both levels, as the sign-off counts    119,090   signoff-top-4
+Slice at ``LEAVES`` = 8                21,933    signoff-slice-7
+Top, its own cells                     31,384    signoff-top-5
+Both levels, as the sign-off counts    119,090   signoff-top-5
 =====================================  ========  ===============
 
 These are synthesized standard cells, without the macros and the slices. The top's
@@ -385,11 +385,11 @@ their padding, as the floorplan sees them.
 Item                         Derivation                              Size
 ===========================  ======================================  =================
 Slice macros                 4 x 16.72 x 42.0 + 2 x 8.93 x 42.0      3,559 um2
-Slice cells                  21,933 cells (signoff-slice-6)          4,331 um2
+Slice cells                  21,933 cells (signoff-slice-7)          4,331 um2
 Slice core at 47%            (3,559 + 4,331) / 0.47                  16,787 um2, laid
                                                                      out as 99.36 x
                                                                      169.02 um
-Top cells, west region       31,384 cells (signoff-top-4), less      6,450 um2
+Top cells, west region       31,384 cells (signoff-top-5), less      6,450 um2
                              129 um2 of channel registers
 Top logic region at 50%      (6,450 + 4 x 281) / 0.5, over the       15,148 um2, 78.0 um
                              194.13 um core height                   wide (78.41 um as
@@ -401,7 +401,7 @@ Die                          west region, 4 slices, 3 channels of    511.00 x 19
 ===========================  ======================================  =================
 
 The areas of cells and the layout figures come from the floorplans of run
-release-1.0. The cell counts are still those of the sign-off runs named beside them.
+release-1.0, and the cell counts from its sign-off runs named beside them.
 
 In a slice the four banks stand in two columns against the west and east edges with
 their pins toward the centre (west column MY, east column R0), with a cursor table at
