@@ -52,7 +52,7 @@ proc route_offsets {} {
         }
         if {$feeds_tree} { lappend tree_nets [$net getName] }
     }
-    set_net_routing -layers $clock_layers [get_nets $tree_nets]
+    keep_net_layers $clock_layers [get_nets $tree_nets]
 
     set placed [dict create]
     foreach {load pins} $branches { dict set placed [$load getName] [mean_arrival $pins] }
