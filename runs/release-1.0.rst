@@ -1,13 +1,16 @@
 release-1.0: both levels from a clean checkout, signed off and handed over
-=========================================================================
+==========================================================================
 
 Release 1.0 is the layout built from a clean checkout of commit e7af4cb with an empty
 ``build/``. Its flow carries the drawn trunk stacks (``runs/trunk-layers-1.rst``),
 the clock gate copies and the trunk balance on global routes (``runs/top-clock-1.rst``)
-and the top's setup repair to 60 ps (``runs/top-timing-1.rst``). No later commit up to
-the release runs changes an input of a layout stage (``rtl/``, ``flow/``,
+and the top's setup repair to 60 ps (``runs/top-timing-1.rst``). Up to the release
+runs no later commit changes an input of a layout stage (``rtl/``, ``flow/``,
 ``constraints/``, ``tools/``, ``macros/`` and ``designs/`` are equal), and ``make
-signoff`` on the later commits reran no stage.
+signoff`` on those commits reran no stage. Commit 6862041 then sends one request of
+the top's clock stage through the routing-layer hook. The clock stage, rerun on a copy
+of the release build, wrote a database equal to the release's byte for byte, so no
+later stage reran and the final databases and GDS stay those of release-1.0.
 
 Runs
 ----
@@ -21,8 +24,8 @@ signoff-top-5                      slice's whole sign-off, the top's, then
 own checks                         ``make own-checks``
 views                  99657b4     ``make views THREADS=4``                            1 min 22 s
 worst paths            99657b4     ``make report-paths THREADS=4``                     37 s
-release-slice-1        99657b4     ``signoff run signoff/isb_slice.toml --release``    @RELSLICETIME@
-release-top-1          99657b4     ``signoff run signoff/isb_top.toml --release``      @RELTOPTIME@
+release-slice-1        99657b4     ``signoff run signoff/isb_slice.toml --release``    10 min 9 s  
+release-top-1          99657b4     ``signoff run signoff/isb_top.toml --release``      31 min 36 s 
 =====================  ==========  ==================================================  =========
 
 The GDS that both sign-offs judged are ``build/isb_slice/final.gds`` (sha256
@@ -70,7 +73,20 @@ Excerpt::
 Release bars
 ------------
 
-@RELEASE@
+Both levels were then run whole with ``--release`` into their own folders
+(``build/signoff-release``). At a release only the main bench counts for coverage and
+mutants, and every figure must lie within 2% of the record. Both pass, the slice with
+86.7% of its mutants caught and the top with 96.7% by the main bench alone.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 591 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 916 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS isb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Own checks
 ----------

@@ -47,3 +47,7 @@ trunk-layers-1,isb_slice,fill and views,27296,105.9,0.0,10.2,1,0,4340,47.0,trunk
 trunk-layers-1,isb_top,finish,,32.7,0.0,14.8,10,0,,51.1,trunk-layers-1.rst
 bench-probes-1,both,RTL simulation,,,,,,,,,bench-probes-1.rst
 trunk-layers-1-four,isb_top,finish,44592,40.7,0.0,14.4,6,0,,51.3,trunk-layers-1.rst
+release-1.0,isb_slice,fill and views,27296,105.9,0.0,10.2,,0,4340,47.0,release-1.0.rst
+release-1.0,isb_top,finish,44559,83.7,0.0,14.4,8,0,7045,51.4,release-1.0.rst
+signoff-slice-7,isb_slice,sign-off,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
+signoff-top-5,isb_top,sign-off,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
