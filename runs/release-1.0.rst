@@ -143,6 +143,7 @@ the GDS, the abstract, the six models, both netlists, their SPEF and both mode S
 Open and not run
 ----------------
 
-The trunk rule is the one open item (``signoff/pending``), after four attempts. CI,
-from a fresh clone with an empty ``HOME``, is recorded in the README. Only the DRC
-windows that the sign-off command draws were judged.
+The trunk rule is the one open item (``signoff/pending``), after four attempts. CI
+(``.ci/run`` from a fresh clone with an empty ``HOME``) passed its 9 steps on commit
+1618678 in 10 min 26 s. Only the DRC windows that the sign-off command draws were
+judged, and the typical models are not compared with flat timing.
