@@ -1,24 +1,8 @@
 # The top's abstract against its routed database: held M7 tracks, spacing, outline, pins and cover
 # ODB names the routed top and ABSTRACT its LEF abstract.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "abstract: 0 passed, 1 failed"
-    exit 1
-}
+set check_name abstract
+source checks/verdict.tcl
 
 # inputs
 foreach name {ODB ABSTRACT SLICE_LEF} {

@@ -3,24 +3,8 @@
 # held track and one on the track between two held ones, so the second can
 # cross only by a jog to a held track outside the block.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "abstract route: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {abstract route}
+source checks/verdict.tcl
 
 foreach name {ABSTRACT WORK} {
     if {![info exists ::env($name)]} { give_up "$name is not set" }

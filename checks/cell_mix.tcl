@@ -1,24 +1,8 @@
 # Threshold voltage mix, utilization and channels of a final database
 # ODB names the database and LEVEL the level (slice or top).
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "cell mix: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {cell mix}
+source checks/verdict.tcl
 
 # inputs
 foreach name {ODB LEVEL} {

@@ -2,24 +2,8 @@
 # The inputs are those of flat_design.tcl. With a placed top (TOP_CLOCKS
 # ideal), only the slice's own tree is measured, from its clock pin.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "clock tree: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {clock tree}
+source checks/verdict.tcl
 
 set insertion_limit 595.0
 set skew_limit 100.0

@@ -1,24 +1,8 @@
 # Flat setup and hold of the top with every slice, at the slow, typical and fast corners
 # The inputs are those of flat_design.tcl.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "flat timing: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {flat timing}
+source checks/verdict.tcl
 
 set corners {slow typical fast}
 source checks/flat_design.tcl

@@ -1,24 +1,8 @@
 # Copies of the top's clock gates against their originals
 # ODB names the final top database.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "gate copies: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {gate copies}
+source checks/verdict.tcl
 
 if {![info exists ::env(ODB)]} { give_up "ODB is not set" }
 if {![file readable $::env(ODB)]} { give_up "cannot read $::env(ODB)" }

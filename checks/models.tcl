@@ -3,25 +3,8 @@
 # from model_ports.tcl.
 
 set tolerance 5.0
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    global passed failed
-    puts "FAIL read: $message"
-    puts "models: $passed passed, [incr failed] failed"
-    exit 1
-}
+set check_name models
+source checks/verdict.tcl
 
 # {port {direction setup hold}} from one side's file
 proc read_slacks {path} {

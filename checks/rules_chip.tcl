@@ -1,24 +1,8 @@
 # Product rules on a chip's layout over the block: placement, held M7 tracks, other layers
 # CHIP_DB names the chip's routed database and BLOCK the instance of isb_top in it.
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "rules chip: 0 passed, 1 failed"
-    exit 1
-}
+set check_name {rules chip}
+source checks/verdict.tcl
 
 # inputs
 foreach name {CHIP_DB BLOCK} {

@@ -7,24 +7,8 @@ if {[info exists ::env(ODB)]} { set odb $::env(ODB) }
 set settings flow/slice/settings.tcl
 if {[info exists ::env(SETTINGS)]} { set settings $::env(SETTINGS) }
 
-set passed 0
-set failed 0
-proc verdict {item ok detail} {
-    global passed failed
-    if {$ok} {
-        incr passed
-        puts "PASS $item: $detail"
-    } else {
-        incr failed
-        puts "FAIL $item: $detail"
-    }
-}
-
-proc give_up {message} {
-    puts "FAIL read: $message"
-    puts "targets: 0 passed, 1 failed"
-    exit 1
-}
+set check_name targets
+source checks/verdict.tcl
 
 # inputs
 foreach input [list $settings $odb] {
