@@ -18,6 +18,7 @@ dict for {layer rc} $trunk_layer_rc {
 estimate_parasitics -placement
 
 source flow/top/arrivals.tcl
+source flow/trunk_layers.tcl
 
 # branches
 # A branch is a riser with its slice pin, or a tap with its registers.
@@ -37,21 +38,7 @@ foreach tap $taps { lappend branches $tap [tap_registers [[$tap findITerm Y] get
 # offset. The slice pins' slew for the tap target is read there too.
 proc route_offsets {} {
     global block branches slice_pins clock_layers offsets slice_slew
-    set tree_nets {}
-    set pending [list [$block findNet clk_core]]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        set feeds_tree 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master getName] eq "isb_slice"} { set feeds_tree 1 }
-            if {![regexp {^(BUF|HB|INV)} [$master getName]]} continue
-            set feeds_tree 1
-            lappend pending [[[$iterm getInst] findITerm Y] getNet]
-        }
-        if {$feeds_tree} { lappend tree_nets [$net getName] }
-    }
+    set tree_nets [lmap net [trunk_nets clk_core isb_slice] {$net getName}]
     keep_net_layers $clock_layers [get_nets $tree_nets]
 
     set placed [dict create]
