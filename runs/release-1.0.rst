@@ -8,9 +8,10 @@ and the top's setup repair to 60 ps (``runs/top-timing-1.rst``). Up to the relea
 runs no later commit changes an input of a layout stage (``rtl/``, ``flow/``,
 ``constraints/``, ``tools/``, ``macros/`` and ``designs/`` are equal), and ``make
 signoff`` on those commits reran no stage. Commit 6862041 then sends one request of
-the top's clock stage through the routing-layer hook. The clock stage, rerun on a copy
-of the release build, wrote a database equal to the release's byte for byte, so no
-later stage reran and the final databases and GDS stay those of release-1.0.
+the top's clock stage through the routing-layer hook, and a later commit has that
+stage find the tree's nets with the shared trunk search. Each time the clock stage,
+rerun on the release build, wrote a database equal to the release's byte for byte, so
+no later stage reran and the final databases and GDS stay those of release-1.0.
 
 Runs
 ----
