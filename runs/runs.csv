@@ -51,3 +51,5 @@ release-1.0,isb_slice,fill and views,27296,105.9,0.0,10.2,,0,4340,47.0,release-1
 release-1.0,isb_top,finish,44559,83.7,0.0,14.4,8,0,7045,51.4,release-1.0.rst
 signoff-slice-7,isb_slice,sign-off,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
 signoff-top-5,isb_top,sign-off,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
+release-slice-1,isb_slice,release,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
+release-top-1,isb_top,release,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
