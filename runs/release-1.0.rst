@@ -145,6 +145,6 @@ Open and not run
 ----------------
 
 The trunk rule is the one open item (``signoff/pending``), after four attempts. CI
-(``.ci/run`` from a fresh clone with an empty ``HOME``) passed its 9 steps on commit
-1618678 in 10 min 26 s. Only the DRC windows that the sign-off command draws were
+(``.ci/run`` from a fresh clone with an empty ``HOME``) passed its 9 steps on commits
+1618678 and 267a026, in 10 min 26 s and 10 min 24 s. Only the DRC windows that the sign-off command draws were
 judged, and the typical models are not compared with flat timing.
