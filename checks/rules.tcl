@@ -141,9 +141,12 @@ proc touches {a b} {
     expr {$ax1 <= $bx2 && $bx1 <= $ax2 && $ay1 <= $by2 && $by1 <= $ay2}
 }
 
-# Via stack allowance of each layer below the trunk: one routing pitch for
-# the step from the pin's access point to the stack, plus the widest via
-# enclosure of the kit's vias on that layer.
+# Via stack allowance of each layer below the trunk
+# A step from the pin's access point to the stack may take one routing pitch
+# plus the widest via enclosure of the kit on that layer. A landing that the
+# router stretches to the layer's minimum area at its width is also part of
+# the stack, and on M4 and M5 that stretch is longer than the step.
+set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set allowance [dict create]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_level} continue
@@ -159,13 +162,19 @@ foreach layer [$tech getLayers] {
         if {$metal eq "" || $cut eq ""} continue
         set enclosure [expr {max($enclosure, ([$metal dx] - [$cut dx]) / 2, ([$metal dy] - [$cut dy]) / 2)}]
     }
-    dict set allowance [$layer getName] [expr {[$layer getPitch] + $enclosure}]
+    set width [$layer getWidth]
+    set step [expr {[$layer getPitch] + $enclosure}]
+    set landing [expr {int(ceil(double([$layer getArea]) / $width / $grid)) * $grid - $width}]
+    dict set allowance [$layer getName] [expr {max($step, $landing)}]
 }
 
-# Lower-layer wire shapes of a net are joined into pieces where they touch.
-# A piece is part of a via stack when it lies over a pin of the net on its
-# own layer or one below it, and its centre line (its long side less the
-# layer's width) is no longer than the allowance.
+# Lower-layer shapes of a net, wires, router patches and the via metal, are
+# joined into pieces where they touch. A piece is part of a via stack when it
+# stands on the net's pins and its centre line (its long side less the
+# layer's width) is no longer than the allowance. It stands on the pins when
+# it lies over a pin of the net on its own layer or a lower one, or over a
+# piece of the layer below that does, which is where a stack lands after a
+# step.
 set outside {}
 set stack_pieces 0
 set lengths {}
@@ -173,14 +182,17 @@ foreach net $trunk {
     set by_layer [dict create]
     foreach item [wire_shapes $net] {
         lassign $item layer kind x1 y1 x2 y2
-        if {$kind ne "wire" || ![dict exists $allowance $layer]} continue
+        if {![dict exists $allowance $layer]} continue
         dict lappend by_layer $layer [list $x1 $y1 $x2 $y2]
     }
     if {[dict size $by_layer] == 0} continue
     set pins [pin_boxes $net]
-    dict for {layer rects} $by_layer {
+    set standing {}
+    foreach layer [lsort -command {apply {{a b} {
+        expr {[[$::tech findLayer $a] getRoutingLevel] - [[$::tech findLayer $b] getRoutingLevel]}
+    }}} [dict keys $by_layer]] {
         set pieces {}
-        foreach rect $rects {
+        foreach rect [dict get $by_layer $layer] {
             set joined [list $rect]
             set kept {}
             foreach piece $pieces {
@@ -193,10 +205,11 @@ foreach net $trunk {
             set pieces [linsert $kept end $joined]
         }
         set tech_layer [$tech findLayer $layer]
-        set pin_layers {}
+        set bases $standing
         foreach {pin_layer boxes} $pins {
-            if {[[$tech findLayer $pin_layer] getRoutingLevel] <= [$tech_layer getRoutingLevel]} { lappend pin_layers $pin_layer }
+            if {[[$tech findLayer $pin_layer] getRoutingLevel] <= [$tech_layer getRoutingLevel]} { lappend bases {*}$boxes }
         }
+        set standing {}
         foreach piece $pieces {
             set x1 [tcl::mathfunc::min {*}[lmap rect $piece {lindex $rect 0}]]
             set y1 [tcl::mathfunc::min {*}[lmap rect $piece {lindex $rect 1}]]
@@ -204,15 +217,15 @@ foreach net $trunk {
             set y2 [tcl::mathfunc::max {*}[lmap rect $piece {lindex $rect 3}]]
             set length [expr {max($x2 - $x1, $y2 - $y1) - [$tech_layer getWidth]}]
             set at_pin 0
-            foreach pin_layer $pin_layers {
-                foreach box [dict get $pins $pin_layer] {
-                    if {[touches [list $x1 $y1 $x2 $y2] $box]} { set at_pin 1; break }
-                }
+            foreach box $bases {
+                if {[touches [list $x1 $y1 $x2 $y2] $box]} { set at_pin 1; break }
             }
+            if {$at_pin} { lappend standing [list $x1 $y1 $x2 $y2] }
             if {$at_pin && $length <= [dict get $allowance $layer]} {
                 incr stack_pieces
             } else {
-                lappend outside [list $length "[$net getName] $layer [um $length] um at [um $x1] [um $y1]"]
+                set place [expr {$at_pin ? "" : " off the pins"}]
+                lappend outside [list [expr {!$at_pin}] $length "[$net getName] $layer [um $length] um at [um $x1] [um $y1]$place"]
                 lappend lengths $length
             }
         }
@@ -225,11 +238,13 @@ if {[llength $clock_ports] == 0} {
 } elseif {[llength $outside] == 0} {
     verdict trunk_layers 1 $detail
 } else {
-    set outside [lsort -decreasing -real -index 0 $outside]
+    # Pieces off the pins lead the list, then the longest.
+    set outside [lsort -decreasing -integer -index 0 [lsort -decreasing -real -index 1 $outside]]
+    set off_pins [llength [lsearch -all -exact -index 0 $outside 1]]
     set total [tcl::mathop::+ {*}$lengths]
-    verdict trunk_layers 0 [format "%d pieces below %s outside via stacks, %.3f to %.3f um, %.1f um in all (%s): %s" \
-        [llength $outside] [lindex $trunk_layers 0] [um [tcl::mathfunc::min {*}$lengths]] [um [tcl::mathfunc::max {*}$lengths]] \
-        [expr {$total / double($dbu)}] $detail [join [lmap entry [lrange $outside 0 9] {lindex $entry 1}] "; "]]
+    verdict trunk_layers 0 [format "%d pieces below %s outside via stacks, %d off the pins, %.3f to %.3f um, %.1f um in all (%s): %s" \
+        [llength $outside] [lindex $trunk_layers 0] $off_pins [um [tcl::mathfunc::min {*}$lengths]] [um [tcl::mathfunc::max {*}$lengths]] \
+        [expr {$total / double($dbu)}] $detail [join [lmap entry [lrange $outside 0 9] {lindex $entry 2}] "; "]]
 }
 
 # padding
