@@ -142,15 +142,19 @@ proc touches {a b} {
 }
 
 # Via stack allowance of each layer below the trunk
-# A step from the pin's access point to the stack may take one routing pitch
-# plus the widest via enclosure of the kit on that layer. A landing that the
-# router stretches to the layer's minimum area at its width is also part of
-# the stack, and on M4 and M5 that stretch is longer than the step.
+# A piece of a stack holds the landings of its vias and may step from the
+# pin's access point to the stack by one routing pitch plus the widest via
+# enclosure of the kit on that layer. Its long side is then at most the step
+# plus the longest landing's reach beyond the via centre at each end. A
+# landing that the router stretches to the layer's minimum area at its width
+# is part of the stack as well. The allowance is given as a centre line, the
+# long side less the layer's width.
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set allowance [dict create]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_level} continue
     set enclosure 0
+    set reach 0
     foreach via [$tech getVias] {
         set metal {}
         set cut {}
@@ -161,9 +165,10 @@ foreach layer [$tech getLayers] {
         }
         if {$metal eq "" || $cut eq ""} continue
         set enclosure [expr {max($enclosure, ([$metal dx] - [$cut dx]) / 2, ([$metal dy] - [$cut dy]) / 2)}]
+        set reach [expr {max($reach, -[$metal xMin], [$metal xMax], -[$metal yMin], [$metal yMax])}]
     }
     set width [$layer getWidth]
-    set step [expr {[$layer getPitch] + $enclosure}]
+    set step [expr {[$layer getPitch] + $enclosure + 2 * $reach - $width}]
     set landing [expr {int(ceil(double([$layer getArea]) / $width / $grid)) * $grid - $width}]
     dict set allowance [$layer getName] [expr {max($step, $landing)}]
 }
