@@ -142,13 +142,10 @@ proc touches {a b} {
 }
 
 # Via stack allowance of each layer below the trunk
-# A piece of a stack holds the landings of its vias and may step from the
-# pin's access point to the stack by one routing pitch plus the widest via
-# enclosure of the kit on that layer. Its long side is then at most the step
-# plus the longest landing's reach beyond the via centre at each end. A
-# landing that the router stretches to the layer's minimum area at its width
-# is part of the stack as well. The allowance is given as a centre line, the
-# long side less the layer's width.
+# A stack may step from the pin's access point by one routing pitch plus the
+# widest via enclosure on the layer, and its piece also holds the landing of
+# the longest via at each end of the step. A landing that the router stretches
+# to the layer's minimum area belongs to the stack as well.
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set allowance [dict create]
 foreach layer [$tech getLayers] {
