@@ -76,6 +76,13 @@ Second review
     current of the slices: four slices draw at least                with that slice's full power from its own
     64 mW where the analysis sees 0 to 8 mW.                        analysis, and a missing figure fails               analysis (34.66 mW a
                                                                                                                        slice)
+17  A router patch that stretches a trunk stack's         medium    Pieces hold the via metal and patches that they    ``check-rules-slice`` on
+    landing to the kit's minimum area is judged apart               touch, the allowance adds the landings' reach and  the three faults in
+    from the landing, and a bare landing of minimum area            the minimum-area landing, and a landing after a    ``tests/faults/``, both
+    on M4 (centre line 0.060 um) exceeds the allowance              step stands on the piece below                     levels on release-1.0 (2
+    of 0.059 um, so ``trunk_layers`` fails on sound                 (``checks/README.rst``, Product rules)             and 23 pieces left)
+    stacks. A stack that stops on a lower layer away
+    from every pin passes.
 ==  ====================================================  ========  =================================================  ==========================
 
 Later changes
