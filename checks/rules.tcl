@@ -144,10 +144,12 @@ proc touches {a b} {
 # Via stack allowance of each layer below the trunk
 # A stack may step from the pin's access point by one routing pitch plus the
 # widest via enclosure on the layer, and its piece also holds the landing of
-# the longest via at each end of the step. A landing that the router stretches
-# to the layer's minimum area belongs to the stack as well.
+# the longest via at each end of the step. Above the step a piece is a landing
+# alone, at most the longest via's metal or what the layer's minimum area
+# forces at minimum width, since the router stretches landings to that area.
 set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
 set allowance [dict create]
+set landing_allowance [dict create]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $lowest_level} continue
     set enclosure 0
@@ -168,15 +170,16 @@ foreach layer [$tech getLayers] {
     set step [expr {[$layer getPitch] + $enclosure + 2 * $reach - $width}]
     set landing [expr {int(ceil(double([$layer getArea]) / $width / $grid)) * $grid - $width}]
     dict set allowance [$layer getName] [expr {max($step, $landing)}]
+    dict set landing_allowance [$layer getName] [expr {max(2 * $reach - $width, $landing)}]
 }
 
 # Lower-layer shapes of a net, wires, router patches and the via metal, are
 # joined into pieces where they touch. A piece is part of a via stack when it
 # stands on the net's pins and its centre line (its long side less the
 # layer's width) is no longer than the allowance. It stands on the pins when
-# it lies over a pin of the net on its own layer or a lower one, or over a
-# piece of the layer below that does, which is where a stack lands after a
-# step.
+# it lies over a pin of the net on its own layer or a lower one, with the step
+# allowance, or over a piece of the layer below that stands, with the landing
+# allowance, which is where a stack lands after a step.
 set outside {}
 set stack_pieces 0
 set lengths {}
@@ -207,10 +210,11 @@ foreach net $trunk {
             set pieces [linsert $kept end $joined]
         }
         set tech_layer [$tech findLayer $layer]
-        set bases $standing
+        set bases {}
         foreach {pin_layer boxes} $pins {
             if {[[$tech findLayer $pin_layer] getRoutingLevel] <= [$tech_layer getRoutingLevel]} { lappend bases {*}$boxes }
         }
+        set below $standing
         set standing {}
         foreach piece $pieces {
             set x1 [tcl::mathfunc::min {*}[lmap rect $piece {lindex $rect 0}]]
@@ -219,11 +223,18 @@ foreach net $trunk {
             set y2 [tcl::mathfunc::max {*}[lmap rect $piece {lindex $rect 3}]]
             set length [expr {max($x2 - $x1, $y2 - $y1) - [$tech_layer getWidth]}]
             set at_pin 0
+            set limit [dict get $allowance $layer]
             foreach box $bases {
                 if {[touches [list $x1 $y1 $x2 $y2] $box]} { set at_pin 1; break }
             }
+            if {!$at_pin} {
+                set limit [dict get $landing_allowance $layer]
+                foreach box $below {
+                    if {[touches [list $x1 $y1 $x2 $y2] $box]} { set at_pin 1; break }
+                }
+            }
             if {$at_pin} { lappend standing [list $x1 $y1 $x2 $y2] }
-            if {$at_pin && $length <= [dict get $allowance $layer]} {
+            if {$at_pin && $length <= $limit} {
                 incr stack_pieces
             } else {
                 set place [expr {$at_pin ? "" : " off the pins"}]
@@ -233,8 +244,8 @@ foreach net $trunk {
         }
     }
 }
-set allowance_text [join [lmap {layer value} $allowance {string cat "$layer " [um $value]}] ", "]
-set detail "[llength $trunk] trunk nets from [join $clock_ports {, }] on [join $trunk_layers -], $leaves leaf nets left out, $stack_pieces lower pieces in via stacks (allowance $allowance_text um)"
+set allowance_text [join [lmap {layer value} $allowance {string cat "$layer " [um $value] / [um [dict get $landing_allowance $layer]]}] ", "]
+set detail "[llength $trunk] trunk nets from [join $clock_ports {, }] on [join $trunk_layers -], $leaves leaf nets left out, $stack_pieces lower pieces in via stacks (step / landing allowance $allowance_text um)"
 if {[llength $clock_ports] == 0} {
     verdict trunk_layers 0 "no clock port found"
 } elseif {[llength $outside] == 0} {

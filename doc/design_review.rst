@@ -79,8 +79,8 @@ Second review
 17  A router patch that stretches a trunk stack's         medium    Pieces hold the via metal and patches that they    ``check-rules-slice`` on
     landing to the kit's minimum area is judged apart               touch, the allowance adds the landings' reach and  the three faults in
     from the landing, and a bare landing of minimum area            the minimum-area landing, and a landing after a    ``tests/faults/``, both
-    on M4 (centre line 0.060 um) exceeds the allowance              step stands on the piece below                     levels on release-1.0 (2
-    of 0.059 um, so ``trunk_layers`` fails on sound                 (``checks/README.rst``, Product rules)             and 23 pieces left)
+    on M4 (centre line 0.060 um) exceeds the allowance              step stands on the piece below as a landing        levels on release-1.0 (2
+    of 0.059 um, so ``trunk_layers`` fails on sound                 (``checks/README.rst``, Product rules)             and 29 pieces left)
     stacks. A stack that stops on a lower layer away
     from every pin passes.
 ==  ====================================================  ========  =================================================  ==========================
