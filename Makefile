@@ -329,13 +329,21 @@ report-paths:
 	done; exit $$status
 
 # Vt mix, utilization and channels
-check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
+# Utilization is judged on the placed databases, where the specification's
+# figures are starting figures, and the final one is only printed.
+SLICE_START ?= $(SLICE)/place.odb
+TOP_START ?= $(TOP)/place.odb
+check-cell-mix: $(SLICE_START) $(TOP_START) $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 	@mkdir -p $(CHECKS)
-	@status=0; for level in slice top; do \
-		if [ $$level = slice ]; then odb=$(SLICE_FINAL); else odb=$(TOP_FINAL); fi; \
-		ODB=$$odb LEVEL=$$level SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $(CHECKS)/cell_mix_$$level.log 2>&1 || status=1; \
-		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
-	done; exit $$status
+	@status=0; for level in slice top; do for stage in start final; do \
+		case $$level-$$stage in \
+			slice-start) odb=$(SLICE_START) ;; slice-final) odb=$(SLICE_FINAL) ;; \
+			top-start) odb=$(TOP_START) ;; top-final) odb=$(TOP_FINAL) ;; \
+		esac; \
+		log=$(CHECKS)/cell_mix_$${level}_$$stage.log; \
+		ODB=$$odb LEVEL=$$level STAGE=$$stage SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $$log 2>&1 || status=1; \
+		grep -E $(RESULT_LINES)"|^final utilization:" $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
 
 # copies of the top's clock gates against their gates
 check-gate-copies: $(TOP_FINAL)
