@@ -399,6 +399,19 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan
 		status=$$?; grep -E "^chain |^scan shift|^chains|ERROR" sim.log || tail -20 sim.log; \
 		[ $$status -eq 0 ] && grep -q "^scan shift: PASS" sim.log
 
+# planted faults
+# A fault of the sign-off runs damages a built database in place, in the
+# sign-off's copy of the build, with a script of tests/faults.
+FAULT_SCRIPT ?=
+FAULT_DB ?=
+FAULT_LOG = build/faults/$(basename $(notdir $(FAULT_SCRIPT))).log
+.PHONY: fault-db
+fault-db: private THREADS = 4
+fault-db:
+	@mkdir -p build/faults
+	FAULT_DB=$(FAULT_DB) $(PNR) $(FAULT_SCRIPT) > $(FAULT_LOG) 2>&1 || (tail -20 $(FAULT_LOG); false)
+	@grep "^fault:" $(FAULT_LOG)
+
 # sign-off
 # The sign-off command on the slice and then on the top, which needs the
 # slice's passing run on the same GDS, then the own checks on the final
