@@ -109,3 +109,25 @@ plusargs = [
   "+test=contention +seed=100"
 ]
 timescale = "1ns/1ps"
+
+# Faults planted for the own checks of the slice (checks/README.rst, Seeing a
+# check fail). Each damages the final slice in the copy of the build. The
+# product rules command sets the open trunk item aside (signoff/pending),
+# which fails on a clean copy too.
+[[fault]]
+name = "slice_m7_shape"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/m7_shape.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-rules-slice || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_slice.log"
+says = "FAIL held_tracks"
+
+[[fault]]
+name = "slice_padding"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/padding_step.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-rules-slice || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_slice.log"
+says = "FAIL padding"
+
+[[fault]]
+name = "slice_scan_in_tied"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/scan_in_tied.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-scan-slice SLICE_PLACED=build/isb_slice/final.odb"
+says = "chain 1: FAIL"

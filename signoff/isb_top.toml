@@ -110,3 +110,81 @@ plusargs = [
   "+test=contention +seed=100"
 ]
 timescale = "1ns/1ps"
+
+# Faults planted for the own checks of the top and of both levels
+# (checks/README.rst, Seeing a check fail). Each damages a built file in the
+# copy of the build, or the RTL, and none starts a layout run. The product
+# rules command sets the open trunk item aside (signoff/pending), which fails
+# on a clean copy too.
+[[fault]]
+name = "top_placed_as_routed"
+build = "sh tests/faults/placed_as_routed.sh"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+says = "FAIL read"
+
+[[fault]]
+name = "top_m7_shape"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/m7_shape.tcl FAULT_DB=build/isb_top/final.odb"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+says = "FAIL held_tracks"
+
+[[fault]]
+name = "top_padding"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/padding_step.tcl FAULT_DB=build/isb_top/final.odb"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+says = "FAIL padding"
+
+[[fault]]
+name = "placed_top_tree"
+build = "sh tests/faults/placed_top_tree.sh"
+command = "make check-clock-tree"
+says = "FAIL insertion/clk_core"
+
+[[fault]]
+name = "heavy_top_spef"
+build = "python3 tests/faults/heavy_spef.py build/isb_top/final.spef"
+command = "make check-flat-timing"
+says = "FAIL setup/func/slow"
+
+# The tree stage's stamp hashes the placed top, so make is told to leave it.
+[[fault]]
+name = "final_as_start"
+build = "sh tests/faults/final_as_start.sh"
+command = "make check-cell-mix -o build/isb_top/stamps/cts.stamp"
+says = "FAIL start_utilization"
+
+[[fault]]
+name = "gate_copy_enable"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/gate_enable.tcl FAULT_DB=build/isb_top/final.odb"
+command = "make check-gate-copies"
+says = "FAIL ENA"
+
+[[fault]]
+name = "abstract_uncut"
+build = "sh tests/faults/abstract_uncut.sh"
+command = "make check-abstract"
+says = "FAIL held_tracks"
+
+[[fault]]
+name = "abstract_rule_width"
+build = "sh tests/faults/abstract_rule_width.sh"
+command = "make check-abstract"
+says = "FAIL held_clearance"
+
+[[fault]]
+name = "model_corner"
+build = "sh tests/faults/model_corner.sh"
+command = "make check-models"
+says = "FAIL clock_to_output/func/fast"
+
+[[fault]]
+name = "top_scan_in_tied"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/scan_in_tied.tcl FAULT_DB=build/isb_top/final.odb"
+command = "make check-scan-top"
+says = "chain 2: FAIL"
+
+[[fault]]
+name = "pslverr_reset"
+patch = "tests/faults/pslverr_reset.patch"
+command = "make check-xprop"
+says = "samples with an unknown control output after reset"
