@@ -417,12 +417,14 @@ fault-db:
 # slice's passing run on the same GDS, then the own checks on the final
 # databases: product rules, clock tree and flat timing over both levels, cell
 # mix, the top's abstract and timing models against the routed top, scan shift
-# through every chain of each level and the four-state run.
+# through every chain of each level and the four-state run. The top's views
+# are built first, because the planted faults of the view checks are run in a
+# copy of the build.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS passes --record or --release, and SIGNOFF_JOBS the cores of each run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
-signoff: slice-gds slice-views top-gds
+signoff: slice-gds slice-views top-gds views
 	$(SIGNOFF) run signoff/isb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
