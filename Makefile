@@ -329,13 +329,21 @@ report-paths:
 	done; exit $$status
 
 # Vt mix, utilization and channels
-check-cell-mix: $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
+# Utilization is judged on the placed databases, where the specification's
+# figures are starting figures, and the final one is only printed.
+SLICE_START ?= $(SLICE)/place.odb
+TOP_START ?= $(TOP)/place.odb
+check-cell-mix: $(SLICE_START) $(TOP_START) $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 	@mkdir -p $(CHECKS)
-	@status=0; for level in slice top; do \
-		if [ $$level = slice ]; then odb=$(SLICE_FINAL); else odb=$(TOP_FINAL); fi; \
-		ODB=$$odb LEVEL=$$level SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $(CHECKS)/cell_mix_$$level.log 2>&1 || status=1; \
-		grep -E $(RESULT_LINES) $(CHECKS)/cell_mix_$$level.log || { tail -20 $(CHECKS)/cell_mix_$$level.log; status=1; }; \
-	done; exit $$status
+	@status=0; for level in slice top; do for stage in start final; do \
+		case $$level-$$stage in \
+			slice-start) odb=$(SLICE_START) ;; slice-final) odb=$(SLICE_FINAL) ;; \
+			top-start) odb=$(TOP_START) ;; top-final) odb=$(TOP_FINAL) ;; \
+		esac; \
+		log=$(CHECKS)/cell_mix_$${level}_$$stage.log; \
+		ODB=$$odb LEVEL=$$level STAGE=$$stage SLICE_LEF=$(SLICE_ABSTRACT) $(PNR) checks/cell_mix.tcl > $$log 2>&1 || status=1; \
+		grep -E $(RESULT_LINES)"|^final utilization:" $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
 
 # copies of the top's clock gates against their gates
 check-gate-copies: $(TOP_FINAL)
@@ -391,17 +399,32 @@ check-scan-top: $(TOP_FINAL) $(SLICE_FINAL) $(CHECKS)/models/cells.f checks/scan
 		status=$$?; grep -E "^chain |^scan shift|^chains|ERROR" sim.log || tail -20 sim.log; \
 		[ $$status -eq 0 ] && grep -q "^scan shift: PASS" sim.log
 
+# planted faults
+# A fault of the sign-off runs damages a built database in place, in the
+# sign-off's copy of the build, with a script of tests/faults.
+FAULT_SCRIPT ?=
+FAULT_DB ?=
+FAULT_LOG = build/faults/$(basename $(notdir $(FAULT_SCRIPT))).log
+.PHONY: fault-db
+fault-db: private THREADS = 4
+fault-db:
+	@mkdir -p build/faults
+	FAULT_DB=$(FAULT_DB) $(PNR) $(FAULT_SCRIPT) > $(FAULT_LOG) 2>&1 || (tail -20 $(FAULT_LOG); false)
+	@grep "^fault:" $(FAULT_LOG)
+
 # sign-off
 # The sign-off command on the slice and then on the top, which needs the
 # slice's passing run on the same GDS, then the own checks on the final
 # databases: product rules, clock tree and flat timing over both levels, cell
 # mix, the top's abstract and timing models against the routed top, scan shift
-# through every chain of each level and the four-state run.
+# through every chain of each level and the four-state run. The top's views
+# are built first, because the planted faults of the view checks are run in a
+# copy of the build.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS passes --record or --release, and SIGNOFF_JOBS the cores of each run.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 10
-signoff: slice-gds slice-views top-gds
+signoff: slice-gds slice-views top-gds views
 	$(SIGNOFF) run signoff/isb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
