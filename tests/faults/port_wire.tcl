@@ -1,13 +1,13 @@
-# Deliberate fault for the trunk_layers check of checks/rules.tcl
+# deliberate test bug: a wire on M4 from the clk_core port
 # The slice's clk_core port gets an M4 wire of ten pitches into the core, with
-# a stack up to M6 at its end. ODB names the routed slice, which is rewritten
+# a stack up to M6 at its end. FAULT_DB names the routed slice, which is rewritten
 # in place.
 
-if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
-    puts "port_wire: ODB is not set or not readable"
+if {![info exists ::env(FAULT_DB)] || ![file readable $::env(FAULT_DB)]} {
+    puts "port_wire: FAULT_DB is not set or not readable"
     exit 1
 }
-read_db $::env(ODB)
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set port [$block findBTerm clk_core]
@@ -32,6 +32,6 @@ $encoder addPoint $end $y
 $encoder addTechVia [$tech findVia VIA45]
 $encoder addTechVia [$tech findVia VIA56]
 $encoder end
-puts "port_wire: M4 wire of [$net getName] from $start $y to $end $y"
+puts "fault: M4 wire of [$net getName] from $start $y to $end $y"
 
-write_db $::env(ODB)
+write_db $::env(FAULT_DB)

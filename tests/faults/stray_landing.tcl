@@ -1,13 +1,13 @@
-# Deliberate fault for the trunk_layers check of checks/rules.tcl
+# deliberate test bug: a trunk via stack down to M3 away from every pin
 # A trunk net of the slice gets a via stack from the middle of its longest M5
-# wire down to M3, away from its pins. ODB names the routed slice, which is
+# wire down to M3, away from its pins. FAULT_DB names the routed slice, which is
 # rewritten in place.
 
-if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
-    puts "stray_landing: ODB is not set or not readable"
+if {![info exists ::env(FAULT_DB)] || ![file readable $::env(FAULT_DB)]} {
+    puts "stray_landing: FAULT_DB is not set or not readable"
     exit 1
 }
-read_db $::env(ODB)
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set net [$block findNet clknet_2_2__f_clk_core]
@@ -41,6 +41,6 @@ $encoder addPoint $x $y
 $encoder addTechVia [$tech findVia VIA45]
 $encoder addTechVia [$tech findVia VIA34]
 $encoder end
-puts "stray_landing: stack of clknet_2_2__f_clk_core from M5 to M3 at $x $y"
+puts "fault: stack of clknet_2_2__f_clk_core from M5 to M3 at $x $y"
 
-write_db $::env(ODB)
+write_db $::env(FAULT_DB)

@@ -1,12 +1,12 @@
-# Deliberate fault for the trunk_layers check of checks/rules.tcl
+# deliberate test bug: an M4 wire of two pitches beside a trunk via stack
 # A trunk net of the slice gets an M4 wire of two pitches from the M4 landing
-# of one of its stacks. ODB names the routed slice, which is rewritten in place.
+# of one of its stacks. FAULT_DB names the routed slice, which is rewritten in place.
 
-if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
-    puts "trunk_step: ODB is not set or not readable"
+if {![info exists ::env(FAULT_DB)] || ![file readable $::env(FAULT_DB)]} {
+    puts "trunk_step: FAULT_DB is not set or not readable"
     exit 1
 }
-read_db $::env(ODB)
+read_db $::env(FAULT_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set net [$block findNet clknet_0_clk_core]
@@ -42,6 +42,6 @@ $encoder newPath $m4 ROUTED
 $encoder addPoint $x $y
 $encoder addPoint $end $y
 $encoder end
-puts "trunk_step: M4 wire of clknet_0_clk_core from $x $y to $end $y"
+puts "fault: M4 wire of clknet_0_clk_core from $x $y to $end $y"
 
-write_db $::env(ODB)
+write_db $::env(FAULT_DB)
