@@ -58,7 +58,7 @@ $(SLICE)/power.odb: $(SLICE)/stamps/power.stamp
 	$(PNR) flow/slice/power.tcl > $(SLICE)/power.log 2>&1 || (tail -20 $(SLICE)/power.log; false)
 
 $(SLICE)/stamps/place.stamp: $(SLICE)/power.odb flow/slice/place.tcl flow/rules.tcl flow/scan_stitch.tcl $(SLICE_SETTINGS)
-$(SLICE)/place.odb $(SLICE)/place.def &: $(SLICE)/stamps/place.stamp
+$(SLICE)/place.odb $(SLICE)/place.def $(SLICE)/place_start.odb &: $(SLICE)/stamps/place.stamp
 	$(PNR) flow/slice/place.tcl > $(SLICE)/place.log 2>&1 || (tail -20 $(SLICE)/place.log; false)
 	@cat $(SLICE)/reports/place_summary.txt
 
@@ -331,8 +331,8 @@ report-paths:
 # Vt mix, utilization and channels
 # Utilization is judged on the placed databases, where the specification's
 # figures are starting figures, and the final one is only printed.
-SLICE_START ?= $(SLICE)/place.odb
-TOP_START ?= $(TOP)/place.odb
+SLICE_START ?= $(SLICE)/place_start.odb
+TOP_START ?= $(TOP)/place_start.odb
 check-cell-mix: $(SLICE_START) $(TOP_START) $(SLICE_FINAL) $(TOP_FINAL) $(SLICE_ABSTRACT)
 	@mkdir -p $(CHECKS)
 	@status=0; for level in slice top; do for stage in start final; do \

@@ -98,9 +98,8 @@ proc region_use {with_padding} {
 }
 
 # starting utilization
-# The placed database is the first with every cell in place, and it comes
-# before the clock tree and the hold repair. The top's already holds the
-# setup repair of its placement stage.
+# The start database is written right after global placement and scan
+# stitching, before any repair, clock tree or fill.
 if {$stage eq "start"} {
     set margin 0.02
     set start [region_use 1]

@@ -11,6 +11,9 @@ source flow/rules.tcl
 global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 
+# The placed design before any repair holds the starting utilization.
+write_db $build/place_start.odb
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -99,6 +99,9 @@ close $options_file
 global_placement -timing_driven -density $place_density {*}$place_options
 source flow/top/scan_stitch.tcl
 
+# The placed design before any repair holds the starting utilization.
+write_db $build/place_start.odb
+
 # The regions steer global placement only. The detailed placer fences every
 # region against the cells outside it, and moved repair buffers hundreds of
 # microns out of the channel, so the groups and regions are taken off here.

@@ -31,7 +31,7 @@ $(TOP)/place_options.txt: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(TOP)/stamps/place.stamp: $(TOP)/power.odb $(TOP)/place_options.txt flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
-$(TOP)/place.odb $(TOP)/place.def &: $(TOP)/stamps/place.stamp
+$(TOP)/place.odb $(TOP)/place.def $(TOP)/place_start.odb &: $(TOP)/stamps/place.stamp
 	$(PNR) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
 	@cat $(TOP)/reports/place_summary.txt
 
