@@ -6,9 +6,8 @@ set build build/isb_top
 set reports $build/reports
 file mkdir $reports
 
-# eight threads in every stage
-set threads 8
-set_thread_count $threads
+# threads as the router was started with (THREADS of the make call)
+set threads [thread_count]
 
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
 set sdc constraints/isb_top.sdc
