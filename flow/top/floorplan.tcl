@@ -202,4 +202,68 @@ set west [port_names {rec_* psel penable pwrite paddr[*] pwdata[*] prdata[*] pre
 set_io_pin_constraint -pin_names $west -region left:*
 place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
+# raster ready inputs
+# Each ready port feeds its slice through a chain of three buffers under the
+# pin and the top's own logic through a buffer of its own beside it. The
+# cells stand FIRM in the two top rows and, like the port net and the chain's
+# nets, are dont_touch, so port buffering and repair leave the slice path as
+# drawn here. Placed freely, the port buffer, its hold buffers and the
+# rebuffered branch to the west region changed with every placement and
+# moved the ready paths' setup slack by up to 42 ps. The two buffers behind
+# the first one carry the slice's hold time at FF, about 11 ps each.
+set ready_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set branch_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set ready_width [$ready_buffer getWidth]
+set port_row [expr {round(($core_ury - $row_height) * $dbu)}]
+set chain_row [expr {$port_row - round($row_height * $dbu)}]
+set orients [dict create]
+foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+foreach inst $slices k {0 1 2 3} {
+    set port_net [$block findNet ras${k}_ready]
+    set pin_box [[$block findBTerm ras${k}_ready] getBBox]
+    set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set x [expr {round(($core_llx + [snap_up [expr {$pin_x - $core_llx}] $site_width]) * $dbu)}]
+    set slice_pin [$inst findITerm ras_ready]
+    set top_pins [lmap iterm [$port_net getITerms] { expr {$iterm eq $slice_pin ? [continue] : $iterm} }]
+
+    set chain {}
+    foreach name {in hold1 hold2} place [list [list $x $port_row] \
+            [list [expr {$x + $ready_width}] $chain_row] [list $x $chain_row]] {
+        lassign $place cell_x cell_y
+        set cell [odb::dbInst_create $block $ready_buffer ras${k}_ready_$name]
+        $cell setOrient [dict get $orients $cell_y]
+        $cell setLocation $cell_x $cell_y
+        $cell setPlacementStatus FIRM
+        lappend chain $cell
+    }
+    set branch [odb::dbInst_create $block $branch_buffer ras${k}_ready_top]
+    $branch setOrient [dict get $orients $port_row]
+    $branch setLocation [expr {$x + $ready_width}] $port_row
+    $branch setPlacementStatus FIRM
+
+    $slice_pin disconnect
+    set net $port_net
+    set fixed_nets [list $port_net]
+    foreach cell $chain name {in hold slice} {
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block ras${k}_ready_$name]
+        [$cell findITerm Y] connect $net
+        lappend fixed_nets $net
+    }
+    $slice_pin connect $net
+    set top_net [odb::dbNet_create $block ras${k}_ready_top]
+    foreach iterm $top_pins {
+        $iterm disconnect
+        $iterm connect $top_net
+    }
+    [$branch findITerm A] connect $port_net
+    [$branch findITerm Y] connect $top_net
+
+    foreach cell [concat $chain [list $branch]] { $cell setDoNotTouch 1 }
+    foreach net $fixed_nets { $net setDoNotTouch 1 }
+    puts [format "ras%d_ready: chain at %.3f %.3f, %d top loads" $k [um $x] [um $port_row] [llength $top_pins]]
+}
+
 write_db $build/floorplan.odb
