@@ -22,6 +22,13 @@ set trunk [trunk_nets {clk_core pclk} {isb_slice}]
 puts "clock trunk nets on $clock_layers: [llength $trunk]"
 keep_net_layers $clock_layers [get_nets [lmap net $trunk {$net getName}]]
 
+# raster ready nets
+# The port nets and the nets into the slices keep to M5, the layer of both
+# pins, so each runs straight down its pin's column.
+set ready_nets [get_nets {ras*_ready ras*_ready_slice}]
+puts "raster ready nets on M5: [llength $ready_nets]"
+keep_net_layers M5 $ready_nets
+
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
 # Without -allow_congestion, overflow left after the last round stops the run.
