@@ -90,6 +90,75 @@ foreach port [get_ports {ras*_valid}] {
 }
 puts "south channel: $channel_count instances, north margin: $margin_count"
 
+# raster ready inputs
+# Each ready port feeds its slice through a chain of three buffers under the
+# pin and the top's own logic through a buffer of its own beside it. The
+# cells stand FIRM in the two top rows and, like the port net and the chain's
+# nets, are dont_touch, so port buffering and repair leave the slice path as
+# drawn here. Placed freely, the port buffer, its hold buffers and the
+# rebuffered branch to the west region changed with every placement and
+# moved the ready paths' setup slack by up to 42 ps. The two buffers behind
+# the first one carry the slice's hold time at FF, about 11 ps each.
+# The cells go in only now, because the tap stage does not cut a row that
+# holds placed cells around the chunk buffers, and its rails then short to
+# them.
+set ready_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set branch_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set ready_width [$ready_buffer getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+set port_row [expr {[$core yMax] - [$site getHeight]}]
+set chain_row [expr {$port_row - [$site getHeight]}]
+set orients [dict create]
+foreach row [$block getRows] {
+    dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+}
+foreach k {0 1 2 3} {
+    set port_net [$block findNet ras${k}_ready]
+    set pin_box [[$block findBTerm ras${k}_ready] getBBox]
+    set sites [expr {int(ceil(double(([$pin_box xMin] + [$pin_box xMax]) / 2 - [$core xMin]) / [$site getWidth]))}]
+    set x [expr {[$core xMin] + $sites * [$site getWidth]}]
+    set slice_pin [[$block findInst u_slice$k] findITerm ras_ready]
+    set top_pins [lmap iterm [$port_net getITerms] { expr {$iterm eq $slice_pin ? [continue] : $iterm} }]
+
+    set chain {}
+    foreach name {in hold1 hold2} place [list [list $x $port_row] \
+            [list [expr {$x + $ready_width}] $chain_row] [list $x $chain_row]] {
+        lassign $place cell_x cell_y
+        set cell [odb::dbInst_create $block $ready_buffer ras${k}_ready_$name]
+        $cell setOrient [dict get $orients $cell_y]
+        $cell setLocation $cell_x $cell_y
+        $cell setPlacementStatus FIRM
+        lappend chain $cell
+    }
+    set branch [odb::dbInst_create $block $branch_buffer ras${k}_ready_top]
+    $branch setOrient [dict get $orients $port_row]
+    $branch setLocation [expr {$x + $ready_width}] $port_row
+    $branch setPlacementStatus FIRM
+
+    $slice_pin disconnect
+    set net $port_net
+    set fixed_nets [list $port_net]
+    foreach cell $chain name {in hold slice} {
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block ras${k}_ready_$name]
+        [$cell findITerm Y] connect $net
+        lappend fixed_nets $net
+    }
+    $slice_pin connect $net
+    set top_net [odb::dbNet_create $block ras${k}_ready_top]
+    foreach iterm $top_pins {
+        $iterm disconnect
+        $iterm connect $top_net
+    }
+    [$branch findITerm A] connect $port_net
+    [$branch findITerm Y] connect $top_net
+
+    foreach cell [concat $chain [list $branch]] { $cell setDoNotTouch 1 }
+    foreach net $fixed_nets { $net setDoNotTouch 1 }
+    puts [format "ras%d_ready: chain at %.3f %.3f, %d top loads" $k \
+        [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($port_row) / [$block getDbUnitsPerMicron]}] [llength $top_pins]]
+}
+
 # global placement
 # Further options, the placer's seed among them, come from the make
 # variable TOP_PLACE_OPTIONS.
