@@ -53,3 +53,6 @@ signoff-slice-7,isb_slice,sign-off,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0
 signoff-top-5,isb_top,sign-off,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
 release-slice-1,isb_slice,release,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
 release-top-1,isb_top,release,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
+ras-ready-1-base,isb_top,finish,43736,39.0,0.0,14.8,7,0,6971,,ras-ready-1.rst
+ras-ready-1,isb_top,finish,44095,83.1,0.0,14.3,2,0,6989,51.0,ras-ready-1.rst
+ras-ready-1-seed2,isb_top,finish,45288,67.8,0.0,14.7,4,0,7091,51.8,ras-ready-1.rst
