@@ -6,9 +6,8 @@ set build build/isb_top
 set reports $build/reports
 file mkdir $reports
 
-# eight threads in every stage
-set threads 8
-set_thread_count $threads
+# The thread count is the one given on the command line (make's THREADS),
+# so that a run can be held to fewer threads than the flow's default.
 
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
 set sdc constraints/isb_top.sdc
