@@ -4,7 +4,7 @@ TOP_SETTINGS := flow/top/settings.tcl $(FLOW_COMMON) constraints/isb_top.sdc
 TOP_TRACKS := flow/top/held_tracks.tcl flow/rules.tcl
 SLICE_VIEW_FILES := $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images top-clock-report
+.PHONY: top-place top-cts top-route top-final top-gds top-signoff-timing top-image final-images top-clock-report top-hold-classes
 
 include tools/place.mk
 
@@ -69,6 +69,15 @@ CLOCK_STAGE ?= final
 top-clock-report: $(TOP)/$(CLOCK_STAGE).odb
 	STAGE=$(CLOCK_STAGE) $(PNR) flow/top/clock_report.tcl > $(TOP)/clock_report.log 2>&1 || (tail -20 $(TOP)/clock_report.log; false)
 	@sed -n 3,15p $(TOP)/reports/$(CLOCK_STAGE)_clock_sinks.rpt
+
+# hold buffers of each repair stage by endpoint class
+# The stages run in order, since each one reads the names that the stage
+# before it listed.
+top-hold-classes: $(TOP)/final.odb
+	@for stage in cts route final; do \
+		STAGE=$$stage $(PNR) flow/top/hold_classes.tcl > $(TOP)/hold_classes_$$stage.log 2>&1 || { tail -20 $(TOP)/hold_classes_$$stage.log; exit 1; }; \
+		grep -E "^(hold buffers|class|hops|  )" $(TOP)/hold_classes_$$stage.log; \
+	done
 
 # top GDS
 # As for the slice, the merge runs in the DEF's folder. The slice comes from
