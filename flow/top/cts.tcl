@@ -174,6 +174,7 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 30 \
     -max_skew $max_tree_skew
 unset_dont_touch $tap_cells
+source flow/top/scan_order.tcl
 
 # clk_core trunk
 source flow/top/trunk.tcl
