@@ -53,3 +53,7 @@ signoff-slice-7,isb_slice,sign-off,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0
 signoff-top-5,isb_top,sign-off,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
 release-slice-1,isb_slice,release,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
 release-top-1,isb_top,release,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
+top-hold-1-base,isb_top,finish,44559,83.7,0.0,14.4,8,0,7045,51.4,top-hold-1.rst
+top-hold-1,isb_top,finish,39143,40.5,0.0,14.9,9,0,6631,48.8,top-hold-1.rst
+top-hold-2-base,isb_top,finish,43730,43.0,0.0,14.8,15,0,6969,51.0,top-hold-1.rst
+top-hold-2,isb_top,finish,39264,39.1,0.0,14.9,8,0,6654,49.0,top-hold-1.rst
