@@ -56,3 +56,7 @@ release-top-1,isb_top,release,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
 ras-ready-1-base,isb_top,finish,43736,39.0,0.0,14.8,7,0,6971,,ras-ready-1.rst
 ras-ready-1,isb_top,finish,44095,83.1,0.0,14.3,2,0,6989,51.0,ras-ready-1.rst
 ras-ready-1-seed2,isb_top,finish,45288,67.8,0.0,14.7,4,0,7091,51.8,ras-ready-1.rst
+top-hold-1-base,isb_top,finish,44559,83.7,0.0,14.4,8,0,7045,51.4,top-hold-1.rst
+top-hold-1,isb_top,finish,39143,40.5,0.0,14.9,9,0,6631,48.8,top-hold-1.rst
+top-hold-2-base,isb_top,finish,43730,43.0,0.0,14.8,15,0,6969,51.0,top-hold-1.rst
+top-hold-2,isb_top,finish,39264,39.1,0.0,14.9,8,0,6654,49.0,top-hold-1.rst
