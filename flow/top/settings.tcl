@@ -6,8 +6,9 @@ set build build/isb_top
 set reports $build/reports
 file mkdir $reports
 
-# eight threads in every stage
-set threads 8
+# threads
+# Up to eight, and never more than the command line's -threads gives.
+set threads [expr {min(8, [thread_count])}]
 set_thread_count $threads
 
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
