@@ -70,7 +70,7 @@ slice-final: $(SLICE)/final.def
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-$(SLICE)/stamps/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl $(SLICE_STAGE)
+$(SLICE)/stamps/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl flow/trunk_layers.tcl flow/gate_drivers.tcl $(SLICE_STAGE)
 $(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/stamps/cts.stamp
 	$(PNR) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1 || (tail -20 $(SLICE)/cts.log; false)
 	@cat $(SLICE)/reports/cts_summary.txt

@@ -41,6 +41,12 @@ foreach inst [$block getInsts] {
     if {[$root getName] ne "clk_core"} { error "[$inst getName] is clocked behind [$root getName]" }
 }
 
+# clock gates off the trunk
+source flow/trunk_layers.tcl
+source flow/gate_drivers.tcl
+move_gates_off_trunk clk_core {} $clock_buffers
+detailed_placement
+
 # constraints behind the tree
 # Port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1

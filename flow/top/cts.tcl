@@ -182,6 +182,13 @@ source flow/top/trunk.tcl
 estimate_parasitics -placement
 source flow/top/balance.tcl
 
+# clock gates off the trunk
+# This follows the balance, because its pads in front of a gate put the
+# gate's net on the trunk as well. Each copy is sized to the arrival that its
+# gates had, so the balance holds.
+source flow/gate_drivers.tcl
+set gate_drivers [move_gates_off_trunk {clk_core pclk} {isb_slice} [lsort -unique [concat $clock_buffers $trim_buffers]]]
+
 # The trunk, its pads and the tap drivers keep their places and sizes from
 # here on.
 detailed_placement
