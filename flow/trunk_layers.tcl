@@ -106,15 +106,27 @@ proc block_shape {layer box owner {inst {}}} {
 
 # Supply straps are wider than a wire, and M4 and up keep 0.072 um from them
 # where a wire needs 0.024, so wide shapes get the larger gap there.
+# A cell moving onto its new place pushes the placed cells that it covers out
+# of the way at the next legalization, so their shapes do not count.
 proc shape_free {layer box gap owner} {
     global stack_blockages
     lassign $box x1 y1 x2 y2
+    set covered {}
+    if {$::stack_moving ne ""} {
+        set moving [$::stack_moving getBBox]
+        set covered [list [$moving xMin] [$moving yMin] [$moving xMax] [$moving yMax]]
+    }
     for {set i [expr {($x1 - $gap) / 1000}]} {$i <= ($x2 + $gap) / 1000} {incr i} {
         for {set j [expr {($y1 - $gap) / 1000}]} {$j <= ($y2 + $gap) / 1000} {incr j} {
             if {![dict exists $stack_blockages "$layer,$i,$j"]} continue
             foreach entry [dict get $stack_blockages "$layer,$i,$j"] {
                 lassign $entry other who wide inst
                 if {$who eq $owner || ($inst ne "" && $inst eq $::stack_moving)} continue
+                if {$covered ne "" && $inst ne "" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+                    set cell [$inst getBBox]
+                    lassign $covered mx1 my1 mx2 my2
+                    if {[$cell xMin] < $mx2 && $mx1 < [$cell xMax] && [$cell yMin] < $my2 && $my1 < [$cell yMax]} continue
+                }
                 set clearance $gap
                 if {$wide && $layer ni {M1 M2 M3}} { set clearance [expr {max($gap, 80)}] }
                 lassign $other ox1 oy1 ox2 oy2
@@ -425,9 +437,9 @@ proc draw_trunk_stacks {nets top_layer} {
 # misses the tracks above gets a stack that leaves router patches beside it.
 # Such a cell moves along its row, up to 16 sites, to the nearest place clear
 # of fixed and other trunk cells where each of its trunk pins has a stack
-# without that risk (or, failing that, any stack) and keeps 0.5 um from the
-# net's other pins. It is held there (FIRM), and the placer then moves the
-# cells around it.
+# without that risk and 0.5 um from the net's other pins, or failing that to
+# one with any stack and 0.25 um, still clear of an M2 link. It is held there
+# (FIRM), and the placer then moves the cells around it.
 proc trunk_pins_clear {inst terms strict} {
     foreach term $terms {
         lassign $term iterm net
@@ -441,7 +453,7 @@ proc trunk_pins_clear {inst terms strict} {
             set other_box [$other getBBox]
             set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
             set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
-            if {max($dx, $dy) < 500} { return 0 }
+            if {max($dx, $dy) < ($strict ? 500 : 250)} { return 0 }
         }
     }
     return 1

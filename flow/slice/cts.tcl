@@ -47,6 +47,12 @@ source flow/gate_drivers.tcl
 move_gates_off_trunk clk_core {} $clock_buffers
 detailed_placement
 
+# trunk pins clear of the straps
+# A trunk cell whose pin lies under an M5 strap moves along its row before
+# repair, so that repair and the last legalization work around it.
+clear_trunk_pins [trunk_nets clk_core {}] [lindex [split $clock_layers -] 0] $padded_masters
+detailed_placement
+
 # constraints behind the tree
 # Port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1

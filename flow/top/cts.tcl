@@ -189,6 +189,25 @@ source flow/top/balance.tcl
 source flow/gate_drivers.tcl
 set gate_drivers [move_gates_off_trunk {clk_core pclk} {isb_slice} [lsort -unique [concat $clock_buffers $trim_buffers]]]
 
+# west edge
+# The M5 VSS strap along the core's west edge covers the input pins of cells
+# in the first sites. Trunk cells there move five sites in, clear of the strap
+# and its gap to the next M5 track, before they are legalized.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set west_limit [expr {[[$block getCoreArea] xMin] + 5 * $site}]
+set edge_moves 0
+foreach net [trunk_nets {clk_core pclk} {isb_slice}] {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $west_limit} continue
+        $inst setLocation $west_limit $y
+        incr edge_moves
+    }
+}
+puts "trunk cells moved off the west strap: $edge_moves"
+
 # The trunk, its pads and the tap drivers keep their places and sizes from
 # here on.
 detailed_placement
@@ -196,6 +215,12 @@ set fixed_insts [concat $trunk_insts $taps $pad_insts]
 foreach inst $fixed_insts { $inst setPlacementStatus FIRM }
 set_dont_touch [get_cells [lmap inst $fixed_insts {$inst getName}]]
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
+
+# trunk pins clear of the straps
+# A trunk cell whose pin lies under an M5 strap moves along its row before
+# repair, so that repair and the last legalization work around it.
+clear_trunk_pins [trunk_nets {clk_core pclk} {isb_slice}] [lindex [split $clock_layers -] 0] $padded_masters
+detailed_placement
 
 # constraints behind the tree
 # Port budgets count from the registers' mean arrival, which exists only now.
