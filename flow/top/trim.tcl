@@ -79,8 +79,10 @@ puts [format "trim: slice clock pins %s ps, %s before, %d swaps" \
 set slew [expr {[tcl::mathop::+ {*}[lmap pin $slice_pins {get_property [sta::db_to_sta_pin $pin] slew_max_rise}]] / 4}]
 lassign [slice_tree_paths $slice_lib $slew] shortest longest
 set target [expr {$slice_arrival + ($shortest + $longest) / 2}]
+# The copy that drives a tap's clock gates (gate_drivers.tcl) shares the tap's
+# pads, so it follows the tap's trim instead of being trimmed on its own.
 set tap_names [lsort [lmap inst [$block getInsts] {
-    if {![string match clk_tap_* [$inst getName]]} continue
+    if {![string match clk_tap_* [$inst getName]] || [string match *_gates [$inst getName]]} continue
     $inst getName
 }]]
 foreach tap [lmap name $tap_names {$block findInst $name}] {
