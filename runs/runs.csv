@@ -53,3 +53,5 @@ signoff-slice-7,isb_slice,sign-off,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0
 signoff-top-5,isb_top,sign-off,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
 release-slice-1,isb_slice,release,21933,115.6,0.0,10.1,,0,4280,47.0,release-1.0.rst
 release-top-1,isb_top,release,31384,83.3,0.0,13.1,,0,6964,51.4,release-1.0.rst
+trunk-layers-2,isb_slice,fill and views,27233,85.5,0.0,10.6,1,0,4339,47.0,trunk-layers-2.rst
+trunk-layers-2,isb_top,finish,45534,81.1,0.0,14.6,5,0,7126,52.1,trunk-layers-2.rst
