@@ -60,3 +60,5 @@ top-hold-1-base,isb_top,finish,44559,83.7,0.0,14.4,8,0,7045,51.4,top-hold-1.rst
 top-hold-1,isb_top,finish,39143,40.5,0.0,14.9,9,0,6631,48.8,top-hold-1.rst
 top-hold-2-base,isb_top,finish,43730,43.0,0.0,14.8,15,0,6969,51.0,top-hold-1.rst
 top-hold-2,isb_top,finish,39264,39.1,0.0,14.9,8,0,6654,49.0,top-hold-1.rst
+trunk-layers-2,isb_slice,fill and views,27233,85.5,0.0,10.6,1,0,4339,47.0,trunk-layers-2.rst
+trunk-layers-2,isb_top,finish,45534,81.1,0.0,14.6,5,0,7126,52.1,trunk-layers-2.rst

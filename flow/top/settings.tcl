@@ -6,8 +6,10 @@ set build build/isb_top
 set reports $build/reports
 file mkdir $reports
 
-# threads as the router was started with (THREADS of the make call)
-set threads [thread_count]
+# threads
+# Up to eight, and never more than the command line's -threads gives.
+set threads [expr {min(8, [thread_count])}]
+set_thread_count $threads
 
 if {![info exists ::env(SIGNOFF_MODE)]} { set ::env(SIGNOFF_MODE) func }
 set sdc constraints/isb_top.sdc
