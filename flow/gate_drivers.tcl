@@ -1,5 +1,12 @@
 # Clock gates off the trunk nets
 
+# mean clock arrival at a set of pins
+proc gate_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+
 # The tree builder hangs a gate's clock pin on the net of the next level's
 # buffers wherever that balances the gated branch, and such a net is then a
 # trunk net with the gate's thin CLK pin on it. The gates of each such net
@@ -8,12 +15,6 @@
 # and then the driver take the buffer size whose arrival at their loads comes
 # closest to the one before, since the lighter load alone makes the driver's
 # other branches a few ps early.
-proc gate_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]}] }
-    expr {$sum / [llength $pins]}
-}
-
 proc move_gates_off_trunk {ports block_masters driver_masters} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
