@@ -13,9 +13,9 @@ The layout before is commit 871d7a6, rebuilt here on four threads. It gives the
 release layout's figures to the last digit (91 pieces under the old rule, flat setup
 +77.8 ps, skew 52.1 ps), so the release databases serve as its record. The settings
 had raised every layout stage to eight threads whatever the command line gave, and
-871d7a6 keeps them to it. The layout
-after is commit 68d1fba, built with ``make THREADS=4 slice-gds slice-views top-gds``
-and checked after the merge of the corrected rule.
+871d7a6 keeps them to it. The layout after is commit 68d1fba, built with
+``make THREADS=4 slice-gds slice-views top-gds`` and checked after the merge of the
+corrected rule.
 
 Classes on the layout before
 ----------------------------
@@ -63,15 +63,15 @@ the first free M5 track. At the top the M5 VSS strap along the core's west edge
 ``clkbuf_4_7_0_clk_core/A`` sat under a VSS strap, and the route stage's cell moves
 found no place for it within 16 sites. Two things held the move back. The stack test
 counted the pins of the placed cells that the moved cell would cover, although the
-legalizer pushes those cells aside, and the cell's output pin came within 0.5 um of
-its load one site east.
+legalizer pushes those cells aside. And two sites east, where its A pin clears the
+strap, its Y pin comes within 0.5 um of its load (0.414 um).
 
 The clock stage of both levels now clears the trunk pins before repair and the last
 legalization, so that repair and the legalizer work around the moved cells, which
 are held (FIRM). At the top, trunk cells in the first five sites of a row move east
 of the west strap first. The move ignores the shapes of the placed cells under the
 moved cell, and its fallback keeps 0.25 um instead of 0.5 um from the net's other
-pins, which still keeps the pins apart on M2. The route stage repeats the move as
+pins, which kept the pins apart on M2 on both levels here. The route stage repeats the move as
 before::
 
     slice  trunk cells moved to clear their pins: 30, left without a stack: 0
@@ -190,27 +190,41 @@ narrowly met ones with 164 buffers. Now it finds 4 under the margin and puts in
 ``u_ingress.entry`` are clocked 10 ps later than before (434.1 against 423.8 ps on
 average at SS).
 
-To find what the clock stage's growth comes from, the top's clock stage was run
-again on the same placement without this run's own steps, and with the driver copies
-and the west-edge step but without the move off the straps:
+To see where the growth comes from, the top was built again from the same placement
+without this run's steps in the clock stage, and with the driver copies and the
+west-edge step but without the clock stage's move off the straps. The route stage
+was the committed one in both. The hold figures are those of the
+clock stage's repair and of the finish stage's repair:
 
-==========================================  ==================  ================
-Top clock stage                             hold endpoints      hold buffers
-==========================================  ==================  ================
-Before (871d7a6, release placement)         1,736               1,889
-New placement, no own steps                 2,042               2,424
-New placement, copies and west edge         2,194               2,588
-New placement, all steps (13256ec)          2,196               2,597
-==========================================  ==================  ================
+==========================================  ============  ============  ======  ======
+Top layout                                  clock stage   finish        region  pieces
+==========================================  ============  ============  ======  ======
+Before (871d7a6, release placement)         1,889         164           51.4%   29
+New placement, no own clock steps           2,424         2,194         52.1%   22
+New placement, copies and west edge         2,588         2,246         52.0%   not read
+New placement, all steps (68d1fba)          2,597         2,387         52.1%   13
+All steps, ``pclk`` left on M4              1,771         1,696         51.2%   12
+==========================================  ============  ============  ======  ======
 
-Most of the growth comes with the new placement. The pin move and the new slice
-views change it, and on it the tree builder left 46 gated clusters early by 13 to
-20 ps (2 before), which the balance padded up to the top tree's mean. The driver
-copies add about 160 hold buffers, although each copy meets its gates' mean arrival
-to within about 3 ps, and the move off the straps adds 9. The copies themselves take
-about 4 um2. The finish stage's growth was not split up the same way. We did not
-bring the region back under 52%. The changes of the top's hold repair are the place
-to win the 0.1 point back.
+The growth comes with the new placement, which the pin move and the new slice views
+bring. Without any of this run's clock steps the top region is at 52.1% as well, and
+the finish stage's repair pads 2,274 narrowly met endpoints. On that placement the
+tree builder left 46 gated clusters early by 13 to 20 ps (2 before), which the
+balance padded up to the top tree's mean. The driver copies add about 160 hold
+buffers at the clock stage, although each copy meets its gates' mean arrival to
+within about 3 ps, and the move off the straps adds 9. The copies themselves take
+about 4 um2. The copies-only layout reads 52.0% but is still over the limit.
+
+The last row is the whole flow of 68d1fba without the pin move of 7fddfa5, built
+from the floorplan on the same slice views. Its placement gives 24 cluster pads, the
+region comes to 51.2%, and it keeps 12 pieces, the ``pclk`` port's 0.203 um of M4
+and 11 of the router's. Its flat skew is 58.2 ps and its flat setup and hold in
+``func`` +75.5 and +10.6 ps. So the region's figure follows the placement that a
+small change of the pin plan draws, as it did in attempt four of
+``runs/trunk-layers-1.rst`` (52.6% and 52.7% with ``pclk`` moved in the floorplan),
+and a margin of 0.6 points is not enough to absorb that. We did not bring the
+region back under 52% with ``pclk`` on M6. Either the changes of the top's hold
+repair win the 0.1 point back, or 7fddfa5 is left out and the port class stays open.
 
 Both levels still fail the trunk rule, on the rebuilt stacks above and one strap
 piece at the top. The slice's worst setup fell from +105.9 to +85.5 ps on a path
