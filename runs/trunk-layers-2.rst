@@ -15,7 +15,8 @@ release layout's figures to the last digit (91 pieces under the old rule, flat s
 had raised every layout stage to eight threads whatever the command line gave, and
 871d7a6 keeps them to it. The layout after is commit 68d1fba, built with
 ``make THREADS=4 slice-gds slice-views top-gds`` and checked after the merge of the
-corrected rule.
+corrected rule. Commit 539008d changes comments only, and the layout rebuilt on it
+gives the same figures.
 
 Classes on the layout before
 ----------------------------
