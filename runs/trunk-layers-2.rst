@@ -244,7 +244,8 @@ Three other ways were tried and dropped:
 * Drawing the stacks as fixed wires (run C, route stage only). The router reported
   40 faults on fixed wire and left 25 pieces instead of 13.
 
-The sign-off command, the scan shift checks, ``check-abstract``, ``check-models``
-and ``doc-tables`` were not run on this layout. ``doc/integration.rst`` (Clocks) and
+``check-abstract`` (6 and 2 items) and ``check-models`` (12 items, within 1.21 ps of
+flat timing) pass on the views of this layout. The sign-off command, the scan shift
+checks and ``doc-tables`` were not run on it. ``doc/integration.rst`` (Clocks) and
 the pin table of ``doc/integration_pins.rst`` still describe release-1.0, with
 ``pclk`` on M4 at 72.348 um.
