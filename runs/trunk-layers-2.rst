@@ -232,7 +232,7 @@ piece at the top. The slice's worst setup fell from +105.9 to +85.5 ps on a path
 between two merge leaves whose launch clock comes 34 ps after its capture clock.
 It passes with margin, and the flat setup is still set by the top.
 
-Three other ways were tried and dropped:
+Four other ways were tried and dropped:
 
 * Marking every gate as a leaf of the tree builder (run A0). The gated branches got
   no tree of their own, and the slice's insertion rose from 224 to 644 ps with a
@@ -243,6 +243,8 @@ Three other ways were tried and dropped:
   gave 61 pieces under the old rule and a top region of 52.9%.
 * Drawing the stacks as fixed wires (run C, route stage only). The router reported
   40 faults on fixed wire and left 25 pieces instead of 13.
+* Drawing the top's stacks on up to M7 (run E, route stage only, on the same clock
+  stage). The routed top had 29 pieces instead of 13.
 
 ``check-abstract`` (6 and 2 items) and ``check-models`` (12 items, within 1.21 ps of
 flat timing) pass on the views of this layout. The sign-off command, the scan shift
