@@ -194,8 +194,8 @@ average at SS).
 To see where the growth comes from, the top was built again from the same placement
 without this run's steps in the clock stage, and with the driver copies and the
 west-edge step but without the clock stage's move off the straps. The route stage
-was the committed one in both. The hold figures are those of the
-clock stage's repair and of the finish stage's repair:
+was the committed one in both. The hold figures are the buffers of the clock stage's
+repair and of the finish stage's repair:
 
 ==========================================  ============  ============  ======  ======
 Top layout                                  clock stage   finish        region  pieces
