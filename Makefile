@@ -6,6 +6,7 @@ SLICE := build/isb_slice
 TOP := build/isb_top
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/kit.tcl tools/tools.mk
+TRUNK_ECO := flow/trunk_eco.tcl flow/trunk_layers.tcl checks/trunk_pieces.tcl checks/wire_shapes.tcl tools/net_layers.tcl
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
 include flow/top/top.mk
@@ -81,7 +82,7 @@ $(SLICE)/route.odb $(SLICE)/route.spef &: $(SLICE)/stamps/route.stamp
 	@grep -E "GRT-9038|DRT-0199" $(SLICE)/route.log | tail -2
 	@cat $(SLICE)/reports/route_summary.txt
 
-$(SLICE)/stamps/finish.stamp: $(SLICE)/route.odb flow/slice/finish.tcl $(SLICE_STAGE)
+$(SLICE)/stamps/finish.stamp: $(SLICE)/route.odb flow/slice/finish.tcl $(TRUNK_ECO) $(SLICE_STAGE)
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/final.v &: $(SLICE)/stamps/finish.stamp
 	$(PNR) flow/slice/finish.tcl > $(SLICE)/finish.log 2>&1 || (tail -20 $(SLICE)/finish.log; false)
 	@cat $(SLICE)/reports/final_summary.txt

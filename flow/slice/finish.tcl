@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# trunk pieces by ECO
+set_dont_use $dont_use
+source flow/rules.tcl
+source flow/trunk_eco.tcl
+
 # fill
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the signal wires. Each gap takes the filler of its
