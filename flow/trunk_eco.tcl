@@ -160,7 +160,10 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
     set nets [lsort -unique [lmap piece $pieces {lindex $piece 2}]]
 
     # cells under the pieces
+    # Routed wires of other nets on the lowest trunk layer block the stack
+    # landings here as they will when the stacks are drawn.
     stack_setup $trunk_all $lowest_trunk_layer
+    block_routed_wires $nets $lowest_trunk_layer
     set cells [dict create]
     foreach piece $pieces {
         lassign $piece off_pins length net layer x1 y1 x2 y2
@@ -193,7 +196,7 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer
+    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \

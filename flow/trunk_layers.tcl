@@ -367,9 +367,12 @@ proc pin_best_stack {iterm net pins} {
     return $best
 }
 
-proc draw_trunk_stacks {nets top_layer} {
+# On a routed database the routed wires of other nets on routed_layers block
+# the stacks as well.
+proc draw_trunk_stacks {nets top_layer {routed_layers {}}} {
     global stack_layers stack_vias
     stack_setup $nets $top_layer
+    if {[llength $routed_layers] > 0} { block_routed_wires $nets $routed_layers }
 
     # one stack for each cell pin below the top layer
     set drawn 0
@@ -556,3 +559,52 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
     puts "trunk cells moved to clear their pins: [llength $moved], left without a stack: [llength $stuck]"
     if {[llength $stuck] > 0} { puts "  [join $stuck { }]" }
 }
+
+# routed wires of other nets within 2 um of the trunk pins, as stack blockages
+proc block_routed_wires {nets layers} {
+    set near [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            for {set i [expr {([$box xMin] - 2000) / 1000}]} {$i <= ([$box xMax] + 2000) / 1000} {incr i} {
+                for {set j [expr {([$box yMin] - 2000) / 1000}]} {$j <= ([$box yMax] + 2000) / 1000} {incr j} {
+                    dict set near "$i,$j" 1
+                }
+            }
+        }
+    }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach other [[ord::get_db_block] getNets] {
+        if {[$other getSigType] in {POWER GROUND} || $other in $nets} continue
+        set wire [$other getWire]
+        if {$wire eq "NULL"} continue
+        $itr begin $wire
+        while {[$itr next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lassign [$shape getViaXY] x y
+                set boxes {}
+                foreach metal [$via getBoxes] {
+                    lappend boxes [list [$metal getTechLayer] [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
+                        [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]]
+                }
+            } else {
+                set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+            }
+            foreach entry $boxes {
+                lassign $entry layer x1 y1 x2 y2
+                if {[$layer getName] ni $layers} continue
+                set hit 0
+                for {set i [expr {$x1 / 1000}]} {!$hit && $i <= $x2 / 1000} {incr i} {
+                    for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+                        if {[dict exists $near "$i,$j"]} { set hit 1; break }
+                    }
+                }
+                if {$hit} { block_shape [$layer getName] [list $x1 $y1 $x2 $y2] $other }
+            }
+        }
+    }
+}
+

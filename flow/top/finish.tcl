@@ -16,6 +16,11 @@ source flow/top/trim.tcl
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# trunk pieces by ECO
+source flow/top/held_tracks.tcl
+source flow/rules.tcl
+source flow/trunk_eco.tcl
+
 # hold repair by ECO
 set hold_margin 10
 source flow/top/eco.tcl
