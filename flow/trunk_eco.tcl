@@ -40,25 +40,28 @@ proc stack_is_straight {points} {
     return 1
 }
 
+# Each term is {iterm net straight}. A term with straight 1 needs a straight
+# stack, any other a stack of some kind.
 proc pins_straight {inst terms} {
     foreach term $terms {
-        lassign $term iterm net
+        lassign $term iterm net straight
         set stack [pin_best_stack $iterm $net [net_pins $net]]
         if {$stack eq ""} { return 0 }
-        if {$stack ne "above" && ![stack_is_straight $stack]} { return 0 }
+        if {$straight && $stack ne "above" && ![stack_is_straight $stack]} { return 0 }
     }
-    trunk_pins_clear $inst $terms 0
+    trunk_pins_clear $inst [lmap term $terms {lrange $term 0 1}] 0
 }
 
 # A cell moves up to 16 sites along its row onto free sites, keeping a site
 # from its neighbours where either is padded, to the nearest place where
 # every trunk pin of the cell has a straight stack. Where one movable cell
 # off the trunk stands in the way, it is pushed on along the row onto free
-# sites. The moved cells are returned, none when no place was found.
-proc move_trunk_cell {inst terms padded_masters trunk} {
+# sites. The moved cells are returned, none when no place was found. A cell
+# whose straight stack the router rebuilt in an earlier round moves again.
+proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
     set block [ord::get_db_block]
     if {[$inst getPlacementStatus] in {FIXED LOCKED COVER} || [[$inst getMaster] isBlock]} { return {} }
-    if {[pins_straight $inst $terms]} { return {} }
+    if {!$again && [pins_straight $inst $terms]} { return {} }
     set site [[[lindex [$block getRows] 0] getSite] getWidth]
     set box [$inst getBBox]
     lassign [$inst getLocation] x0 y0
@@ -155,31 +158,56 @@ keep_net_layers [join $trunk_layer_names -] [get_nets [lmap net $trunk_all {$net
 
 set pieces [failing_trunk_pieces $level]
 puts "trunk eco: [llength $pieces] pieces before"
+set handled [dict create]
 for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round} {
     foreach piece $pieces { puts "  [piece_text $piece]" }
     set nets [lsort -unique [lmap piece $pieces {lindex $piece 2}]]
 
     # cells under the pieces
-    # Routed wires of other nets on the lowest trunk layer block the stack
-    # landings here as they will when the stacks are drawn.
-    stack_setup $trunk_all $lowest_trunk_layer
-    block_routed_wires $nets $lowest_trunk_layer
+    # A piece above a step stands on the pieces below it rather than on the
+    # pin, so it belongs to the nearest pin of its net within 0.5 um.
     set cells [dict create]
     foreach piece $pieces {
         lassign $piece off_pins length net layer x1 y1 x2 y2
+        set nearest {}
+        set nearest_gap 500
         foreach pin [net_pins $net] {
             lassign $pin pin_level pin_box iterm
-            if {![boxes_touch $pin_box [list $x1 $y1 $x2 $y2]]} continue
-            dict set cells [$iterm getInst] 1
+            lassign $pin_box px1 py1 px2 py2
+            set gap [expr {max(0, $px1 - $x2, $x1 - $px2, $py1 - $y2, $y1 - $py2)}]
+            if {$gap <= $nearest_gap} {
+                set nearest $iterm
+                set nearest_gap $gap
+            }
+        }
+        if {$nearest ne ""} { dict set cells [$nearest getInst] $nearest 1 }
+    }
+
+    # Routed wires on the lowest trunk layer block the stack landings here as
+    # they will when the stacks are drawn, except those of the cells' own nets,
+    # which are routed again when a cell moves.
+    set own $nets
+    foreach inst [dict keys $cells] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend own [$iterm getNet] }
         }
     }
+    stack_setup $trunk_all $lowest_trunk_layer
+    block_routed_wires [lsort -unique $own] $lowest_trunk_layer
+
+    # The pins under pieces need straight stacks, and the cell's other trunk
+    # pins a stack of any kind.
     set moved {}
-    dict for {inst unused} $cells {
+    dict for {inst under_pieces} $cells {
         set terms {}
         foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $trunk_all} { lappend terms [list $iterm [$iterm getNet]] }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net ni $trunk_all} continue
+            lappend terms [list $iterm $net [dict exists $under_pieces $iterm]]
         }
-        foreach cell [move_trunk_cell $inst $terms $padded_masters $trunk_all] {
+        set again [dict exists $handled $inst]
+        dict set handled $inst 1
+        foreach cell [move_trunk_cell $inst $terms $padded_masters $trunk_all $again] {
             lappend moved [$cell getName]
             foreach iterm [$cell getITerms] {
                 set net [$iterm getNet]
