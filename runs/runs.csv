@@ -62,3 +62,5 @@ top-hold-2-base,isb_top,finish,43730,43.0,0.0,14.8,15,0,6969,51.0,top-hold-1.rst
 top-hold-2,isb_top,finish,39264,39.1,0.0,14.9,8,0,6654,49.0,top-hold-1.rst
 trunk-layers-2,isb_slice,fill and views,27233,85.5,0.0,10.6,1,0,4339,47.0,trunk-layers-2.rst
 trunk-layers-2,isb_top,finish,45534,81.1,0.0,14.6,5,0,7126,52.1,trunk-layers-2.rst
+trunk-eco-1,isb_slice,fill and views,27233,86.1,0.0,10.6,1,0,4339,47.0,trunk-eco-1.rst
+trunk-eco-1,isb_top,finish,39080,45.2,0.0,16.4,5,0,6602,48.7,trunk-eco-1.rst
