@@ -138,8 +138,8 @@ clock comes 61 ps early. The final top reads the same +45.2 ps after the ECO.
 What failed or is still open
 ----------------------------
 
-The top still fails the rule on 8 pieces. All of them are at pins that find no
-free place in their row:
+The top still fails the rule on 8 pieces, at six cells that the move could
+not help:
 
 ::
 
@@ -160,12 +160,16 @@ free place in their row:
   place brings its Y pin within 0.25 um of ``clk_trunk_riser1/A``, which the
   move keeps clear to avoid an M2 link. ``clk_trunk_pad_clk_trunk_riser0_2``
   was not traced.
-* The pad ``clk_trunk_pad_clk_tap_channel0_3`` moved in rounds 2 and 3 and
-  kept an M3 piece at its new place, and no place was found for
-  ``clk_leaf_pad_clkbuf_leaf_62_clk_core_1``. Neither was traced further.
+* The pads ``clk_trunk_pad_clk_tap_channel0_3`` and
+  ``clk_leaf_pad_clkbuf_leaf_62_clk_core_1`` have free sites around them and
+  keep M3 pieces (0.046 and 0.058 um), the first after moves in rounds 2 and
+  3. An M3 piece is the step between an M2 and an M4 track, which the row
+  sets, and the move's test looks only at the steps on M2 and M4. Neither was
+  traced further.
 
-Moving these needs more than one cell pushed aside, or the pads of a chain
-moved together. Neither was tried. The top ECO did not converge in three
+The boxed-in cells need trunk cells pushed aside, or the pads of a chain
+moved together, and the M3 pieces a stack whose M3 step lies over the pin.
+None of this was tried. The top ECO did not converge in three
 rounds (25, 15, 11, 8), and more rounds were not run.
 
 Two other ways were tried on the slice and dropped. Drawing each short landing
