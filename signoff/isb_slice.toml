@@ -117,13 +117,13 @@ timescale = "1ns/1ps"
 [[fault]]
 name = "slice_m7_shape"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/m7_shape.tcl FAULT_DB=build/isb_slice/final.odb"
-command = "make check-rules-slice || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_slice.log"
+command = "make check-rules-slice"
 says = "FAIL held_tracks"
 
 [[fault]]
 name = "slice_padding"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/padding_step.tcl FAULT_DB=build/isb_slice/final.odb"
-command = "make check-rules-slice || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_slice.log"
+command = "make check-rules-slice"
 says = "FAIL padding"
 
 [[fault]]
@@ -131,3 +131,21 @@ name = "slice_scan_in_tied"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/scan_in_tied.tcl FAULT_DB=build/isb_slice/final.odb"
 command = "make check-scan-slice SLICE_PLACED=build/isb_slice/final.odb"
 says = "chain 1: FAIL"
+
+[[fault]]
+name = "trunk_step"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/trunk_step.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-rules-slice"
+says = "clknet_0_clk_core M4"
+
+[[fault]]
+name = "trunk_stray_landing"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/stray_landing.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-rules-slice"
+says = "off the pins"
+
+[[fault]]
+name = "trunk_port_wire"
+build = "make -s fault-db FAULT_SCRIPT=tests/faults/port_wire.tcl FAULT_DB=build/isb_slice/final.odb"
+command = "make check-rules-slice"
+says = "clk_core M4"
