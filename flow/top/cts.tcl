@@ -161,6 +161,17 @@ foreach k {0 1 2 3} {
 puts "clock gates moved to their registers: $moved_gates"
 detailed_placement
 
+# enables of the moved and copied gates
+# Placement's repair buffered test_mode and the gate enables for the gates
+# where they stood. The copies and moved gates now sit up to 300 um away,
+# and their SE pins reached 0.6 ns of slew at SS, so the design is repaired
+# once more with the test inputs free, as in placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
 # The tree builder copied a channel tap into the top tree once, which
 # hung 50 channel registers under slice 2 on the top tree, so the taps
 # are held as they stand while it runs.

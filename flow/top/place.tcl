@@ -124,13 +124,13 @@ foreach k {0 1 2 3} {
     foreach name {in hold1 hold2} place [list [list $x $port_row] \
             [list [expr {$x + $ready_width}] $chain_row] [list $x $chain_row]] {
         lassign $place cell_x cell_y
-        set cell [odb::dbInst_create $block $ready_buffer ras${k}_ready_$name]
+        set cell [odb::dbInst_create $block $ready_buffer ras${k}_ready_buffer_$name]
         $cell setOrient [dict get $orients $cell_y]
         $cell setLocation $cell_x $cell_y
         $cell setPlacementStatus FIRM
         lappend chain $cell
     }
-    set branch [odb::dbInst_create $block $branch_buffer ras${k}_ready_top]
+    set branch [odb::dbInst_create $block $branch_buffer ras${k}_ready_buffer_top]
     $branch setOrient [dict get $orients $port_row]
     $branch setLocation [expr {$x + $ready_width}] $port_row
     $branch setPlacementStatus FIRM
