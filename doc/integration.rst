@@ -72,7 +72,7 @@ Clocks
 
 ``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner
 (release-1.0), and its trunk runs east in the south channel to a riser beside each
-slice. ``pclk`` enters on M4 on the west edge and clocks only the APB registers. It is asynchronous to
+slice. ``pclk`` enters on M6 on the west edge, a trunk layer like ``clk_core``'s, and clocks only the APB registers. It is asynchronous to
 ``clk_core``, and the block crosses between them only through two-flop synchronizers
 and the four-phase request handshake (:doc:`plan`, Clocks, resets and modes). The
 chip needs no phase relation between the two clocks.
