@@ -27,15 +27,22 @@ proc piece_text {piece} {
 # of half a track pitch or more ends up longer than its allowance (0.027 um
 # on M4 gave 0.083 um against 0.081, 0.018 um on M2 gave 0.055 against
 # 0.051). A stack is taken as straight when its steps on the horizontal
-# layers stay under half a pitch.
+# layers stay under half a pitch. With trunk_strict_stacks the M2 step must
+# also stay under a quarter pitch and the M3 step under half a pitch, because
+# a 0.015 um M2 step leaves the M3 via over the pin by only 3 nm and the
+# router then takes the track on the far side, whose M3 piece misses the pin
+# and counts as a landing.
 proc stack_is_straight {points} {
     global stack_layers
     for {set index 1} {$index < [llength $points]} {incr index} {
         set layer [lindex $stack_layers $index]
-        if {[$layer getDirection] ne "HORIZONTAL"} continue
         lassign [lindex $points [expr {$index - 1}]] px py
         lassign [lindex $points $index] x y
-        if {2 * abs($x - $px) >= [$layer getPitch]} { return 0 }
+        set step [expr {abs($x - $px) + abs($y - $py)}]
+        set limit [expr {[$layer getPitch] / 2.0}]
+        if {$::trunk_strict_stacks && $index == 1} { set limit [expr {[$layer getPitch] / 4.0}] }
+        if {[$layer getDirection] ne "HORIZONTAL" && !($::trunk_strict_stacks && $index == 2)} continue
+        if {$step >= $limit} { return 0 }
     }
     return 1
 }
@@ -54,10 +61,48 @@ proc pins_straight {inst terms} {
 
 # A cell moves up to 16 sites along its row onto free sites, keeping a site
 # from its neighbours where either is padded, to the nearest place where
-# every trunk pin of the cell has a straight stack. Where one movable cell
-# off the trunk stands in the way, it is pushed on along the row onto free
-# sites. The moved cells are returned, none when no place was found. A cell
-# whose straight stack the router rebuilt in an earlier round moves again.
+# every trunk pin of the cell has a straight stack. Cells in the way are
+# pushed on along the row: a movable cell off the trunk
+# by just enough, and a trunk cell (a pad or riser of the same chain) by the
+# whole move, so that the gap between their pins stays as it was. A pushed
+# trunk cell must keep a stack at each of its trunk pins. The moved cells are
+# returned, none when no place was found. The number of pushed cells is
+# trunk_push_cells, and trunk cells are pushed only with trunk_push_chains. A cell whose straight stack the
+# router rebuilt in an earlier round moves again.
+proc push_row {neighbours inst x1 x2 padded shift site row_box trunk_move} {
+    set spans [dict create $inst [list $x1 $x2 $padded]]
+    set shifts [dict create]
+    set queue [list $inst]
+    while {[llength $queue] > 0} {
+        set mover [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lassign [dict get $spans $mover] mx1 mx2 mover_padded
+        foreach neighbour $neighbours {
+            lassign $neighbour nx1 nx2 other_padded other movable
+            if {$other eq $mover} continue
+            if {$other ne "" && [dict exists $shifts $other]} {
+                lassign [dict get $spans $other] nx1 nx2
+            }
+            set gap [expr {($mover_padded || $other_padded) ? $site : 0}]
+            if {!($mx1 < $nx2 + $gap && $nx1 < $mx2 + $gap)} continue
+            if {!$movable} { return "" }
+            if {$shift > 0} {
+                set need [expr {(($mx2 + $gap - $nx1 + $site - 1) / $site) * $site}]
+            } else {
+                set need [expr {-(($nx2 + $gap - $mx1 + $site - 1) / $site) * $site}]
+            }
+            if {$movable == 2 && abs($trunk_move) > abs($need)} { set need $trunk_move }
+            set total [expr {$need + ([dict exists $shifts $other] ? [dict get $shifts $other] : 0)}]
+            dict set shifts $other $total
+            dict set spans $other [list [expr {$nx1 + $need}] [expr {$nx2 + $need}] $other_padded]
+            if {$nx1 + $need < [$row_box xMin] || $nx2 + $need > [$row_box xMax]} { return "" }
+            if {[dict size $shifts] > $::trunk_push_cells} { return "" }
+            lappend queue $other
+        }
+    }
+    return [list $shifts]
+}
+
 proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
     set block [ord::get_db_block]
     if {[$inst getPlacementStatus] in {FIXED LOCKED COVER} || [[$inst getMaster] isBlock]} { return {} }
@@ -68,15 +113,23 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
     set width [expr {[$box xMax] - [$box xMin]}]
     set padded [expr {[[$inst getMaster] getName] in $padded_masters}]
     set neighbours {}
+    set trunk_terms [dict create]
     foreach other [$block getInsts] {
         if {$other eq $inst} continue
         set other_box [$other getBBox]
         if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
-        if {[$other_box xMax] < [$box xMin] - 30 * $site || [$other_box xMin] > [$box xMax] + 30 * $site} continue
+        set reach [expr {(30 + 16 * ($::trunk_push_cells - 1)) * $site}]
+        if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach} continue
         set other_padded [expr {[[$other getMaster] getName] in $padded_masters}]
-        set movable [expr {[$other getPlacementStatus] eq "PLACED" && ![[$other getMaster] isBlock]}]
+        set status [$other getPlacementStatus]
+        set movable [expr {$status eq "PLACED" && ![[$other getMaster] isBlock]}]
+        set on_trunk {}
         foreach iterm [$other getITerms] {
-            if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $trunk} { set movable 0 }
+            if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $trunk} { lappend on_trunk [list $iterm [$iterm getNet] 0] }
+        }
+        if {[llength $on_trunk] > 0} {
+            set movable [expr {$::trunk_push_chains && $status in {PLACED FIRM} && ![[$other getMaster] isBlock] ? 2 : 0}]
+            dict set trunk_terms $other $on_trunk
         }
         lappend neighbours [list [$other_box xMin] [$other_box xMax] $other_padded $other $movable]
     }
@@ -100,48 +153,35 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
         set x1 [expr {[$box xMin] + $k * $site}]
         set x2 [expr {$x1 + $width}]
         if {$x1 < [$row_box xMin] || $x2 > [$row_box xMax]} continue
-        set in_way {}
-        foreach neighbour $neighbours {
-            lassign $neighbour nx1 nx2 other_padded
-            set gap [expr {($padded || $other_padded) ? $site : 0}]
-            if {$x1 < $nx2 + $gap && $nx1 < $x2 + $gap} { lappend in_way $neighbour }
-        }
-        set pushed {}
-        if {[llength $in_way] == 1 && [lindex $in_way 0 4]} {
-            lassign [lindex $in_way 0] nx1 nx2 other_padded other
-            set gap [expr {($padded || $other_padded) ? $site : 0}]
-            if {$k > 0} {
-                set shift [expr {(($x2 + $gap - $nx1 + $site - 1) / $site) * $site}]
-            } else {
-                set shift [expr {-(($nx2 + $gap - $x1 + $site - 1) / $site) * $site}]
-            }
-            set px1 [expr {$nx1 + $shift}]
-            set px2 [expr {$nx2 + $shift}]
-            set clear [expr {$px1 >= [$row_box xMin] && $px2 <= [$row_box xMax]}]
-            foreach neighbour $neighbours {
-                lassign $neighbour ox1 ox2 third_padded third
-                if {$third eq $other} continue
-                set third_gap [expr {($other_padded || $third_padded) ? $site : 0}]
-                if {$px1 < $ox2 + $third_gap && $ox1 < $px2 + $third_gap} { set clear 0; break }
-            }
-            if {!$clear} continue
-            set pushed [list $other $shift]
-        } elseif {[llength $in_way] > 0} {
-            continue
-        }
+        set pushed [push_row $neighbours $inst $x1 $x2 $padded $k $site $row_box [expr {$k * $site}]]
+        if {$pushed eq ""} continue
+        set shifts [lindex $pushed 0]
+        set origins [dict create]
         $inst setLocation [expr {$x0 + $k * $site}] $y0
-        if {$pushed ne ""} {
-            lassign $pushed other shift
+        dict for {other shift} $shifts {
             lassign [$other getLocation] ox oy
+            set other_status [$other getPlacementStatus]
+            dict set origins $other [list $ox $oy $other_status]
+            $other setPlacementStatus PLACED
             $other setLocation [expr {$ox + $shift}] $oy
+            $other setPlacementStatus $other_status
         }
-        if {[pins_straight $inst $terms]} {
-            set moved [list $inst]
-            if {$pushed ne ""} { lappend moved [lindex $pushed 0] }
+        set fits [pins_straight $inst $terms]
+        dict for {other shift} $shifts {
+            if {!$fits} break
+            if {[dict exists $trunk_terms $other]} { set fits [pins_straight $other [dict get $trunk_terms $other]] }
+        }
+        if {$fits} {
+            set moved [concat [list $inst] [dict keys $shifts]]
             break
         }
         $inst setLocation $x0 $y0
-        if {$pushed ne ""} { [lindex $pushed 0] setLocation $ox $oy }
+        dict for {other origin} $origins {
+            lassign $origin ox oy other_status
+            $other setPlacementStatus PLACED
+            $other setLocation $ox $oy
+            $other setPlacementStatus $other_status
+        }
     }
     set ::stack_moving {}
     $inst setPlacementStatus $status
@@ -152,6 +192,9 @@ set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
 set trunk_rounds 3
+foreach {name default} {trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0} {
+    if {![info exists $name]} { set $name $default }
+}
 set trunk_block [ord::get_db_block]
 set trunk_all [dict get [trunk_search $trunk_block] trunk]
 keep_net_layers [join $trunk_layer_names -] [get_nets [lmap net $trunk_all {$net getName}]]
