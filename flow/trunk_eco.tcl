@@ -91,7 +91,7 @@ proc push_row {neighbours inst x1 x2 padded shift site row_box trunk_move} {
             } else {
                 set need [expr {-(($nx2 + $gap - $mx1 + $site - 1) / $site) * $site}]
             }
-            if {$movable == 2 && abs($trunk_move) > abs($need)} { set need $trunk_move }
+            if {$movable == 2 && ![dict exists $shifts $other] && abs($trunk_move) > abs($need)} { set need $trunk_move }
             set total [expr {$need + ([dict exists $shifts $other] ? [dict get $shifts $other] : 0)}]
             dict set shifts $other $total
             dict set spans $other [list [expr {$nx1 + $need}] [expr {$nx2 + $need}] $other_padded]
@@ -101,6 +101,36 @@ proc push_row {neighbours inst x1 x2 padded shift site row_box trunk_move} {
         }
     }
     return [list $shifts]
+}
+
+# The stack blockages hold the cells' pins and obstructions where they were
+# at the setup. A pushed cell takes its shapes along, so that its old place
+# is free for the moved cell and its new place blocks the stacks.
+proc carry_cell_shapes {inst from to} {
+    global stack_blockages
+    set box [$inst getBBox]
+    set dx [expr {$to - $from}]
+    set carried {}
+    for {set i [expr {([$box xMin] - abs($dx)) / 1000 - 1}]} {$i <= ([$box xMax] + abs($dx)) / 1000 + 1} {incr i} {
+        for {set j [expr {[$box yMin] / 1000 - 1}]} {$j <= [$box yMax] / 1000 + 1} {incr j} {
+            foreach key [dict keys $stack_blockages "*,$i,$j"] {
+                set kept {}
+                foreach entry [dict get $stack_blockages $key] {
+                    if {[lindex $entry 3] eq $inst} {
+                        lappend carried [list [lindex [split $key ,] 0] {*}$entry]
+                    } else {
+                        lappend kept $entry
+                    }
+                }
+                dict set stack_blockages $key $kept
+            }
+        }
+    }
+    foreach entry [lsort -unique $carried] {
+        lassign $entry layer shape owner
+        lassign $shape x1 y1 x2 y2
+        block_shape $layer [list [expr {$x1 + $dx}] $y1 [expr {$x2 + $dx}] $y2] $owner $inst
+    }
 }
 
 proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
@@ -165,6 +195,7 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
             $other setPlacementStatus PLACED
             $other setLocation [expr {$ox + $shift}] $oy
             $other setPlacementStatus $other_status
+            if {$::trunk_push_chains} { carry_cell_shapes $other $ox [expr {$ox + $shift}] }
         }
         set fits [pins_straight $inst $terms]
         dict for {other shift} $shifts {
@@ -178,6 +209,7 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
         $inst setLocation $x0 $y0
         dict for {other origin} $origins {
             lassign $origin ox oy other_status
+            if {$::trunk_push_chains} { carry_cell_shapes $other [lindex [$other getLocation] 0] $ox }
             $other setPlacementStatus PLACED
             $other setLocation $ox $oy
             $other setPlacementStatus $other_status
