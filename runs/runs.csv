@@ -64,3 +64,5 @@ trunk-layers-2,isb_slice,fill and views,27233,85.5,0.0,10.6,1,0,4339,47.0,trunk-
 trunk-layers-2,isb_top,finish,45534,81.1,0.0,14.6,5,0,7126,52.1,trunk-layers-2.rst
 trunk-eco-1,isb_slice,fill and views,27233,86.1,0.0,10.6,1,0,4339,47.0,trunk-eco-1.rst
 trunk-eco-1,isb_top,finish,39080,45.2,0.0,16.4,5,0,6602,48.7,trunk-eco-1.rst
+trunk-eco-2,isb_slice,fill and views,27233,86.1,0.0,10.6,1,0,4339,47.0,trunk-eco-1.rst
+trunk-eco-2,isb_top,finish,39082,45.2,0.0,16.4,5,0,6602,,trunk-eco-1.rst

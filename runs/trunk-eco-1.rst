@@ -178,6 +178,84 @@ own patch. Letting routed wires of other nets block every layer of the stacks
 left 10 slice pins without a stack, and the router then made new pieces there.
 Only the lowest trunk layer is blocked now.
 
+Second pass
+-----------
+
+The eight pieces left above came from two causes. Four cells were boxed in
+by trunk or edge cells, and the move could push only one cell off the trunk.
+The M3 pieces at ``clk_trunk_pad_clk_tap_channel0_3`` were not a row effect.
+Its Y pin is a vertical M1 bar 18 nm wide, and at even sites the bar's centre
+lies 15 nm from the nearest M1/M3 track. The drawn stack took that track,
+which left the M3 via over the pin by 3 nm, and the router moved it to the
+track 21 nm on the other side, where the M3 piece misses the pin and only
+gets the landing allowance (0.019 um). At odd sites the step is 3 nm.
+
+The ECO at the top now works like this (the slice keeps the first pass's
+settings, set in ``flow/top/finish.tcl``):
+
+* A cell may push up to six cells along the row. A cell off the trunk moves
+  just far enough, and a trunk cell of the same chain moves by the whole
+  move, so the gap between the chain's pins stays as it was.
+* A pushed cell carries its pin and obstruction shapes in the stack
+  blockages, so its old place is free for the moved cell's stacks.
+* At the piece's pin, an M2 step of a quarter pitch (9 nm) or more, or an M3
+  step of half a pitch or more, no longer counts as straight.
+
+::
+
+    trunk eco: 25 pieces before
+    trunk eco round 1: cells moved for straight stacks: 26 (...)
+    trunk eco round 1: 68 nets routed again, 11 pieces left
+    trunk eco round 2: 19 nets routed again, 3 pieces left
+    trunk eco round 3: cells moved for straight stacks: 5 (clk_trunk_pad_clk_trunk_riser0_2 clk_trunk_pad_clk_trunk_riser0_1 _48028_ _48029_ clkbuf_leaf_26_clk_core)
+    trunk eco round 3: 13 nets routed again, 2 pieces left
+
+``clkbuf_0_clk_core`` moved east with ``clk_trunk_root``, the riser pad
+``riser1_2`` with ``riser1_1``, ``clkbuf_leaf_1_pclk`` four sites east off the
+west strap with its gate copy and four flops, and ``riser0_2`` thirteen
+sites west with ``riser0_1`` and two logic cells. The layout before is
+commit eaa0cba (the same layout as 823be23), and after is 2c94511.
+
+=======================================  ==================  ==================
+Figure                                   before (eaa0cba)    after (2c94511)
+=======================================  ==================  ==================
+Top trunk pieces, range                  8, 0.046-0.111 um   2, 0.058-0.095 um
+Top trunk length in all                  0.7 um              0.2 um
+held_tracks, padding                     PASS, PASS          PASS, PASS
+Router violations, ECO routes            0                   0
+ECO global route, edges over capacity    2 by 2 tracks       5 by 7 tracks
+Global route overflow, top route         5 (4 channel)       5 (4 channel)
+Top setup / hold, finish                 +45.2 / +16.4       +45.2 / +16.4
+Flat setup / hold (func)                 +45.2 / +10.6       +45.2 / +10.6
+Flat setup / hold (shift)                +320.2 / +10.6      +320.2 / +10.6
+Flat skew / insertion, clk_core          56.8 / 427.9        57.1 / 429.1
+Flat skew / insertion, pclk              13.1 / 124.0        13.2 / 124.1
+Top cells, final / hold ECO cells        39,080 / 184        39,082 / 186
+=======================================  ==================  ==================
+
+The ECO's global route row gives the worst round, and every edge over the
+adjusted capacity had free tracks. The route stage was not run again, so
+its overflow is the one above. ``check-clock-tree``, ``check-flat-timing``,
+``check-scan-top`` (36,869 flops on 20 chains) and ``check-gate-copies``
+(12 items) pass. The slice's finish stage ran again on the changed script,
+and ``make slice-gds slice-views`` rewrote no stamp but the finish stage's
+own. Its databases, GDS and views are byte-identical.
+
+Two pieces remain:
+
+* ``clknet_leaf_26_clk_core`` M5 0.095 um at 46.704 24.757 is new. The cell
+  ``clkbuf_leaf_26_clk_core`` moved in each round, and the router still
+  leaves an M5 run to an M6 wire on a track that other nets use. A fourth
+  round moved it again and left the same two pieces, so it was dropped.
+* ``clk_leaf_pad_clkbuf_leaf_62_clk_core_1_out`` M3 0.058 um at 27.180
+  138.763 stays. At its place the drawn stack is straight (M3 step 3 nm,
+  landing at y = 138.960 um), but the router drops it and reaches its M6
+  wire at 138.768 um with an M3 piece of 0.058 um against 0.057. Every
+  other place in the row loses the stack of A (west) or of Y (east). A move
+  to a neighbouring row was not tried.
+
+The top's region utilization was not measured again.
+
 The sign-off command, ``check-abstract``, ``check-models`` and ``doc-tables``
 were not run on this layout, and the timing effect of the moved cells on their
 own was not separated from the rest of the finish stage.
