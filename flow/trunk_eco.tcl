@@ -62,13 +62,12 @@ proc pins_straight {inst terms} {
 # A cell moves up to 16 sites along its row onto free sites, keeping a site
 # from its neighbours where either is padded, to the nearest place where
 # every trunk pin of the cell has a straight stack. Cells in the way are
-# pushed on along the row: a movable cell off the trunk
-# by just enough, and a trunk cell (a pad or riser of the same chain) by the
-# whole move, so that the gap between their pins stays as it was. A pushed
-# trunk cell must keep a stack at each of its trunk pins. The moved cells are
-# returned, none when no place was found. The number of pushed cells is
-# trunk_push_cells, and trunk cells are pushed only with trunk_push_chains. A cell whose straight stack the
-# router rebuilt in an earlier round moves again.
+# pushed on along the row, up to trunk_push_cells of them. A cell off the
+# trunk moves just far enough. With trunk_push_chains a trunk cell (a pad or
+# riser of the same chain) moves by the whole move, so that the gap between
+# their pins stays as it was, and it must keep a stack at each of its trunk
+# pins. The moved cells are returned, none when no place was found. A cell
+# whose straight stack the router rebuilt in an earlier round moves again.
 proc push_row {neighbours inst x1 x2 padded shift site row_box trunk_move} {
     set spans [dict create $inst [list $x1 $x2 $padded]]
     set shifts [dict create]
