@@ -33,11 +33,6 @@ keep_net_layers M5 $ready_nets
 # A quarter of every layer's capacity is held back for the detailed router.
 # Without -allow_congestion, overflow left after the last round stops the run.
 set_global_routing_layer_adjustment $signal_layers 0.25
-# The clock stage's global route leaves its congestion markers in the
-# database, and the router lists them again in this route's report, so they
-# are cleared first.
-set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
-if {$old_markers ne "NULL"} { odb::dbMarkerCategory_destroy $old_markers }
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # south channel overflow
