@@ -2,15 +2,15 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-5) in ASAP7. It contains the top ``isb_top`` with its four chunk
+run signoff-top-6) in ASAP7. It contains the top ``isb_top`` with its four chunk
 buffers and four copies of the slice ``isb_slice``, and runs at 900 MHz on
 ``clk_core``, with the APB registers on ``pclk``. The function and the register map
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
 Every figure names the run that made it. The layout and check figures come from the
-release layout (run release-1.0), and the die size, the static drop and the power
-from its sign-off runs signoff-top-5 (top) and signoff-slice-7 (slice). A few
+release layout (run release-1.1), and the die size, the static drop and the power
+from its sign-off runs signoff-top-6 (top) and signoff-slice-8 (slice). A few
 figures of the views come from run views-1.
 
 Outline and orientation
@@ -44,7 +44,7 @@ in the abstract (``isb_top.lef``).
 Supplies and static drop
 ------------------------
 
-``VDD`` and ``VSS`` are the block's M9 straps in the second table above (release-1.0),
+``VDD`` and ``VSS`` are the block's M9 straps in the second table above (release-1.1),
 2.4 um wide and alternating every 5.12 um, so each net repeats every 10.24 um. Every strap is a
 pin, and the chip's grid must reach every strap of both nets, because the block's
 drop analysis holds each strap at the ideal supply.
@@ -57,21 +57,21 @@ up to the straps is outside this budget.
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-5
+Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-6
 the slices' pins
-Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-7
+Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-8
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(34.89 mW, signoff-slice-7). The whole block draws 178.0 mW at TT on the workload
-testbench (signoff-top-5). The SRAM macros count with a fixed 3 mW (256 x 64) and
+(34.92 mW, signoff-slice-8). The whole block draws 178.2 mW at TT on the workload
+testbench (signoff-top-6). The SRAM macros count with a fixed 3 mW (256 x 64) and
 2 mW (the others) in both analyses, so the power and drop figures are estimates.
 
 Clocks
 ------
 
 ``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner
-(release-1.0), and its trunk runs east in the south channel to a riser beside each
+(release-1.1), and its trunk runs east in the south channel to a riser beside each
 slice. ``pclk`` enters on M6 on the west edge, a trunk layer like ``clk_core``'s, and clocks only the APB registers. It is asynchronous to
 ``clk_core``, and the block crosses between them only through two-flop synchronizers
 and the four-phase request handshake (:doc:`plan`, Clocks, resets and modes). The
@@ -86,16 +86,16 @@ Clock           func period  Uncertainty in the SDC  shift period
 ==============  ===========  ======================  ==============
 
 The insertion delay below runs from the pin to every register and macro clock pin of
-both levels, at SS with derates off (``check-clock-tree`` on release-1.0). The FF
+both levels, at SS with derates off (``check-clock-tree`` on release-1.1). The FF
 figures and the mean arrivals come from the finish report of the same layout.
 
 ==============  ======  ==================  =======  ==================  ===========
 Clock           Corner  Insertion           Skew     Mean at the top's   Run
                                                      registers
 ==============  ======  ==================  =======  ==================  ===========
-``clk_core``    SS      369.7 to 421.8 ps   52.1 ps  394.4 ps            release-1.0
-``clk_core``    FF      211.7 to 258.6 ps   46.9 ps  231.0 ps            release-1.0
-``pclk``        SS      109.3 to 123.9 ps   14.6 ps                      release-1.0
+``clk_core``    SS      372.6 to 427.2 ps   54.6 ps  399.1 ps            release-1.1
+``clk_core``    FF      206.3 to 260.3 ps   54.1 ps  242.5 ps            release-1.1
+``pclk``        SS      91.3 to 109.3 ps    18.0 ps                      release-1.1
 ==============  ======  ==================  =======  ==================  ===========
 
 The chip's clock tree should treat ``clk_core`` as one sink whose own delay is the
@@ -107,8 +107,9 @@ arcs start at the edge on the ``clk_core`` pin and already contain the block's
 insertion delay, which is how ``check-models`` compares them with flat timing.
 
 The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew
-moved between 55 and 100 ps over the six top layouts before release-1.0 and is not
-settled.
+moved between 55 and 100 ps over the six top layouts before release 1.0, and has
+stayed between 49 and 57 ps on every layout since the gate copies and the balance on
+global routes (runs top-clock-1 to trunk-eco-1).
 
 Resets
 ------
@@ -171,7 +172,7 @@ top's own chains are 0 to 2 on ``clk_core`` and 3 on ``pclk``, and slice k has c
 top (``u_scan_stage``), which count in its length below. No chain crosses between the
 clock domains, and the shift check drives both clocks from one source.
 
-The lengths come from ``check-scan-top`` on release-1.0, which shifts a pattern
+The lengths come from ``check-scan-top`` on release-1.1, which shifts a pattern
 through every chain of the final netlists. A chain marked inverted returns the
 complement of what went in, because the scan flops have only an inverted output and
 that chain has an odd number of them.
@@ -202,7 +203,7 @@ Held M7 tracks
 Every fourth M7 track of the kit's grid over the whole die is held for chip routing.
 M7 runs north-south with its tracks at 0.016 + 0.064 k um from the block's west edge,
 and a track is held where k is a multiple of 4, so held tracks repeat every 0.256 um.
-The check on release-1.0 counted 1,996 held tracks of 7,984 M7 tracks over the
+The check on release-1.1 counted 1,996 held tracks of 7,984 M7 tracks over the
 outline, with no block shape on any of them (``check-rules-top``).
 
 The chip may run one north-south M7 wire of the kit's width (0.032 um) on each held
@@ -223,7 +224,7 @@ spacing from metal that wide, which would close the gaps. They carry
 ``DESIGNRULEWIDTH 0.032`` instead, so a chip router spaces them as minimum-width
 metal, which every M7 shape of the routed top is. A router then sees exactly the held
 tracks free on M7. In ``check-abstract`` the router takes a held track for each of
-two nets across the block and leaves every other M7 track alone (run release-1.0). No
+two nets across the block and leaves every other M7 track alone (run release-1.1). No
 rule deck has been run with a chip wire on a held track.
 
 Timing models
@@ -246,8 +247,8 @@ The SRAM macros (the four chunk buffers at the top and 24 memories in the slices
 typical views only. Their arcs carry twice the cells' derate (10% against 5%), but a
 path through a macro at SS or FF is an estimate, and so is every figure that rests on
 one. Inside the block both modes meet setup and hold at all three corners when both
-levels are timed flat (``check-flat-timing`` on release-1.0, worst setup +77.8 ps at
-SS in ``func`` and worst hold +10.2 ps at FF in both modes).
+levels are timed flat (``check-flat-timing`` on release-1.1, worst setup +69.2 ps at
+SS in ``func`` and worst hold +10.6 ps at FF in both modes).
 
 The models are written from a copy of ``constraints/isb_top.sdc`` without its
 ``set_driving_cell`` lines. The setup and hold checks at the inputs contain the
@@ -262,8 +263,8 @@ once on the model and once on the flat hierarchy, with the same 5% derates on bo
 sides, and compares the worst setup and hold slack of each port. The tolerance is
 5 ps. That is below the 8 ps hold uncertainty of both clocks, so a model error within
 it cannot use up the hold margin that the SDC keeps, and it still leaves room for the
-model's table interpolation in load and slew. On release-1.0 the worst difference was
--0.91 ps (clock-to-output of ``rec_ready`` at SS, in both modes). The typical models
+model's table interpolation in load and slew. On release-1.1 the worst difference was
+-1.32 ps (clock-to-output of ``rec_ready`` at SS in ``shift``). The typical models
 and the reset, scan and test ports are not compared.
 
 Views and make targets
@@ -271,7 +272,8 @@ Views and make targets
 
 ``make views`` writes the views into ``build/views/`` from the final databases of
 both levels, and a stage reruns only when the content of its inputs changes. On the
-release layout it wrote all 14 files in 1 min 22 s (run release-1.0).
+release 1.0 layout it wrote all 14 files in 1 min 22 s, and on release 1.1 they were
+written within ``make signoff``, which builds them first.
 
 ==================================================  ==============================================
 File                                                Content
@@ -294,7 +296,7 @@ File                                                Content
 ==================================================  ==============================================
 
 The mode SDCs are written by the timer, so the reset bounds list every register pin of
-both levels, 113,712 lines a mode (release-1.0). They have been read back by the timer and
+both levels, 113,712 lines a mode (release-1.1). They have been read back by the timer and
 not checked further.
 
 ``check-abstract`` holds the abstract to the routed top. It compares the outline and
@@ -302,7 +304,7 @@ every pin, checks that M1 to M6 are covered and every routed M7 shape lies in a 
 that no strip overlaps or crowds a held track, and that the design rule width holds
 for every routed M7 shape. It then routes two nets across the abstract in a small
 chip, one of which enters between two held tracks, and needs both to cross on held
-tracks without violations. On release-1.0 all 1,996 held tracks were open in 1,996 strips
+tracks without violations. On release-1.1 all 1,996 held tracks were open in 1,996 strips
 and every item passed.
 
 ===========================  ==========================================================

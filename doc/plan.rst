@@ -334,9 +334,9 @@ kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
 =====================================  ========  ===============
 Level                                  Cells     Run
 =====================================  ========  ===============
-Slice at ``LEAVES`` = 8                21,933    signoff-slice-7
-Top, its own cells                     31,384    signoff-top-5
-Both levels, as the sign-off counts    119,090   signoff-top-5
+Slice at ``LEAVES`` = 8                21,933    signoff-slice-8
+Top, its own cells                     31,384    signoff-top-6
+Both levels, as the sign-off counts    119,090   signoff-top-6
 =====================================  ========  ===============
 
 These are synthesized standard cells, without the macros and the slices. The top's
@@ -344,7 +344,7 @@ own count and four slices add up to 119,116, which is 26 cells more than the
 sign-off's count over both levels. We have not traced that difference.
 
 The top is about twice its first estimate. The table below counts the cells of the
-final top database (run release-1.0) by the unit that each belongs to, with
+final top database (run release-1.1) by the unit that each belongs to, with
 ``flow/top/unit_cells.tcl`` (``make doc-tables``). A register, a clock gate or a
 buffer that layout put at a macro pin carries its unit in its name. Logic that
 synthesis left without a name goes to the unit that most of the cells it drives
