@@ -1,5 +1,5 @@
 release-1.1: both levels from a clean checkout, with the trunk, hold and fault changes
-=====================================================================================
+======================================================================================
 
 Release 1.1 is the layout built from a clean checkout of commit 624887f with an empty
 ``build/``. Against release 1.0 its flow carries the corrected trunk rule and the trunk
