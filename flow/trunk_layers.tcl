@@ -250,6 +250,22 @@ proc pin_stack {rect net pins} {
     list $best_cost $best
 }
 
+# 1 um grid cells within 2 um of the cells on the nets, as "i,j" keys
+proc cells_near_pins {nets} {
+    set near [dict create]
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            for {set i [expr {([$box xMin] - 2000) / 1000}]} {$i <= ([$box xMax] + 2000) / 1000} {incr i} {
+                for {set j [expr {([$box yMin] - 2000) / 1000}]} {$j <= ([$box yMax] + 2000) / 1000} {incr j} {
+                    dict set near "$i,$j" 1
+                }
+            }
+        }
+    }
+    return $near
+}
+
 proc stack_setup {nets top_layer} {
     global stack_blockages stack_layers stack_vias stack_gaps stack_allowances stack_top_level
     set block [ord::get_db_block]
@@ -296,17 +312,7 @@ proc stack_setup {nets top_layer} {
     }
 
     # pins and obstructions of the cells around trunk pins, and of every macro
-    set near [dict create]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            for {set i [expr {([$box xMin] - 2000) / 1000}]} {$i <= ([$box xMax] + 2000) / 1000} {incr i} {
-                for {set j [expr {([$box yMin] - 2000) / 1000}]} {$j <= ([$box yMax] + 2000) / 1000} {incr j} {
-                    dict set near "$i,$j" 1
-                }
-            }
-        }
-    }
+    set near [cells_near_pins $nets]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {![[$inst getMaster] isBlock] && ![dict exists $near "[expr {[$box xMin] / 1000}],[expr {[$box yMin] / 1000}]"]} continue
@@ -561,49 +567,22 @@ proc clear_trunk_pins {nets top_layer padded_masters} {
 }
 
 # routed wires of other nets within 2 um of the trunk pins, as stack blockages
+# The shapes come from wire_shapes of checks/wire_shapes.tcl, which the trunk
+# ECO sources with the rule's piece finding.
 proc block_routed_wires {nets layers} {
-    set near [dict create]
-    foreach net $nets {
-        foreach iterm [$net getITerms] {
-            set box [[$iterm getInst] getBBox]
-            for {set i [expr {([$box xMin] - 2000) / 1000}]} {$i <= ([$box xMax] + 2000) / 1000} {incr i} {
-                for {set j [expr {([$box yMin] - 2000) / 1000}]} {$j <= ([$box yMax] + 2000) / 1000} {incr j} {
-                    dict set near "$i,$j" 1
-                }
-            }
-        }
-    }
-    set itr [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
+    set near [cells_near_pins $nets]
     foreach other [[ord::get_db_block] getNets] {
         if {[$other getSigType] in {POWER GROUND} || $other in $nets} continue
-        set wire [$other getWire]
-        if {$wire eq "NULL"} continue
-        $itr begin $wire
-        while {[$itr next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
-                lassign [$shape getViaXY] x y
-                set boxes {}
-                foreach metal [$via getBoxes] {
-                    lappend boxes [list [$metal getTechLayer] [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
-                        [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]]
+        foreach item [wire_shapes $other] {
+            lassign $item layer kind x1 y1 x2 y2
+            if {$layer ni $layers} continue
+            set hit 0
+            for {set i [expr {$x1 / 1000}]} {!$hit && $i <= $x2 / 1000} {incr i} {
+                for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
+                    if {[dict exists $near "$i,$j"]} { set hit 1; break }
                 }
-            } else {
-                set boxes [list [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
             }
-            foreach entry $boxes {
-                lassign $entry layer x1 y1 x2 y2
-                if {[$layer getName] ni $layers} continue
-                set hit 0
-                for {set i [expr {$x1 / 1000}]} {!$hit && $i <= $x2 / 1000} {incr i} {
-                    for {set j [expr {$y1 / 1000}]} {$j <= $y2 / 1000} {incr j} {
-                        if {[dict exists $near "$i,$j"]} { set hit 1; break }
-                    }
-                }
-                if {$hit} { block_shape [$layer getName] [list $x1 $y1 $x2 $y2] $other }
-            }
+            if {$hit} { block_shape $layer [list $x1 $y1 $x2 $y2] $other }
         }
     }
 }
