@@ -35,7 +35,11 @@ drc draws 2 and 3      9a0f149     ``signoff run ... --only drc --seed 2`` and `
                                    each level into its own ``--out``
 =====================  ==========  ==================================================  =========
 
-Commit 9a0f149 adds only the recorded ``runs/signoff.csv``. The GDS that both sign-offs
+Commit 9a0f149 adds only the recorded ``runs/signoff.csv``. A later commit (7 lines of
+``flow/trunk_layers.tcl`` shared in a proc, and the routed wires read through
+``wire_shapes``) changes a layout input, and rerun from the release build the clock,
+route and finish stages of both levels wrote byte-identical final DEF, netlist and
+SPEF, so the release databases stand for it. The GDS that both sign-offs
 judged are ``build/isb_slice/final.gds`` (sha256 484d8f8027a9d703...) and
 ``build/isb_top/final.gds`` (0b2265b169dba25f...), and ``build/views/isb_top.gds`` is a
 byte copy of the second.
