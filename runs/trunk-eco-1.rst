@@ -259,3 +259,23 @@ The top's region utilization was not measured again.
 The sign-off command, ``check-abstract``, ``check-models`` and ``doc-tables``
 were not run on this layout, and the timing effect of the moved cells on their
 own was not separated from the rest of the finish stage.
+
+On the release base, and a third pass
+-------------------------------------
+
+The second pass ran on a top without the later fixes of the release (the ready
+chain's cell names and the repair after the gate copies, commit 096b369). With
+those, the top's placement and tree differ, and the same ECO goes from 10 pieces
+to 4 in its first round and moves no cell in the next two (run release-1.1)::
+
+    trunk eco: 10 pieces before
+    trunk eco round 1: 12 nets routed again, 4 pieces left
+    trunk eco round 2: cells moved for straight stacks: 0 ()
+
+The four are classed in ``runs/release-1.1.rst``. A third pass let a cell that
+finds no place in its row move to the row above or below, with that row's
+orientation, switched on for the top alone. Its first round was the same as
+before and its second again moved no cell and left the same 4 pieces, so the run
+was stopped before it wrote a database and the change was not kept. A whole M4
+step in place of a short one, and blocking the other M6 track of
+``clk_channel1``, were not tried.
