@@ -3,7 +3,9 @@
 # cell under a piece moves along its row where its stack can go straight up,
 # the nets that hold the pieces or touch a moved cell lose their wires, the
 # stacks are drawn again and only those nets are routed again, for up to
-# trunk_rounds rounds while pieces remain.
+# trunk_rounds rounds while pieces remain. With trunk_second_try a pin that
+# has no stack among the routed wires gets one with the rule's whole step
+# allowance (pin_second_stack in flow/trunk_layers.tcl).
 
 source checks/trunk_pieces.tcl
 source flow/trunk_layers.tcl
@@ -223,7 +225,7 @@ set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
 set trunk_rounds 3
-foreach {name default} {trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0} {
+foreach {name default} {trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0} {
     if {![info exists $name]} { set $name $default }
 }
 set trunk_block [ord::get_db_block]
@@ -298,7 +300,7 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer
+    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer $trunk_second_try
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \

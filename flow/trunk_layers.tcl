@@ -373,9 +373,26 @@ proc pin_best_stack {iterm net pins} {
     return $best
 }
 
+# A second try for a pin that has no stack among routed wires: the steps may
+# take the trunk rule's whole step allowance (pitch, enclosure and the reach
+# of the vias at both ends, checks/trunk_pieces.tcl) in place of one pitch
+# plus enclosure, less the same 4 nm for the router's patches.
+proc pin_second_stack {iterm net pins} {
+    global stack_allowances stack_layers stack_top_level
+    set kept $stack_allowances
+    set step [dict get [trunk_allowances [ord::get_db_tech] $stack_top_level] step]
+    set stack_allowances [lmap layer $stack_layers {
+        expr {[dict exists $step [$layer getName]] ? [dict get $step [$layer getName]] : 0}
+    }]
+    set best [pin_best_stack $iterm $net $pins]
+    set stack_allowances $kept
+    return $best
+}
+
 # On a routed database the routed wires of other nets on routed_layers block
-# the stacks as well.
-proc draw_trunk_stacks {nets top_layer {routed_layers {}}} {
+# the stacks as well. With second_try set, a pin that has no stack then gets
+# the second try of pin_second_stack.
+proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
     global stack_layers stack_vias
     stack_setup $nets $top_layer
     if {[llength $routed_layers] > 0} { block_routed_wires $nets $routed_layers }
@@ -383,11 +400,16 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}}} {
     # one stack for each cell pin below the top layer
     set drawn 0
     set missed {}
+    set second {}
     foreach net $nets {
         set pins [net_pins $net]
         set stacks {}
         foreach iterm [$net getITerms] {
             set best [pin_best_stack $iterm $net $pins]
+            if {$best eq "" && $second_try} {
+                set best [pin_second_stack $iterm $net $pins]
+                if {$best ne ""} { lappend second "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            }
             if {$best eq "above"} continue
             if {$best eq ""} {
                 lappend missed "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -436,6 +458,7 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}}} {
         $encoder end
     }
     puts "trunk via stacks drawn up to $top_layer: $drawn, pins left to the router: [llength $missed]"
+    if {[llength $second] > 0} { puts "  with the rule's step allowance: [join $second { }]" }
     if {[llength $missed] > 0} { puts "  [join $missed { }]" }
 }
 
