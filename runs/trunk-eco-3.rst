@@ -1,5 +1,5 @@
-trunk-eco-2: a second stack try for trunk pins left to the router in the ECO
-============================================================================
+trunk-eco-3: a second stack try for trunk pins left to the router in the ECO
+=============================================================================
 
 Release 1.1 (commit 624887f, ``runs/release-1.1.rst``) left 4 pieces at the
 top after the finish stage's trunk ECO (``runs/trunk-eco-1.rst``). This run
@@ -7,7 +7,7 @@ traces them to the ECO's own stack search, changes it for the top and records
 the one piece that is left.
 
 The layout before is commit 447d4e7, whose final DEF, netlist and SPEF are
-those of release 1.1. The layout after is the commit of this record, built with
+those of the first cut of release 1.1. The layout after is commit 9ba3494, built with
 ``make THREADS=8 slice-gds slice-views top-gds`` from the same databases (the
 content stamps rerun the clock, route and finish stages of both levels, whose
 script changed).
@@ -60,7 +60,7 @@ Results
 Setup is read at SS and hold at FF, in ps.
 
 ====================================  ==================  ==================
-Figure                                before (447d4e7)    after
+Figure                                before (447d4e7)    after (9ba3494)
 ====================================  ==================  ==================
 Top trunk pieces, range               4, 0.082-0.127 um   1, 0.127 um
 Top trunk length in all               0.4 um              0.1 um
@@ -79,8 +79,12 @@ The slice's final DEF, netlist and SPEF are byte-identical to the ones before.
 ``check-rules-slice``, ``check-rules-top``, ``check-clock-tree``,
 ``check-flat-timing`` (both modes, all corners), ``check-cell-mix`` and
 ``check-gate-copies`` ran on the layout after; all pass but the top's trunk
-item. The whole sign-off ran on the release build of this commit
-(``runs/release-1.1.rst``).
+item. Both levels' whole sign-off and the release bars then ran on a clean
+build of commit 9ba3494, the second cut of release 1.1 (``runs/release-1.1.rst``).
+
+This record was committed with 9ba3494 as ``runs/trunk-eco-2.rst``; it was
+renamed because ``runs/runs.csv`` already names the second pass of
+``runs/trunk-eco-1.rst`` trunk-eco-2.
 
 The piece that is left
 ----------------------
