@@ -141,9 +141,9 @@ from 10 to 2 in its first round and to 1 in its second::
 
 The top's last piece stays open (``signoff/pending``). It is an M5 run from
 ``clkbuf_leaf_0_clk_channel2/A`` up to the router's M6 wire on y = 17.296 um, a track
-that no stack from the pin's row reaches within the allowance. The two tracks that the
-stacks reach are closed to the west by the M6 end-of-line keep-outs of two nets that
-end beside the pin (``runs/trunk-eco-3.rst``).
+that no stack from the pin's row reaches within the allowance. The pin and its driver
+sit in rows whose stacks share no M6 track, and the router joins them by M5 at this
+pin instead of an M7 jog (``runs/trunk-eco-3.rst``).
 
 The top's hold repair put in 930 buffers (429 at the clock stage, 381 at routing, 120
 in the finish ECO) against 5,822 in release 1.0. The route stage leaves two gcell edges

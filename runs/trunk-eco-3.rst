@@ -96,17 +96,23 @@ The piece that is left
 
 The pin is ``clkbuf_leaf_0_clk_channel2/A`` in a row whose stacks reach the M6
 tracks at y = 17.168 and 17.232 um. Its driver ``clkbuf_1_0__f_clk_channel2``
-is 0.9 um west in the row above. The second try draws a stack onto 17.232 um,
-and the router takes it down and runs M5 from the pin up to its M6 wire on
-17.296 um, as it did before. West of the pin two nets end on the 17.168 um
-track (``net4944`` at x = 321.632 um and the tap pad's net
-``clk_trunk_pad_clk_tap_channel2_5_out`` at 321.717 to 321.786 um). The kit's
-M6 end-of-line keep-out reaches 0.03225 um to the side of a line end, more than
-the spacing of 0.032 um, so no wire may pass on the next track beside these
-ends. That closes both tracks of the pin's stacks to the west. The track that
-the router takes is 0.100 um of M5 from the only M4 track over the pin, over
-the allowance, and the stack through the M4 track above the pin leaves
-0.058 um of M3 against 0.057.
+is 0.9 um west in the row above, whose stacks reach 17.296 um and up, so the
+two pins share no M6 track. The second try draws a stack onto 17.232 um, and
+the router takes it down and runs M5 from the pin up to the net's M6 wire on
+17.296 um, where an M7 jog between the two tracks would have kept to the rule.
+That track is 0.100 um of M5 from the only M4 track over the pin, over the
+allowance, and the stack through the M4 track above the pin leaves 0.058 um of
+M3 against 0.057.
+
+West of the pin two nets end on the 17.168 um track (``net4944`` at
+x = 321.632 um and the tap pad's net ``clk_trunk_pad_clk_tap_channel2_5_out``
+at 321.717 to 321.786 um). The kit's M6 end-of-line keep-out reaches 0.03225 um
+to the side of a line end, more than the spacing of 0.032 um, so by our reading
+of the rule no wire may pass on the next track beside these ends, which closes
+both of the pin's tracks to the west. They are not the whole cause: with the
+pin's cell moved 6 to 7 sites west, past the tap pad and both line ends, the
+pin got no drawn stack there, and the router again ran M5 from it to 17.296 um
+(0.127 um).
 
 Tried on copies of the databases and not kept
 ---------------------------------------------
@@ -125,10 +131,11 @@ round on a copy of the final database or a whole finish stage:
   pieces); on M4 and M5 it rerouted the tap pad's net and ``clk_channel2``
   (7 pieces); on M2 to M5 it rerouted the same two nets from their pins
   (8 pieces on them).
-* Moving ``clkbuf_leaf_0_clk_channel2`` one or two sites east: the same M5 run.
+* Moving ``clkbuf_leaf_0_clk_channel2`` one or two sites east, or 6 to 7 sites
+  west past the tap pad: the same M5 run.
   Moving it into the row above (with ``load_slew2936`` into its place): the
   router joined it to its driver on M2 (0.337 um), or broke the nets of the
   cells around it.
 
-Not run: a move of the tap pad ``clk_tap_channel2`` or of ``net4944``'s end,
-which would open the 17.168 um and 17.232 um tracks west of the pin.
+Not run: a placement of the two pins in rows whose stacks share an M6 track
+without an M2 link between them, and a drawn M7 jog between the two tracks.
