@@ -137,5 +137,11 @@ round on a copy of the final database or a whole finish stage:
   router joined it to its driver on M2 (0.337 um), or broke the nets of the
   cells around it.
 
+* Drawing the net's whole upper route with the stacks, M6 from the driver's
+  landing on 17.488 um east to the M7 track at x = 321.936 um, M7 down to
+  17.232 um and M6 on to the pin's landing: the router took up the drawn M6 and
+  M7 wires and routed the net as before, with an M3 and an M5 piece at the pin
+  (0.058 and 0.079 um).
+
 Not run: a placement of the two pins in rows whose stacks share an M6 track
-without an M2 link between them, and a drawn M7 jog between the two tracks.
+without an M2 link between them.
