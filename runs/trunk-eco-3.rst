@@ -143,5 +143,11 @@ round on a copy of the final database or a whole finish stage:
   M7 wires and routed the net as before, with an M3 and an M5 piece at the pin
   (0.058 and 0.079 um).
 
-Not run: a placement of the two pins in rows whose stacks share an M6 track
-without an M2 link between them.
+* Moving the driver ``clkbuf_1_0__f_clk_channel2`` into the pin's row, on the
+  free sites west of the tap pad, so that both pins' stacks reach the same M6
+  tracks: its output pin got no stack there, and the router joined the two pins
+  on M2 (0.283 um), or left an M3 piece of 0.115 um at the driver and the same M5
+  run at the pin.
+
+Not run: a placement of the two pins in rows whose stacks share an M6 track, with
+the driver more than 0.5 um from the pin.
