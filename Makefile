@@ -6,7 +6,7 @@ SLICE := build/isb_slice
 TOP := build/isb_top
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/kit.tcl tools/tools.mk
-TRUNK_ECO := flow/trunk_eco.tcl flow/trunk_layers.tcl checks/trunk_pieces.tcl checks/wire_shapes.tcl tools/net_layers.tcl
+TRUNK_ECO := flow/trunk_eco.tcl flow/trunk_links.tcl flow/trunk_layers.tcl checks/trunk_pieces.tcl checks/wire_shapes.tcl tools/net_layers.tcl
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
 include flow/top/top.mk

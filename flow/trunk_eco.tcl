@@ -5,11 +5,15 @@
 # stacks are drawn again and only those nets are routed again, for up to
 # trunk_rounds rounds while pieces remain. With trunk_second_try a pin that
 # has no stack among the routed wires gets one with the rule's whole step
-# allowance (pin_second_stack in flow/trunk_layers.tcl).
+# allowance (pin_second_stack in flow/trunk_layers.tcl). With
+# trunk_upper_links a pin that holds a piece again in a later round gets a
+# link on the trunk layers drawn to another stack of its net
+# (flow/trunk_links.tcl).
 
 source checks/trunk_pieces.tcl
 source flow/trunk_layers.tcl
 source tools/net_layers.tcl
+source flow/trunk_links.tcl
 
 proc failing_trunk_pieces {level} {
     set tech [ord::get_db_tech]
@@ -225,7 +229,7 @@ set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
 set trunk_rounds 3
-foreach {name default} {trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0} {
+foreach {name default} {trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0} {
     if {![info exists $name]} { set $name $default }
 }
 set trunk_block [ord::get_db_block]
@@ -235,6 +239,7 @@ keep_net_layers [join $trunk_layer_names -] [get_nets [lmap net $trunk_all {$net
 set pieces [failing_trunk_pieces $level]
 puts "trunk eco: [llength $pieces] pieces before"
 set handled [dict create]
+set pins_seen [dict create]
 for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round} {
     foreach piece $pieces { puts "  [piece_text $piece]" }
     set nets [lsort -unique [lmap piece $pieces {lindex $piece 2}]]
@@ -257,6 +262,13 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
             }
         }
         if {$nearest ne ""} { dict set cells [$nearest getInst] $nearest 1 }
+    }
+    set link_pins {}
+    dict for {inst under_pieces} $cells {
+        foreach iterm [dict keys $under_pieces] {
+            if {[dict exists $pins_seen $iterm] && [$iterm getNet] in $trunk_all} { lappend link_pins $iterm }
+            dict set pins_seen $iterm 1
+        }
     }
 
     # Routed wires on the lowest trunk layer block the stack landings here as
@@ -301,6 +313,10 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
     }
     global_route -end_incremental
     draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer $trunk_second_try
+    if {$trunk_upper_links && [llength $link_pins] > 0} {
+        set linked [draw_upper_links $link_pins $lowest_trunk_layer [lindex $trunk_layer_names 1]]
+        puts "trunk eco round $round: upper links drawn: [llength $linked] of [llength $link_pins]"
+    }
     detailed_route \
         -bottom_routing_layer $bottom_layer \
         -top_routing_layer $top_layer \

@@ -397,7 +397,9 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
     stack_setup $nets $top_layer
     if {[llength $routed_layers] > 0} { block_routed_wires $nets $routed_layers }
 
-    # one stack for each cell pin below the top layer
+    # one stack for each cell pin below the top layer, also kept by pin in
+    # trunk_drawn_stacks for the upper links of flow/trunk_links.tcl
+    set ::trunk_drawn_stacks [dict create]
     set drawn 0
     set missed {}
     set second {}
@@ -416,6 +418,7 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
                 continue
             }
             lappend stacks $best
+            dict set ::trunk_drawn_stacks $iterm $best
             incr drawn
             # later stacks keep clear of this one
             set index 0

@@ -20,13 +20,15 @@ set_propagated_clock [all_clocks]
 # The top's pads and risers sit in chains between other trunk cells, so the
 # ECO pushes a whole chain and up to six cells beyond it along the row. A pin
 # that has no stack among the routed M6 wires gets a second try with the
-# rule's step allowance.
+# rule's step allowance, and a pin that holds a piece in two rounds a link
+# on M6 and M7 drawn to another stack of its net.
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
 set trunk_strict_stacks 1
 set trunk_push_cells 6
 set trunk_push_chains 1
 set trunk_second_try 1
+set trunk_upper_links 1
 source flow/trunk_eco.tcl
 
 # hold repair by ECO

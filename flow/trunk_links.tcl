@@ -1,0 +1,362 @@
+# Upper links between trunk via stacks
+# A pin whose stack lands on an M6 track that the net's other stacks cannot
+# reach is joined by the router on a lower layer, since the kit allows no M7
+# jog of a single M6 pitch (two V6 cuts 0.064 um apart keep 0.032 um against
+# the cut spacing of 0.034). With trunk_upper_links set, the ECO draws the
+# link itself for a pin that holds a piece in two rounds: a path on the
+# lowest and next trunk layer (M6 and M7 at the top) from the pin's landing
+# to the nearest landing of another pin of the net that has one, every jog
+# at least two tracks long, kept clear of the other nets' wires, the supply
+# straps, the held tracks and macro shapes. Against the wires of other nets
+# it keeps the layer's spacing, 0.040 um end to end and at a corner, and
+# 0.050 um between a line end on the next track and any part of the link,
+# the reach of the kit's end-of-line keep-out on M6, so that neither side's
+# keep-out is entered. The landings of the net's stacks get their
+# minimum-area metal drawn as well, which the router would otherwise add in
+# its first pass and then route the net again from scratch. The router keeps
+# a link that breaks no rule; the trunk rule's check after the round judges
+# the result.
+
+proc link_box_gap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    list [expr {max($bx1 - $ax2, $ax1 - $bx2)}] [expr {max($by1 - $ay2, $ay1 - $by2)}]
+}
+
+proc link_inside {window x1 y1 x2 y2} {
+    lassign $window wx1 wy1 wx2 wy2
+    expr {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2}
+}
+
+# Shapes on the link layers (and the layers of the stacks below) inside a
+# window, of every net but the given one, as {layer box owner}.
+proc link_shapes {net window layers} {
+    lassign $window wx1 wy1 wx2 wy2
+    set block [ord::get_db_block]
+    set found {}
+    foreach other [$block getNets] {
+        if {$other eq $net} continue
+        if {[$other getSigType] in {POWER GROUND}} {
+            foreach swire [$other getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia]} {
+                        set via [$box getTechVia]
+                        if {$via eq "NULL"} { set via [$box getBlockVia] }
+                        lassign [$box getViaXY] x y
+                        foreach metal [$via getBoxes] {
+                            set layer [[$metal getTechLayer] getName]
+                            if {$layer ni $layers} continue
+                            set x1 [expr {$x + [$metal xMin]}]; set y1 [expr {$y + [$metal yMin]}]
+                            set x2 [expr {$x + [$metal xMax]}]; set y2 [expr {$y + [$metal yMax]}]
+                            if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] supply] }
+                        }
+                    } else {
+                        set layer [[$box getTechLayer] getName]
+                        if {$layer ni $layers} continue
+                        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+                        if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] supply] }
+                    }
+                }
+            }
+            continue
+        }
+        foreach item [wire_shapes $other] {
+            lassign $item layer kind x1 y1 x2 y2
+            if {$layer ni $layers} continue
+            if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] $other] }
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
+        if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list [$layer getName] [list $x1 $y1 $x2 $y2] blockage] }
+    }
+    foreach inst [$block getInsts] {
+        set bbox [$inst getBBox]
+        if {[$bbox xMax] <= $wx1 || [$bbox xMin] >= $wx2 || [$bbox yMax] <= $wy1 || [$bbox yMin] >= $wy2} continue
+        set transform [$inst getTransform]
+        set shapes [[$inst getMaster] getObstructions]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $net} continue
+            foreach mpin [[$iterm getMTerm] getMPins] { lappend shapes {*}[$mpin getGeometry] }
+        }
+        foreach shape $shapes {
+            set layer [$shape getTechLayer]
+            if {$layer eq "NULL" || [$layer getName] ni $layers} continue
+            lassign [placed_box $transform $shape] x1 y1 x2 y2
+            if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list [$layer getName] [list $x1 $y1 $x2 $y2] [$inst getName]] }
+        }
+    }
+    return $found
+}
+
+# A box of the net is free on its layer when every other shape keeps the
+# spacing across the tracks, 0.040 um end to end and at a corner (0.072 um
+# from shapes wider than a wire), and no line end of another shape on the
+# next track lies within reach (0.050 um) of the box along the tracks.
+proc link_box_free {layer box shapes {reach 50}} {
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set spacing [$layer getSpacing]
+    set pitch [$layer getPitch]
+    set width [$layer getWidth]
+    lassign $box x1 y1 x2 y2
+    foreach shape [dict get $shapes [$layer getName]] {
+        lassign $shape other owner
+        lassign [link_box_gap $box $other] dx dy
+        lassign $other ox1 oy1 ox2 oy2
+        if {!$horizontal} { lassign [list $dy $dx] dx dy }
+        # dx along the tracks, dy across them
+        if {$dx < 0 && $dy < 0} { return 0 }
+        set wide [expr {min($ox2 - $ox1, $oy2 - $oy1) > $width}]
+        set gap [expr {$wide ? 72 : 40}]
+        if {$dy < 0 && $dx < $gap} { return 0 }
+        if {$dx < 0 && $dy < ($wide ? 72 : $spacing)} { return 0 }
+        if {$dx >= 0 && $dy >= 0 && hypot($dx, $dy) < $gap} { return 0 }
+        if {$dy >= 0 && $dy < $pitch} {
+            set ends [expr {$horizontal ? [list $ox1 $ox2] : [list $oy1 $oy2]}]
+            set low [expr {($horizontal ? $x1 : $y1) - $reach}]
+            set high [expr {($horizontal ? $x2 : $y2) + $reach}]
+            foreach end $ends { if {$end >= $low && $end <= $high} { return 0 } }
+        }
+    }
+    return 1
+}
+
+proc link_union {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    list [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]
+}
+
+proc link_area_ok {layer box} {
+    lassign $box x1 y1 x2 y2
+    expr {double($x2 - $x1) * ($y2 - $y1) >= [$layer getArea]}
+}
+
+# The cheapest path from landing from to landing to on the lower link layer
+# (horizontal) with jogs on the upper one (vertical), as a list of points
+# that alternate between the two layers, or "".
+proc link_search {from to land_via lower upper shapes margin} {
+    set tech [ord::get_db_tech]
+    set jog_via [$tech findVia "VIA[string index [$lower getName] 1][string index [$upper getName] 1]"]
+    lassign $from fx fy
+    lassign $to tx ty
+    set xs [stack_tracks $upper [expr {min($fx, $tx) - $margin}] [expr {max($fx, $tx) + $margin}]]
+    set ys [stack_tracks $lower [expr {min($fy, $ty) - $margin}] [expr {max($fy, $ty) + $margin}]]
+    set jfrom [lsearch -exact $ys $fy]
+    set jto [lsearch -exact $ys $ty]
+    if {$jfrom < 0 || $jto < 0} { return "" }
+    set from_metal [via_metal $land_via $lower $fx $fy]
+    set to_metal [via_metal $land_via $lower $tx $ty]
+    set via_cost 200
+
+    # a straight link on one track
+    if {$jfrom == $jto} {
+        set box [link_union $from_metal $to_metal]
+        if {[link_box_free $lower $box $shapes]} { return [list $from $to] }
+    }
+
+    # states i,j,layer: a jog via at (xs(i), ys(j)) whose next segment runs
+    # on the given layer
+    set cost [dict create]
+    set back [dict create]
+    set open {}
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+        set x [lindex $xs $i]
+        set box [link_union $from_metal [via_metal $jog_via $lower $x $fy]]
+        if {![link_area_ok $lower $box] || ![link_box_free $lower $box $shapes]} continue
+        set c [expr {abs($x - $fx) + $via_cost}]
+        dict set cost "$i,$jfrom,upper" $c
+        dict set back "$i,$jfrom,upper" start
+        lappend open [list $c $i $jfrom upper]
+    }
+    set done [dict create]
+    set best ""
+    set best_cost 1e18
+    while {[llength $open] > 0} {
+        set open [lsort -real -index 0 $open]
+        set open [lassign $open head]
+        lassign $head c i j layer
+        set key "$i,$j,$layer"
+        if {[dict exists $done $key] || $c >= $best_cost} continue
+        dict set done $key 1
+        set x [lindex $xs $i]
+        set y [lindex $ys $j]
+        if {$layer eq "upper"} {
+            set here [via_metal $jog_via $upper $x $y]
+            foreach step {1 -1} {
+                for {set k [expr {$j + $step}]} {$k >= 0 && $k < [llength $ys]} {incr k $step} {
+                    set y2 [lindex $ys $k]
+                    set box [link_union $here [via_metal $jog_via $upper $x $y2]]
+                    if {![link_box_free $upper $box $shapes]} break
+                    if {abs($k - $j) < 2} continue
+                    set next "$i,$k,lower"
+                    set c2 [expr {$c + abs($y2 - $y) + $via_cost}]
+                    if {![dict exists $cost $next] || $c2 < [dict get $cost $next]} {
+                        dict set cost $next $c2
+                        dict set back $next $key
+                        lappend open [list $c2 $i $k lower]
+                    }
+                }
+            }
+        } else {
+            set here [via_metal $jog_via $lower $x $y]
+            if {$j == $jto} {
+                set box [link_union $here $to_metal]
+                if {[link_area_ok $lower $box] && [link_box_free $lower $box $shapes]} {
+                    set c2 [expr {$c + abs($tx - $x)}]
+                    if {$c2 < $best_cost} {
+                        set best_cost $c2
+                        set best $key
+                    }
+                }
+            }
+            foreach step {1 -1} {
+                for {set k [expr {$i + $step}]} {$k >= 0 && $k < [llength $xs]} {incr k $step} {
+                    set x2 [lindex $xs $k]
+                    set box [link_union $here [via_metal $jog_via $lower $x2 $y]]
+                    if {![link_box_free $lower $box $shapes]} break
+                    if {abs($k - $i) < 2} continue
+                    set next "$k,$j,upper"
+                    set c2 [expr {$c + abs($x2 - $x) + $via_cost}]
+                    if {![dict exists $cost $next] || $c2 < [dict get $cost $next]} {
+                        dict set cost $next $c2
+                        dict set back $next $key
+                        lappend open [list $c2 $k $j upper]
+                    }
+                }
+            }
+        }
+    }
+    if {$best eq ""} { return "" }
+    set points [list $to]
+    for {set key $best} {$key ne "start"} {set key [dict get $back $key]} {
+        lassign [split $key ,] i j layer
+        set points [linsert $points 0 [list [lindex $xs $i] [lindex $ys $j]]]
+    }
+    linsert $points 0 $from
+}
+
+# The minimum-area metal of a stack's landings below the top of the stack,
+# as {layer box} patches: a landing short of the layer's minimum area grows
+# along the layer's direction, up or right where that side is free and down
+# or left otherwise, to the area plus 1 nm. Against the other nets it keeps
+# the link's rules with a reach of one pitch for line ends.
+proc stack_patches {points shapes} {
+    global stack_layers stack_vias
+    set patches {}
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        set layer [lindex $stack_layers $index]
+        if {![dict exists $shapes [$layer getName]]} continue
+        set below [via_metal [lindex $stack_vias [expr {$index - 1}]] $layer {*}[lindex $points [expr {$index - 1}]]]
+        set above [via_metal [lindex $stack_vias $index] $layer {*}[lindex $points $index]]
+        set piece [link_union $below $above]
+        set width [$layer getWidth]
+        set along [expr {[$layer getDirection] eq "HORIZONTAL" ? 0 : 1}]
+        set across [expr {1 - $along}]
+        set thick [expr {[lindex $piece [expr {$across + 2}]] - [lindex $piece $across]}]
+        set need [expr {int(ceil(double([$layer getArea]) / $thick)) + 1}]
+        set short [expr {$need - ([lindex $piece [expr {$along + 2}]] - [lindex $piece $along])}]
+        if {$short <= 0} continue
+        set placed 0
+        foreach side {2 0} {
+            set patch $piece
+            if {$side == 2} {
+                lset patch $along [lindex $piece [expr {$along + 2}]]
+                lset patch [expr {$along + 2}] [expr {[lindex $piece [expr {$along + 2}]] + $short}]
+            } else {
+                lset patch [expr {$along + 2}] [lindex $piece $along]
+                lset patch $along [expr {[lindex $piece $along] - $short}]
+            }
+            if {![link_box_free $layer [link_union $piece $patch] $shapes [$layer getPitch]]} continue
+            lappend patches [list $layer $patch [lindex $points $index]]
+            set placed 1
+            break
+        }
+        if {!$placed} { return "" }
+    }
+    return $patches
+}
+
+# Draws links for the given trunk pins, whose stacks draw_trunk_stacks has
+# just drawn, and returns the pins that got one.
+proc draw_upper_links {iterms lower_name upper_name} {
+    global stack_layers stack_vias
+    set tech [ord::get_db_tech]
+    set lower [$tech findLayer $lower_name]
+    set upper [$tech findLayer $upper_name]
+    set land_via [lindex $stack_vias end]
+    set linked {}
+    foreach iterm $iterms {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set net [$iterm getNet]
+        if {![dict exists $::trunk_drawn_stacks $iterm]} {
+            puts "  upper link: $name has no stack"
+            continue
+        }
+        set from [lindex [dict get $::trunk_drawn_stacks $iterm] end]
+        # other landings of the net, nearest first
+        set targets {}
+        dict for {other points} $::trunk_drawn_stacks {
+            if {$other eq $iterm || [$other getNet] ne $net} continue
+            lassign [lindex $points end] x y
+            lappend targets [list [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}] $other $points]
+        }
+        set path ""
+        foreach target [lsort -integer -index 0 $targets] {
+            lassign $target distance other points
+            set to [lindex $points end]
+            set margin 1500
+            lassign $from fx fy
+            lassign $to tx ty
+            set window [list [expr {min($fx, $tx) - $margin - 500}] [expr {min($fy, $ty) - $margin - 500}] \
+                [expr {max($fx, $tx) + $margin + 500}] [expr {max($fy, $ty) + $margin + 500}]]
+            set layers [lmap layer $stack_layers {$layer getName}]
+            lappend layers $upper_name
+            set shapes [dict create]
+            foreach layer $layers { dict set shapes $layer {} }
+            foreach shape [link_shapes $net $window $layers] {
+                lassign $shape layer box owner
+                dict lappend shapes $layer [list $box $owner]
+            }
+            set path [link_search $from $to $land_via $lower $upper $shapes $margin]
+            if {$path eq ""} continue
+            set patches {}
+            foreach stack [list [dict get $::trunk_drawn_stacks $iterm] $points] {
+                set more [stack_patches $stack $shapes]
+                if {$more eq ""} { set path ""; break }
+                lappend patches {*}$more
+            }
+            if {$path ne ""} break
+        }
+        if {$path eq ""} {
+            puts "  upper link: $name found no path"
+            continue
+        }
+        set jog_via [$tech findVia "VIA[string index $lower_name 1][string index $upper_name 1]"]
+        set encoder [odb::dbWireEncoder]
+        $encoder append [$net getWire]
+        foreach patch $patches {
+            lassign $patch layer box point
+            lassign $point px py
+            lassign $box x1 y1 x2 y2
+            $encoder newPath $layer ROUTED
+            $encoder addPoint $px $py
+            $encoder addRect [expr {$x1 - $px}] [expr {$y1 - $py}] [expr {$x2 - $px}] [expr {$y2 - $py}]
+        }
+        $encoder newPath $lower ROUTED
+        lassign [lindex $path 0] x y
+        $encoder addPoint $x $y
+        foreach point [lrange $path 1 end-1] {
+            $encoder addPoint {*}$point
+            $encoder addTechVia $jog_via
+        }
+        $encoder addPoint {*}[lindex $path end]
+        $encoder end
+        lappend linked $name
+        puts "  upper link: $name, [expr {[llength $path] - 2}] jog vias, [llength $patches] landing patches, [join [lmap p $path {format (%.3f,%.3f) [expr {[lindex $p 0] / 1000.0}] [expr {[lindex $p 1] / 1000.0}]}] { }]"
+    }
+    return $linked
+}
