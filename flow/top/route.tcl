@@ -32,31 +32,42 @@ keep_net_layers M5 $ready_nets
 # global routing
 # A quarter of every layer's capacity is held back for the detailed router.
 # Without -allow_congestion, overflow left after the last round stops the run.
+# The clock stage's trial routes (flow/top/balance.tcl) leave their overflow
+# markers in the database, and a route that ends with none keeps them, so
+# they are cleared first and the report below holds this route's alone.
+set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$old_markers ne "NULL"} {
+    puts "global route markers of an earlier route cleared: [$old_markers getMarkerCount]"
+    odb::dbMarkerCategory_destroy $old_markers
+}
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # south channel overflow
-# Every gcell edge over its adjusted capacity is listed in the congestion
-# report. Those under the slices' south edge and east of the west region
-# belong to the channel.
+# Every gcell edge over its adjusted capacity is kept as a marker of the
+# route (and listed in the congestion report). Those under the slices' south
+# edge and east of the west region belong to the channel.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slice_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_boxes [$inst getBBox] }
 }
-set channel_x [expr {double([tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]) / $dbu}]
-set channel_y [expr {double([tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]) / $dbu}]
-set report [open $reports/route_congestion.rpt]
+set channel_x [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box xMin}]]
+set channel_y [tcl::mathfunc::min {*}[lmap box $slice_boxes {$box yMin}]]
 set overflow 0
 set channel_overflow 0
-foreach line [split [read $report] \n] {
-    if {[regexp {bbox = \(([\d.]+), ([\d.]+)\)} $line -> x y]} {
-        incr overflow
-        if {$x >= $channel_x && $y < $channel_y} { incr channel_overflow }
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    set categories [concat [list $markers] [$markers getMarkerCategories]]
+    foreach category $categories {
+        foreach marker [$category getMarkers] {
+            set box [$marker getBBox]
+            incr overflow
+            if {[$box xMin] >= $channel_x && [$box yMin] < $channel_y} { incr channel_overflow }
+        }
     }
 }
-close $report
 puts "global route overflow: $overflow gcell edges, $channel_overflow in the south channel"
 
 # timing repair on the global routes
