@@ -29,4 +29,4 @@ isb_top,power_mw,178.154
 isb_top,setup_slack_ns,0.076391
 isb_top,synth_cells,31384
 isb_top,timed_endpoints,44584
-isb_top,wire_length_um,319028
+isb_top,wire_length_um,319029
