@@ -2,7 +2,7 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-7) in ASAP7. It contains the top ``isb_top`` with its four chunk
+run signoff-top-8) in ASAP7. It contains the top ``isb_top`` with its four chunk
 buffers and four copies of the slice ``isb_slice``, and runs at 900 MHz on
 ``clk_core``, with the APB registers on ``pclk``. The function and the register map
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
@@ -10,7 +10,7 @@ supply, clock, test and time the block.
 
 Every figure names the run that made it. The layout and check figures come from the
 release layout (run release-1.1), and the die size, the static drop and the power
-from its sign-off runs signoff-top-7 (top) and signoff-slice-9 (slice). A few
+from its sign-off runs signoff-top-8 (top) and signoff-slice-10 (slice). A few
 figures of the views come from run views-1.
 
 Outline and orientation
@@ -57,14 +57,14 @@ up to the straps is outside this budget.
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-7
+Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-8
 the slices' pins
-Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-9
+Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-10
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(34.92 mW, signoff-slice-9). The whole block draws 178.2 mW at TT on the workload
-testbench (signoff-top-7). The SRAM macros count with a fixed 3 mW (256 x 64) and
+(34.92 mW, signoff-slice-10). The whole block draws 178.2 mW at TT on the workload
+testbench (signoff-top-8). The SRAM macros count with a fixed 3 mW (256 x 64) and
 2 mW (the others) in both analyses, so the power and drop figures are estimates.
 
 Clocks

@@ -334,9 +334,9 @@ kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
 =====================================  ========  ===============
 Level                                  Cells     Run
 =====================================  ========  ===============
-Slice at ``LEAVES`` = 8                21,933    signoff-slice-9
-Top, its own cells                     31,384    signoff-top-7
-Both levels, as the sign-off counts    119,090   signoff-top-7
+Slice at ``LEAVES`` = 8                21,933    signoff-slice-10
+Top, its own cells                     31,384    signoff-top-8
+Both levels, as the sign-off counts    119,090   signoff-top-8
 =====================================  ========  ===============
 
 These are synthesized standard cells, without the macros and the slices. The top's
