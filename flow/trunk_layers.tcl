@@ -266,6 +266,45 @@ proc cells_near_pins {nets} {
     return $near
 }
 
+# the supply nets' wire and via metal on the routing layers up to top_level,
+# as {layer-name box}
+proc supply_shapes {top_level} {
+    set shapes {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lassign [$box getViaXY] x y
+                    foreach metal [$via getBoxes] {
+                        set layer [$metal getTechLayer]
+                        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+                        lappend shapes [list [$layer getName] [list [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
+                            [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]]]
+                    }
+                } elseif {[[$box getTechLayer] getRoutingLevel] <= $top_level} {
+                    lappend shapes [list [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# the design's routing obstructions up to top_level, as {layer-name box}
+proc obstruction_shapes {top_level} {
+    set shapes {}
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
+        lappend shapes [list [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    return $shapes
+}
+
 proc stack_setup {nets top_layer} {
     global stack_blockages stack_layers stack_vias stack_gaps stack_allowances stack_top_level
     set block [ord::get_db_block]
@@ -284,31 +323,13 @@ proc stack_setup {nets top_layer} {
     # supplies and blockages
     set stack_blockages [dict create]
     set ::stack_moving {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} { set via [$box getBlockVia] }
-                    lassign [$box getViaXY] x y
-                    foreach metal [$via getBoxes] {
-                        set layer [$metal getTechLayer]
-                        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
-                        block_shape [$layer getName] [list [expr {$x + [$metal xMin]}] [expr {$y + [$metal yMin]}] \
-                            [expr {$x + [$metal xMax]}] [expr {$y + [$metal yMax]}]] supply
-                    }
-                } elseif {[[$box getTechLayer] getRoutingLevel] <= $top_level} {
-                    block_shape [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] supply
-                }
-            }
-        }
+    foreach shape [supply_shapes $top_level] {
+        lassign $shape layer box
+        block_shape $layer $box supply
     }
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" || [$layer getRoutingLevel] > $top_level} continue
-        block_shape [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] blockage
+    foreach shape [obstruction_shapes $top_level] {
+        lassign $shape layer box
+        block_shape $layer $box blockage
     }
 
     # pins and obstructions of the cells around trunk pins, and of every macro

@@ -34,44 +34,19 @@ proc link_shapes {net window layers} {
     lassign $window wx1 wy1 wx2 wy2
     set block [ord::get_db_block]
     set found {}
+    set top_level [tcl::mathfunc::max {*}[lmap name $layers {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]]
+    foreach shape [concat [lmap item [supply_shapes $top_level] {lappend item supply}] \
+        [lmap item [obstruction_shapes $top_level] {lappend item blockage}]] {
+        lassign $shape layer box owner
+        if {$layer in $layers && [link_inside $window {*}$box]} { lappend found $shape }
+    }
     foreach other [$block getNets] {
-        if {$other eq $net} continue
-        if {[$other getSigType] in {POWER GROUND}} {
-            foreach swire [$other getSWires] {
-                foreach box [$swire getWires] {
-                    if {[$box isVia]} {
-                        set via [$box getTechVia]
-                        if {$via eq "NULL"} { set via [$box getBlockVia] }
-                        lassign [$box getViaXY] x y
-                        foreach metal [$via getBoxes] {
-                            set layer [[$metal getTechLayer] getName]
-                            if {$layer ni $layers} continue
-                            set x1 [expr {$x + [$metal xMin]}]; set y1 [expr {$y + [$metal yMin]}]
-                            set x2 [expr {$x + [$metal xMax]}]; set y2 [expr {$y + [$metal yMax]}]
-                            if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] supply] }
-                        }
-                    } else {
-                        set layer [[$box getTechLayer] getName]
-                        if {$layer ni $layers} continue
-                        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-                        if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] supply] }
-                    }
-                }
-            }
-            continue
-        }
+        if {$other eq $net || [$other getSigType] in {POWER GROUND}} continue
         foreach item [wire_shapes $other] {
             lassign $item layer kind x1 y1 x2 y2
             if {$layer ni $layers} continue
             if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] $other] }
         }
-    }
-    foreach obstruction [$block getObstructions] {
-        set box [$obstruction getBBox]
-        set layer [$box getTechLayer]
-        if {$layer eq "NULL" || [$layer getName] ni $layers} continue
-        set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-        if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list [$layer getName] [list $x1 $y1 $x2 $y2] blockage] }
     }
     foreach inst [$block getInsts] {
         set bbox [$inst getBBox]
@@ -115,7 +90,7 @@ proc link_box_free {layer box shapes {reach 50}} {
         if {$dx < 0 && $dy < ($wide ? 72 : $spacing)} { return 0 }
         if {$dx >= 0 && $dy >= 0 && hypot($dx, $dy) < $gap} { return 0 }
         if {$dy >= 0 && $dy < $pitch} {
-            set ends [expr {$horizontal ? [list $ox1 $ox2] : [list $oy1 $oy2]}]
+            set ends [if {$horizontal} {list $ox1 $ox2} else {list $oy1 $oy2}]
             set low [expr {($horizontal ? $x1 : $y1) - $reach}]
             set high [expr {($horizontal ? $x2 : $y2) + $reach}]
             foreach end $ends { if {$end >= $low && $end <= $high} { return 0 } }

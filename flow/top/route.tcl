@@ -34,7 +34,7 @@ keep_net_layers M5 $ready_nets
 # Without -allow_congestion, overflow left after the last round stops the run.
 # The clock stage's trial routes (flow/top/balance.tcl) leave their overflow
 # markers in the database, and a route that ends with none keeps them, so
-# they are cleared first and the report below holds this route's alone.
+# they are cleared first and the count below is this route's alone.
 set old_markers [[ord::get_db_block] findMarkerCategory "Global route"]
 if {$old_markers ne "NULL"} {
     puts "global route markers of an earlier route cleared: [$old_markers getMarkerCount]"
@@ -48,7 +48,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/route_co
 # route (and listed in the congestion report). Those under the slices' south
 # edge and east of the west region belong to the channel.
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set slice_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "isb_slice"} { lappend slice_boxes [$inst getBBox] }
