@@ -50,6 +50,13 @@ top faults again       b3425b9     ``signoff run signoff/isb_top.toml --only fau
                                    commit 0a1209f
 =====================  ==========  ==================================================  =========
 
+Commit ba51014, after the release, moves the supply and obstruction shape loops that
+the trunk stack search and the upper links both need into one place in
+``flow/trunk_layers.tcl``. Rebuilt from this build's databases with ``make THREADS=8
+slice-gds slice-views top-gds`` (4 min, rerunning the clock, route and finish stages
+of both levels), its clock databases, route SPEFs and final DEF, netlist and SPEF of
+both levels are byte-identical to the release's, so the figures here hold for it.
+
 Commit b3425b9 adds only the recorded ``runs/signoff.csv``. The GDS that both
 sign-offs judged are ``build/isb_slice/final.gds`` (sha256 760d2555c7f1009d...) and
 ``build/isb_top/final.gds`` (29c5599a722ed17d...), and ``build/views/isb_top.gds`` is a

@@ -100,6 +100,31 @@ The net gains about 1 um of M6 and M7 and six V6 cuts; the figures above do not
 move at their precision. Both levels were then built from a clean checkout and
 signed off whole (``runs/release-1.1.rst``, third cut).
 
+Tried on copies and not kept
+----------------------------
+
+Each was one ECO round on a copy of the final database of the 9ba3494 build, with
+the net's wires taken out, its stacks drawn again and the router's violations and
+the trunk rule read after the route:
+
+* Routing obstructions on the M6 track 17.296 um over the pin, from x = 321.85 or
+  321.10 um to 322.25 um: no piece, but the router took the net down M7 to
+  y = 16.000 um and back up, about 2.8 um of extra clock wire, around the keep-outs
+  it could not pass. Obstructions from x = 321.98 um only, alone or with one on M5
+  over the pin's column: M2, M4 and M5 pieces of 0.082, 0.076 and 0.126 um, where
+  the router ran M5 down just west of the obstruction and jogged to the pin on M4
+  and M2. With M5 obstructions over the pin as well, the M2 and M4 pieces stayed;
+  with more on M5 west of it, the net kept an M4 piece of 0.256 um and the tap
+  pad's net and ``clk_channel2`` got pieces of their own.
+* A drawn path from M6 on 17.296 um down an M7 jog at x = 322.128 um to 17.168 um:
+  the router's first pass reported metal spacing on M5 (1) and M6 (3), read here
+  as the stack onto 17.168 um beside ``clk_channel2``'s M5 end and the second try's
+  landing left on 17.232 um between two wires of the net, and it routed the net
+  anew, with an M3 piece of 0.058 um and the M5 run of 0.079 um.
+* The path of the fix drawn without the landings' minimum-area metal: routed anew
+  after the first pass's non-sufficient overlaps, as described above, with an M3
+  piece of 0.058 um and the M5 run of 0.079 um.
+
 Limits
 ------
 
