@@ -82,3 +82,4 @@ signoff-slice-10,isb_slice,sign-off,21933,94.3,0.0,10.3,,0,4280,47.0,release-1.1
 signoff-top-8,isb_top,sign-off,31384,76.4,0.0,14.1,,0,6557,48.8,release-1.1.rst
 release-slice-4,isb_slice,release,21933,94.3,0.0,10.3,,0,4280,47.0,release-1.1.rst
 release-top-4,isb_top,release,31384,76.4,0.0,14.1,,0,6557,48.8,release-1.1.rst
+rebuild-check-1,isb_top,finish,39259,74.1,0.0,14.6,0,0,6638,48.8,release-1.1.rst
