@@ -53,7 +53,7 @@ top faults again       b3425b9     ``signoff run signoff/isb_top.toml --only fau
 Commit ba51014, after the release, moves the supply and obstruction shape loops that
 the trunk stack search and the upper links both need into one place in
 ``flow/trunk_layers.tcl``. Rebuilt from this build's databases with ``make THREADS=8
-slice-gds slice-views top-gds`` (4 min, rerunning the clock, route and finish stages
+slice-gds slice-views top-gds`` (run rebuild-check-1, 4 min, rerunning the clock, route and finish stages
 of both levels), its clock databases, route SPEFs and final DEF, netlist and SPEF of
 both levels are byte-identical to the release's, so the figures here hold for it.
 
@@ -202,4 +202,5 @@ What was not run
 The typical-corner models are not compared with flat timing, and DRC judged only the
 windows above. ``make report-paths`` was not run on this layout. CI (``.ci/run``
 from a fresh clone with an empty ``HOME``) passed its 9 steps on commit b5720ae, which
-holds this record, in 11 min 5 s.
+holds this record, in 11 min 5 s, and on commit f9a16fd, after commit ba51014, in
+11 min 45 s.
