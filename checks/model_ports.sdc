@@ -3,7 +3,7 @@
 set shift [expr {$::env(SIGNOFF_MODE) eq "shift"}]
 
 # clocks
-create_clock -name clk_core -period [expr {$shift ? 10000 : 1111}] [get_ports clk_core]
+create_clock -name clk_core -period [expr {$shift ? 10000 : 1000}] [get_ports clk_core]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_propagated_clock [all_clocks]
 

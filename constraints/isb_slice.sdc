@@ -10,7 +10,7 @@ if {![info exists SIGNOFF_MODE]} {
 set shift [expr {$SIGNOFF_MODE eq "shift"}]
 
 # clk_core
-set period [expr {$shift ? 10000 : 1111}]
+set period [expr {$shift ? 10000 : 1000}]
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -39,11 +39,14 @@ set outside [at_mean_arrival clk_core]
 
 # raster port
 # The raster pins face the top's own raster ports across a short wire, so the
-# top's 445 ps input and 500 ps output budgets grow by 60 ps for that wire and
-# the valid gate.
+# top's 500 ps output budget grows by 60 ps for that wire and the valid gate.
+# The ready input keeps 320 ps for the slice's own part, setup included,
+# because the top's fixed chain of three buffers takes about 88 ps of the
+# 445 ps input budget's remainder and the raster registers are clocked about
+# 65 ps before the mean arrival: 1000 - 33 - 65 - 320 = 582 ps.
 set raster_in [get_ports ras_ready]
 set raster_out [get_ports {ras_valid ras_entry[*] ras_tile[*] ras_last}]
-set_input_delay {*}$outside -max [expr {$shift ? 5500 : 505}] $raster_in
+set_input_delay {*}$outside -max [expr {$shift ? 5500 : $period - 33 - 65 - 320}] $raster_in
 set_input_delay {*}$outside -min 0 $raster_in
 set_output_delay {*}$outside -max [expr {$shift ? 5500 : 560}] $raster_out
 set_output_delay {*}$outside -min 0 $raster_out

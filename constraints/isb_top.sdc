@@ -10,7 +10,7 @@ if {![info exists SIGNOFF_MODE]} {
 set shift [expr {$SIGNOFF_MODE eq "shift"}]
 
 # clk_core
-set period [expr {$shift ? 10000 : 1111}]
+set period [expr {$shift ? 10000 : 1000}]
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
@@ -24,8 +24,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # The APB and core domains are asynchronous and meet only in two-flop
 # synchronizers and the request data that the handshake holds, so each
 # crossing is bounded to one core cycle and has no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
@@ -56,7 +56,7 @@ set_load 10 [all_outputs]
 # reset would otherwise be held to the output budgets from an unclocked start.
 set reset_ports [get_ports {rst_core_n presetn}]
 set register_pins [concat [all_registers -data_pins] [all_registers -async_pins]]
-set_max_delay 1111 -ignore_clock_latency -from $reset_ports -to $register_pins
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $register_pins
 set_false_path -hold -from $reset_ports
 
 source /opt/signoff/sdc.tcl

@@ -38,8 +38,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "pclk",
