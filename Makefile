@@ -6,6 +6,7 @@ SLICE := build/isb_slice
 TOP := build/isb_top
 RTL := $(sort $(wildcard rtl/*.sv))
 FLOW_COMMON := flow/kit.tcl tools/tools.mk
+VT_SWAP := flow/vt_swap.tcl checks/path_json.tcl
 TRUNK_ECO := flow/trunk_eco.tcl flow/trunk_links.tcl flow/trunk_layers.tcl checks/trunk_pieces.tcl checks/wire_shapes.tcl tools/net_layers.tcl
 SLICE_SETTINGS := flow/slice/settings.tcl $(FLOW_COMMON) constraints/isb_slice.sdc
 
@@ -82,7 +83,7 @@ $(SLICE)/route.odb $(SLICE)/route.spef &: $(SLICE)/stamps/route.stamp
 	@grep -E "GRT-9038|DRT-0199" $(SLICE)/route.log | tail -2
 	@cat $(SLICE)/reports/route_summary.txt
 
-$(SLICE)/stamps/finish.stamp: $(SLICE)/route.odb flow/slice/finish.tcl $(TRUNK_ECO) $(SLICE_STAGE)
+$(SLICE)/stamps/finish.stamp: $(SLICE)/route.odb $(SLICE)/route.spef flow/slice/finish.tcl $(TRUNK_ECO) $(VT_SWAP) $(SLICE_STAGE)
 $(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.spef $(SLICE)/final.v &: $(SLICE)/stamps/finish.stamp
 	$(PNR) flow/slice/finish.tcl > $(SLICE)/finish.log 2>&1 || (tail -20 $(SLICE)/finish.log; false)
 	@cat $(SLICE)/reports/final_summary.txt
@@ -327,6 +328,24 @@ report-paths:
 		LEVEL=$$1 SIGNOFF_MODE=$$2 CORNER=$$3 PATHS_REPORT=$(PATHS)/$$run.rpt SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) \
 			$(PNR) checks/worst_paths.tcl > $(PATHS)/$$run.log 2>&1 || status=1; \
 		grep -E "^(check|setup|hold|FAIL|worst paths:) " $(PATHS)/$$run.log || { tail -20 $(PATHS)/$$run.log; status=1; }; \
+	done; exit $$status
+
+# failing endpoints by class
+# A report, not a check, on the same inputs as report-paths. CLASS_SLACK (ps)
+# lists endpoints up to that slack as well.
+CLASS_SLACK ?= 0
+CLASS_RUNS := flat_func_slow_setup flat_func_fast_hold flat_shift_fast_hold top_func_slow_setup top_func_fast_hold \
+	slice_func_slow_setup slice_func_fast_hold
+.PHONY: report-classes
+report-classes: private THREADS = 4
+report-classes:
+	@mkdir -p $(PATHS)
+	@status=0; for run in $(CLASS_RUNS); do \
+		set -- $$(echo $$run | tr _ ' '); \
+		LEVEL=$$1 SIGNOFF_MODE=$$2 CORNER=$$3 CHECK=$$4 SLACK_MAX=$(CLASS_SLACK) CLASSES_REPORT=$(PATHS)/classes_$$run.txt \
+			SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) \
+			$(PNR) checks/endpoint_classes.tcl > $(PATHS)/classes_$$run.log 2>&1 || status=1; \
+		grep -E "^(setup|hold|FAIL|endpoint classes:) " $(PATHS)/classes_$$run.log || { tail -20 $(PATHS)/classes_$$run.log; status=1; }; \
 	done; exit $$status
 
 # Vt mix, utilization and channels

@@ -13,6 +13,15 @@ set_dont_use $dont_use
 source flow/rules.tcl
 source flow/trunk_eco.tcl
 
+# threshold swap by class
+# Paths under 15 ps at SS take LVT cells of the same footprint.
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+source flow/vt_swap.tcl
+set vt_margin 15
+vt_swap_report $reports/vt_swap.txt [vt_swap_rounds R L $vt_margin slow 4]
+
 # fill
 # Plain fillers only, since decap cells placed after routing can break
 # spacing to the signal wires. Each gap takes the filler of its

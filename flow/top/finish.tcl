@@ -31,6 +31,16 @@ set trunk_second_try 1
 set trunk_upper_links 1
 source flow/trunk_eco.tcl
 
+# threshold swap by class
+# Paths under 15 ps at SS take LVT cells of the same footprint. scan_en is
+# held low here, as sign-off's functional mode holds it, because its flow-only
+# paths into the APB registers would take swaps that no mode times.
+source flow/vt_swap.tcl
+set_case_analysis 0 [get_ports scan_en]
+set vt_margin 15
+vt_swap_report $reports/vt_swap.txt [vt_swap_rounds R L $vt_margin slow 4]
+unset_case_analysis [get_ports scan_en]
+
 # hold repair by ECO
 set hold_margin 10
 source flow/top/eco.tcl

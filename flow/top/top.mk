@@ -58,7 +58,7 @@ $(TOP)/route.odb $(TOP)/route.spef &: $(TOP)/stamps/route.stamp
 	@grep -E "^global route overflow|DRT-0199" $(TOP)/route.log | tail -2
 	@cat $(TOP)/reports/route_summary.txt
 
-$(TOP)/stamps/finish.stamp: $(TOP)/route.odb $(TOP)/route.spef flow/top/finish.tcl flow/top/trim.tcl flow/top/eco.tcl flow/top/arrivals.tcl $(TRUNK_ECO) $(TOP_STAGE)
+$(TOP)/stamps/finish.stamp: $(TOP)/route.odb $(TOP)/route.spef flow/top/finish.tcl flow/top/trim.tcl flow/top/eco.tcl flow/top/arrivals.tcl $(TRUNK_ECO) $(VT_SWAP) $(TOP_STAGE)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef $(TOP)/final.v &: $(TOP)/stamps/finish.stamp
 	$(PNR) flow/top/finish.tcl > $(TOP)/finish.log 2>&1 || (tail -20 $(TOP)/finish.log; false)
 	@grep -E "^trim:|^eco:|^trunk eco|DRT-0199" $(TOP)/finish.log | tail -8
