@@ -66,7 +66,7 @@ source checks/path_json.tcl
 
 # failing endpoints
 set ends [find_timing_paths -path_delay $side -scenes $corners -group_path_count 1000000 \
-    -endpoint_path_count 1 -slack_max [expr {$slack_max * 1e-12}] -sort_by_slack]
+    -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
 set classes [dict create]
 foreach end $ends {
     set slack [expr {[$end slack] * 1e12}]

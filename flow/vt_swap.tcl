@@ -22,7 +22,7 @@ proc vt_swap_rounds {from to margin scene rounds} {
     set counts [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
-            -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+            -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
         set swaps 0
         foreach end $ends {
             set class "[unit_of [get_full_name [get_property $end startpoint]]] -> [unit_of [get_full_name [get_property $end endpoint]]]"
@@ -39,7 +39,7 @@ proc vt_swap_rounds {from to margin scene rounds} {
             }
         }
         puts [format "vt swap %s to %s, round %d: %d endpoints under %.0f ps, %d cells, worst %+.1f ps" \
-            $from $to $round [llength $ends] $margin $swaps [expr {[worst_slack -max -scene $scene] * 1e12}]]
+            $from $to $round [llength $ends] $margin $swaps [worst_slack -max -scene $scene]]
         if {[llength $ends] == 0 || $swaps == 0} break
     }
     return $counts
