@@ -85,6 +85,32 @@ Second review
     from every pin passes.
 ==  ====================================================  ========  =================================================  ==========================
 
+Review of the faster grade
+--------------------------
+
+The plan's section on the faster grade (``clk_core`` at 1.000 ns) was reviewed with
+the requirements, the whole plan and the proposed limits, for budget faults only.
+
+==  ====================================================  ========  =================================================  ==========================
+#   Failing case                                          Severity  Fix                                                Covered by
+==  ====================================================  ========  =================================================  ==========================
+13  Port budgets count from the mean arrival, about 65    high      The plan gives logic behind an input 457 ps at     grade-1g-paths-1 and
+    ps after the raster and record registers are                    SS and splits the ready path into about 88 ps at   release-1.2 (setup and
+    clocked, so an input has about 457 ps at SS, and                the top and 320 ps in the slice, whose             hold of every
+    ``ras3_ready`` into the slice's skid registers                  constraints give ``ras_ready`` 582 ps of input     ``ras*_ready`` and
+    reads -42 ps at 1.000 ns (88 ps in the top's                    delay; top hold on these inputs is timed again     ``rec_*`` input, flat and
+    buffer chain, 362 ps in the slice).                             at the release; ``rec_valid`` counts the same      at the top alone)
+14  At about 190 mW the top's drop rises from 1.417%      medium    The 2% of each rail is shared as 0.4% in a slice   The ``ir`` check of both
+    to 1.51% to 1.57% against its 1.5% share.                       and 1.6% at the top, with the sum, the grid and    levels at release-1.2
+                                                                    the abstract's supply pins unchanged
+15  On the fixed outline, 3.7% more synthesized cell      medium    The starting utilization stays within 2 points,    ``check-cell-mix`` of both
+    area in a slice or 2.8% in the top region fails                 and threshold swaps, which keep the footprint,     levels at release-1.2
+    the starting utilization.                                       come before upsizing
+16  The locked ``cells`` values are twice the             low       None: they are ceilings at twice each level's      None needed
+    requirements' estimates.                                        estimate, and the measured sizes with the top's
+                                                                    overrun stand in :doc:`plan`
+==  ====================================================  ========  =================================================  ==========================
+
 Later changes
 -------------
 

@@ -5,7 +5,7 @@ Isbergues-BIN is the depth-sort and tile binner of the Gaussian-splatting
 accelerator. It takes projected Gaussians from the front end as 48-bit records,
 sorts them by depth in chunks of 128, bins them into the 64 tiles of an 8 x 8 screen
 region, and feeds four raster cores with each tile's entries in depth order. It is
-built in ASAP7 at 900 MHz as two levels: the top (``isb_top``), which holds the
+built in ASAP7 at 1 GHz, the product's faster grade, as two levels: the top (``isb_top``), which holds the
 record port, the chunk sorter, the segment allocator, the scatter unit and the APB
 registers, and four copies of one hardened slice (``isb_slice``). Each slice owns 16
 tiles and one raster port.
@@ -257,7 +257,7 @@ Clocks, resets and modes
 ==============  =======================  ==============  =========  =====================
 Clock           Source                   func            shift      Domain
 ==============  =======================  ==============  =========  =====================
-``clk_core``    port, southwest corner   1.111 ns        10 ns      everything but APB
+``clk_core``    port, southwest corner   1.000 ns        10 ns      everything but APB
 ``pclk``        port, west edge          10 ns, async    10 ns      APB registers
 ==============  =======================  ==============  =========  =====================
 
@@ -341,7 +341,10 @@ Both levels, as the sign-off counts    119,090   signoff-top-8
 
 These are synthesized standard cells, without the macros and the slices. The top's
 own count and four slices add up to 119,116, which is 26 cells more than the
-sign-off's count over both levels. We have not traced that difference.
+sign-off's count over both levels. The sign-off sums each level's logic cells, which
+leave buffers and tie cells aside: a slice's netlist holds four ``BUFx2`` and one
+``TIELOx1`` (5 cells, 20 for the four copies), and the top's four ``BUFx2``, one
+``TIEHIx1`` and one ``TIELOx1`` (6 cells).
 
 The top is about twice its first estimate. The table below counts the cells of the
 final top database (run release-1.1) by the unit that each belongs to, with
@@ -427,8 +430,13 @@ wires below their layers outside via stacks, and padding violations.
 
 Slices route on M1 to M6 and end their grid on M6. The top routes on M1 to M7 and
 puts its grid on M8 and M9, reaching the slices' M6 straps through via stacks placed
-off the held M7 tracks. The 2% static drop allowed on each rail is shared as 0.5%
-inside a slice and 1.5% at the top, because the two drops add. The macros draw 3 mW
+off the held M7 tracks. The 2% static drop allowed on each rail is shared as 0.4%
+inside a slice and 1.6% at the top, because the two drops add. At 900 MHz the
+shares were 0.5% and 1.5%. At 1 GHz the logic's switching power rises by about 11%,
+from the 178.2 mW of release 1.1 (72 mW of it the macros' fixed share) to about
+190 mW, so the top's drop of 1.417% would reach 1.51% to 1.57% and the slice's
+0.322% would reach 0.34% to 0.36%. The new shares keep the sum, the M8 and M9 grid
+and the abstract's supply pins. The macros draw 3 mW
 (256 x 64) and 2 mW (the others) in the drop analysis, and at the top each slice is
 loaded with its own full power (macros and logic) from its own analysis.
 
@@ -451,12 +459,39 @@ arrival, and each tap until the mean arrival at its registers lies midway betwee
 slice's shortest and longest internal clock paths, which the slice's timing view
 gives.
 
-At the slow corner a cycle is 1,111 ps less 33 ps of uncertainty, less about 5% for
-OCV, clock to output and setup, so about 900 ps remain for logic and wire. The known
-tight paths are the merge node (a 20-bit compare, a select and the handshake), bank
-arbitration into the SRAM address pins, the SRAM read through the return crossbar
-into the leaf queues, the run former's insertion, and the scatter channels to slice 3,
-which are about 400 um long and get two pipeline stages.
+At the slow corner a cycle is 1,000 ps less 33 ps of uncertainty, less about 5% for
+OCV, clock to output and setup, so about 790 ps remain for logic and wire. The known
+tight paths are the allocator's slice sums (eleven full adders a path), the
+ingress read pointer into the allocator's group sums, the merge node (a 20-bit
+compare, a select and the handshake), bank arbitration into the SRAM address pins,
+the SRAM read through the return crossbar into the leaf queues, the run former's
+insertion, and the scatter channels to slice 3, which are about 400 um long and get
+two pipeline stages.
+
+Port budgets are the chip's and stay absolute: 445 ps in and 500 ps out on the record
+and raster ports, and 5 ns on APB. They count from the mean clock arrival over the
+registers of both levels, which lies about 65 ps after the arrival at the ingress's
+record registers and at each slice's raster registers. Logic behind an input
+therefore has 1,000 - 445 - 33 - 65 = 457 ps at the slow corner, setup included.
+The raster ready input is the tightest case. Its top part is a fixed chain of three
+buffers under the pin (about 88 ps), which hold at the fast corner needs, so the
+slice keeps 320 ps for its own part and about 49 ps are left for derates. The
+slice's constraints hold ``ras_ready`` to that: its input delay is 1,000 - 33 - 65 -
+320 = 582 ps.
+
+Release 1.1 closed the block at 1.111 ns. A part that meets 1.000 ns meets 1.111 ns,
+so the faster grade replaces those limits, and release 1.1 stays buildable from its
+own commit. Against 1.000 ns the release 1.1 layout misses setup by 41 ps flat (run
+grade-1g-paths-1). The remedies are taken in this order: clock branches shared
+between launch and capture where the derate is the loss, lower-threshold cells on the
+paths that need them (LVT first, SLVT only where LVT is not enough, at most 25% of the
+cells of each level), then sizing and placement, and the RTL last. The outline stays,
+so the starting utilization is held at 47% and 50% within 2 points, which leaves about
+3.7% more synthesized cell area in a slice and 2.8% in the top region. Threshold
+swaps keep the footprint and come before upsizing. The finish stage of each level
+swaps the cells of every path under 15 ps at the slow corner from RVT to LVT and
+counts them by endpoint class (``reports/vt_swap.txt``), and hold is repaired after
+it.
 
 Verification
 ------------
