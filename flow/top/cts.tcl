@@ -241,7 +241,14 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+
+# threshold swap by class
+# Cells of the paths under the setup margin take LVT first, class by class,
+# and repair then sizes and buffers what is left.
+set setup_margin 60
+estimate_parasitics -placement
+source flow/vt_swap.tcl
+vt_swap_report $reports/vt_swap_cts.txt [vt_swap_rounds R L $setup_margin slow 4]
 
 # timing repair
 # Repair runs on placement estimates. On a global route here, as the
@@ -251,10 +258,13 @@ unset_case_analysis [get_ports scan_en]
 # at sign-off to the 5% derate on clock branches that launch and capture do
 # not share, and repair leaves every path above its margin alone
 # (run top-timing-1).
-set setup_margin 60
+# scan_en stays at 0 for setup, as sign-off's functional mode holds it,
+# because its flow-only paths into every scan pin took about 2,000 buffers at
+# 1.000 ns (run grade-1g-build-1). It is left free for hold, so that the
+# chains' shift paths get hold repair.
 set hold_margin 10
-estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

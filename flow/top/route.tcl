@@ -70,11 +70,14 @@ if {$markers ne "NULL"} {
 puts "global route overflow: $overflow gcell edges, $channel_overflow in the south channel"
 
 # timing repair on the global routes
+# scan_en is held at 0 for setup and left free for hold, as in the clock stage.
 set setup_margin 60
 set hold_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 clear_trunk_pins $trunk [lindex [split $clock_layers -] 0] $padded_masters

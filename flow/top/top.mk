@@ -46,7 +46,7 @@ top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.def
 top-gds: $(TOP)/final.gds
 
-$(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl flow/top/scan_order.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl flow/trunk_layers.tcl tools/net_layers.tcl flow/gate_drivers.tcl $(TOP_STAGE)
+$(TOP)/stamps/cts.stamp: $(TOP)/place.odb flow/top/cts.tcl $(VT_SWAP) flow/top/scan_order.tcl flow/top/trunk.tcl flow/top/balance.tcl flow/top/arrivals.tcl flow/trunk_layers.tcl tools/net_layers.tcl flow/gate_drivers.tcl $(TOP_STAGE)
 $(TOP)/cts.odb $(TOP)/cts.def &: $(TOP)/stamps/cts.stamp
 	$(PNR) flow/top/cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; false)
 	@grep -E "^clock gates copied|^channel tap|^global route offsets|^round" $(TOP)/cts.log
