@@ -1,4 +1,4 @@
-# Slice floorplan: core from the scan netlist's area, macros and pins
+# Slice floorplan: the fixed core, macros and pins
 
 source flow/slice/settings.tcl
 source flow/kit.tcl
@@ -36,9 +36,7 @@ foreach inst [$block getInsts] {
     }
     set cell_area [expr {$cell_area + $width * $height}]
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 
 # A macro column must fit the core height with its gaps.
 set column_height 0.0
@@ -49,8 +47,9 @@ foreach master_name {fakeram7_256x34 fakeram_256x64 fakeram_256x64} {
 if {$core_height < $column_height} {
     set core_height [expr {ceil($column_height / $row_height) * $row_height}]
 }
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% (setting %.0f%%)" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $utilization}]]
 
 set core_llx $core_margin
 set core_lly [expr {round($core_margin / $row_height) * $row_height}]

@@ -17,8 +17,11 @@ set netlist $build/synth/isb_slice.v
 if {[info exists ::env(SLICE_NETLIST)]} { set netlist $::env(SLICE_NETLIST) }
 
 # floorplan
+# The outline is the chip's slot and stays at release 1.1's (die 101.52 x
+# 171.18 um), so the core is given, and the utilization that the netlist's
+# area gives on it is printed.
 set utilization 0.47
-set aspect_ratio 1.7
+set core_size {99.36 169.02}
 set core_margin 1.08
 set macro_gap 4.0
 set macro_halo 1.08

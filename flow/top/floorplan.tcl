@@ -1,4 +1,4 @@
-# Top floorplan: west region from the netlist's area, slices in a row, channels and pins
+# Top floorplan: the fixed west region, slices in a row, channels and pins
 
 source flow/top/settings.tcl
 source flow/kit.tcl
@@ -103,8 +103,7 @@ set core_lly [snap_up $core_margin $row_height]
 set slice_y [snap_up [expr {$core_lly + $channel_height}] $y_step]
 set core_ury [expr {$core_lly + [snap_up [expr {$slice_y + $slice_height + $north_margin - $core_lly}] $row_height]}]
 set core_height [expr {$core_ury - $core_lly}]
-set west_width [expr {($cell_area + $buffer_area) / $utilization / $core_height}]
-set first_slice_x [snap_up [expr {$core_llx + $west_width}] $x_step]
+set first_slice_x [snap_up [expr {$core_llx + $west_region_width}] $x_step]
 set slice_xs {}
 for {set k 0} {$k < 4} {incr k} {
     lappend slice_xs [snap_up [expr {$first_slice_x + $k * ($slice_width + $slice_gap)}] $x_step]
@@ -116,6 +115,8 @@ set die_ury [expr {$core_ury + $core_lly}]
 puts [format "cells %.0f um2 west, %.0f um2 channel, buffers %.0f um2" $cell_area $channel_area $buffer_area]
 puts [format "die %.2f x %.2f um, west region %.2f um wide, channel %.2f um high" \
     $die_urx $die_ury [expr {$first_slice_x - $core_llx}] [expr {$slice_y - $core_lly}]]
+puts [format "west region utilization %.1f%% (setting %.0f%%)" \
+    [expr {100 * ($cell_area + $buffer_area) / (($first_slice_x - $core_llx) * $core_height)}] [expr {100 * $utilization}]]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_urx $die_ury] \

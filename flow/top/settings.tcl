@@ -29,7 +29,11 @@ set slice_lef $slice_views/isb_slice.lef
 set slice_lib $slice_views/isb_slice_slow.lib
 
 # floorplan
+# The outline is the chip's slot and stays at release 1.1's (die 511.002 x
+# 196.29 um): the west region keeps its width, and the utilization that the
+# netlist's area gives on it is printed.
 set utilization 0.50
+set west_region_width 78.408
 set core_margin 1.08
 set macro_halo 1.08
 set slice_gap 8.0
