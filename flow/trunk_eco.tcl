@@ -238,6 +238,8 @@ keep_net_layers [join $trunk_layer_names -] [get_nets [lmap net $trunk_all {$net
 
 set pieces [failing_trunk_pieces $level]
 puts "trunk eco: [llength $pieces] pieces before"
+set ::trunk_link_boxes {}
+set drawn_shapes {}
 set handled [dict create]
 set pins_seen [dict create]
 for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round} {
@@ -313,6 +315,10 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
     }
     global_route -end_incremental
     draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer $trunk_second_try
+    dict for {iterm points} $::trunk_drawn_stacks {
+        lassign [lindex $points 0] x y
+        lappend drawn_shapes [list stack $round "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $x $y]
+    }
     if {$trunk_upper_links && [llength $link_pins] > 0} {
         set linked [draw_upper_links $link_pins $lowest_trunk_layer [lindex $trunk_layer_names 1]]
         puts "trunk eco round $round: upper links drawn: [llength $linked] of [llength $link_pins]"
@@ -327,3 +333,16 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
     puts "trunk eco round $round: [llength $nets] nets routed again, [llength $pieces] pieces left"
 }
 foreach piece $pieces { puts "  [piece_text $piece]" }
+
+# drawn stacks and links
+# Where the ECO drew metal of its own, for finding the sampled DRC's windows
+# over it (checks/drc_windows.py). One line each: kind, round, pin, box in um.
+foreach link $::trunk_link_boxes { lappend drawn_shapes [linsert $link 0 link -] }
+set shapes_file [open $reports/trunk_eco_shapes.txt w]
+foreach shape $drawn_shapes {
+    lassign $shape kind round name x1 y1 x2 y2
+    set dbu [$trunk_block getDbUnitsPerMicron]
+    puts $shapes_file [format "%s %s %s %.3f %.3f %.3f %.3f" $kind $round $name \
+        [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+close $shapes_file

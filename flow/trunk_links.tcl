@@ -257,6 +257,7 @@ proc stack_patches {points shapes} {
 
 # Draws links for the given trunk pins, whose stacks draw_trunk_stacks has
 # just drawn, and returns the pins that got one.
+# Each drawn link's box (dbu) is kept in trunk_link_boxes, after its name.
 proc draw_upper_links {iterms lower_name upper_name} {
     global stack_layers stack_vias
     set tech [ord::get_db_tech]
@@ -334,6 +335,10 @@ proc draw_upper_links {iterms lower_name upper_name} {
         $encoder addPoint {*}[lindex $path end]
         $encoder end
         lappend linked $name
+        set xs [lmap point $path {lindex $point 0}]
+        set ys [lmap point $path {lindex $point 1}]
+        lappend ::trunk_link_boxes [list $name [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
         puts "  upper link: $name, [expr {[llength $path] - 2}] jog vias, [llength $patches] landing patches, [join [lmap p $path {format (%.3f,%.3f) [expr {[lindex $p 0] / 1000.0}] [expr {[lindex $p 1] / 1000.0}]}] { }]"
     }
     return $linked
