@@ -66,7 +66,7 @@ proc pins_straight {inst terms} {
 }
 
 # A cell moves up to 16 sites along its row onto free sites, keeping a site
-# from its neighbours where either is padded, to the nearest place where
+# for each padded cell of a pair of neighbours, to the nearest place where
 # every trunk pin of the cell has a straight stack. Cells in the way are
 # pushed on along the row, up to trunk_push_cells of them. A cell off the
 # trunk moves just far enough. With trunk_push_chains a trunk cell (a pad or
@@ -88,7 +88,7 @@ proc push_row {neighbours inst x1 x2 padded shift site row_box trunk_move} {
             if {$other ne "" && [dict exists $shifts $other]} {
                 lassign [dict get $spans $other] nx1 nx2
             }
-            set gap [expr {($mover_padded || $other_padded) ? $site : 0}]
+            set gap [expr {($mover_padded + $other_padded) * $site}]
             if {!($mx1 < $nx2 + $gap && $nx1 < $mx2 + $gap)} continue
             if {!$movable} { return "" }
             if {$shift > 0} {
