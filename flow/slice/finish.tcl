@@ -9,8 +9,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # trunk pieces by ECO
+# A trunk buffer may stand between padded scan flops, so the ECO pushes up to
+# six cells along the row, and a pin without a stack among the routed wires
+# gets a second try with the rule's step allowance.
 set_dont_use $dont_use
 source flow/rules.tcl
+set trunk_push_cells 6
+set trunk_second_try 1
 source flow/trunk_eco.tcl
 
 # threshold swap by class
