@@ -163,10 +163,11 @@ foreach net_name {VDD VSS} {
 puts "north margin M5 strap columns over raster pins: [llength $columns], $cut_shapes shapes"
 
 # straps under the slices' south pins
-# A channel M5 strap that runs up to a slice's south pin leaves the router
-# only an M6 via on the pin, whose pad reaches into the slice. Such straps
-# stop short of the slice's edge, vias included, so that the last stretch into
-# every pin is free on M5.
+# A channel M5 strap that runs up to a slice's south pin, or beside it within
+# the spacing of a wire on the pin's track, leaves the router only an M6 via
+# on the pin, whose pad reaches into the slice. Such straps stop short of the
+# slice's edge, vias included, so that the last stretch into every pin is
+# free on M5.
 set south_depth [expr {round(1.0 * $dbu)}]
 set south_spans {}
 foreach inst [$block getInsts] {
@@ -186,10 +187,9 @@ set trimmed 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach shape [$swire getWires] {
-            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
             foreach span $south_spans {
                 lassign $span x1 x2 edge_y
-                if {$x < $x1 || $x > $x2 || [$shape yMax] > $edge_y || [$shape yMax] <= $edge_y - $south_depth} continue
+                if {[$shape xMax] < $x1 || [$shape xMin] > $x2 || [$shape yMax] > $edge_y || [$shape yMax] <= $edge_y - $south_depth} continue
                 if {[$shape isVia]} {
                     odb::dbSBox_destroy $shape
                 } elseif {[$shape getTechLayer] eq $m5} {
