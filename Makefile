@@ -348,6 +348,17 @@ report-classes:
 		grep -E "^(setup|hold|FAIL|endpoint classes:) " $(PATHS)/classes_$$run.log || { tail -20 $(PATHS)/classes_$$run.log; status=1; }; \
 	done; exit $$status
 
+# leakage that the LVT cells add, each level's final database at TT
+.PHONY: report-vt-leakage
+report-vt-leakage: private THREADS = 4
+report-vt-leakage:
+	@mkdir -p $(CHECKS)
+	@status=0; for level in slice top; do \
+		odb=$$( [ $$level = slice ] && echo $(SLICE_FINAL) || echo $(TOP_FINAL) ); \
+		ODB=$$odb LEVEL=$$level $(PNR) checks/vt_leakage.tcl > $(CHECKS)/vt_leakage_$$level.log 2>&1 || status=1; \
+		grep -E "^(vt leakage|FAIL)" $(CHECKS)/vt_leakage_$$level.log || { tail -20 $(CHECKS)/vt_leakage_$$level.log; status=1; }; \
+	done; exit $$status
+
 # Vt mix, utilization and channels
 # Utilization is judged on the placed databases, where the specification's
 # figures are starting figures, and the final one is only printed.

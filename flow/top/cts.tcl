@@ -272,6 +272,8 @@ check_placement -verbose
 write_db $build/cts.odb
 write_def $build/cts.def
 
+# The stage report times scan_en at 0, as sign-off's functional mode does.
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 set stage cts
 source flow/top/report.tcl

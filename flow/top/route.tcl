@@ -103,6 +103,7 @@ write_spef $build/route.spef
 foreach corner $corners {
     read_spef -corner $corner $build/route.spef
 }
+set_case_analysis 0 [get_ports scan_en]
 set stage route
 source flow/top/report.tcl
 set drc [open $reports/route_drc.rpt]
