@@ -164,11 +164,13 @@ puts "north margin M5 strap columns over raster pins: [llength $columns], $cut_s
 
 # straps under the slices' south pins
 # A channel M5 strap that runs up to a slice's south pin, or beside it within
-# the spacing of a wire on the pin's track, leaves the router only an M6 via
+# its spacing to a wire on the pin's track, leaves the router only an M6 via
 # on the pin, whose pad reaches into the slice. Such straps stop short of the
 # slice's edge, vias included, so that the last stretch into every pin is
-# free on M5.
+# free on M5. A strap is wide metal, which the kit keeps 0.072 um from a
+# wire, so the reach is two M5 pitches on each side of the pin.
 set south_depth [expr {round(1.0 * $dbu)}]
+set south_clearance [expr {2 * [$m5 getPitch]}]
 set south_spans {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "isb_slice"} continue
@@ -177,8 +179,8 @@ foreach inst [$block getInsts] {
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
                 if {[$box getTechLayer] ne $m5 || [$box yMin] > 0} continue
-                lappend south_spans [list [expr {[$box xMin] + $origin_x - $clearance}] \
-                    [expr {[$box xMax] + $origin_x + $clearance}] $origin_y]
+                lappend south_spans [list [expr {[$box xMin] + $origin_x - $south_clearance}] \
+                    [expr {[$box xMax] + $origin_x + $south_clearance}] $origin_y]
             }
         }
     }
