@@ -348,6 +348,18 @@ report-classes:
 		grep -E "^(setup|hold|FAIL|endpoint classes:) " $(PATHS)/classes_$$run.log || { tail -20 $(PATHS)/classes_$$run.log; status=1; }; \
 	done; exit $$status
 
+# record and raster ready inputs, setup at SS and hold at FF, flat and at the top alone
+.PHONY: report-inputs
+report-inputs: private THREADS = 4
+report-inputs:
+	@mkdir -p $(PATHS)
+	@status=0; for run in flat_slow flat_fast top_slow top_fast; do \
+		set -- $$(echo $$run | tr _ ' '); \
+		LEVEL=$$1 CORNER=$$2 SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) \
+			$(PNR) checks/input_ports.tcl > $(PATHS)/inputs_$$run.log 2>&1 || status=1; \
+		grep -E "^(setup|hold|FAIL|input ports:) " $(PATHS)/inputs_$$run.log || { tail -20 $(PATHS)/inputs_$$run.log; status=1; }; \
+	done; exit $$status
+
 # leakage that the LVT cells add, each level's final database at TT
 .PHONY: report-vt-leakage
 report-vt-leakage: private THREADS = 4

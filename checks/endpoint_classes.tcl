@@ -24,41 +24,9 @@ if {[info exists ::env(SLACK_MAX)]} { set slack_max $::env(SLACK_MAX) }
 if {$level eq "flat"} {
     source checks/flat_design.tcl
 } elseif {$level eq "top"} {
-    foreach name {TOP_NETLIST TOP_SPEF SLICE_VIEWS} {
-        if {![info exists ::env($name)]} { give_up "$name is not set" }
-    }
-    set slice_views $::env(SLICE_VIEWS)
-    set slice_lef $slice_views/isb_slice.lef
-    foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $slice_lef $slice_views/isb_slice_$corners.lib] {
-        if {![file readable $file]} { give_up "cannot read $file" }
-    }
-    set_thread_count 4
-    if {[catch {
-        source flow/top/corners.tcl
-        read_verilog $::env(TOP_NETLIST)
-        link_design isb_top
-        read_spef $::env(TOP_SPEF)
-        set ::clock_tree_built 1
-        read_sdc constraints/isb_top.sdc
-        set_propagated_clock [all_clocks]
-        read_spef $::env(TOP_SPEF)
-    } message]} { give_up "top design: $message" }
+    source checks/top_design.tcl
 } elseif {$level eq "slice"} {
-    foreach name {SLICE_NETLIST SLICE_SPEF} {
-        if {![info exists ::env($name)]} { give_up "$name is not set" }
-        if {![file readable $::env($name)]} { give_up "cannot read $::env($name)" }
-    }
-    set_thread_count 4
-    if {[catch {
-        source flow/slice/corners.tcl
-        read_verilog $::env(SLICE_NETLIST)
-        link_design isb_slice
-        read_spef $::env(SLICE_SPEF)
-        set ::clock_tree_built 1
-        read_sdc constraints/isb_slice.sdc
-        set_propagated_clock [all_clocks]
-        read_spef $::env(SLICE_SPEF)
-    } message]} { give_up "slice design: $message" }
+    source checks/slice_design.tcl
 } else {
     give_up "LEVEL is $level, not flat, top or slice"
 }

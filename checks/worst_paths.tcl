@@ -21,33 +21,10 @@ if {$level eq "flat"} {
     set corners {slow fast}
     source checks/flat_design.tcl
 } elseif {$level eq "top"} {
-    foreach name {TOP_NETLIST TOP_SPEF SLICE_VIEWS CORNER} {
-        if {![info exists ::env($name)]} { give_up "$name is not set" }
-    }
+    if {![info exists ::env(CORNER)]} { give_up "CORNER is not set" }
     set corners [list $::env(CORNER)]
     if {$corners ni {slow fast}} { give_up "CORNER is $corners, not slow or fast" }
-    set slice_views $::env(SLICE_VIEWS)
-    set slice_lef $slice_views/isb_slice.lef
-    foreach file [list $::env(TOP_NETLIST) $::env(TOP_SPEF) $slice_lef $slice_views/isb_slice_$corners.lib] {
-        if {![file readable $file]} { give_up "cannot read $file" }
-    }
-    set_thread_count 4
-
-    # The SPEF is read again after the constraints, because the SDC's loads
-    # are timed wrongly until then.
-    if {[catch {
-        source flow/top/corners.tcl
-        read_verilog $::env(TOP_NETLIST)
-        link_design isb_top
-        read_spef $::env(TOP_SPEF)
-        set ::clock_tree_built 1
-        read_sdc constraints/isb_top.sdc
-        set_propagated_clock [all_clocks]
-        read_spef $::env(TOP_SPEF)
-    } message]} { give_up "top design: $message" }
-    set views [llength [get_cells -filter {ref_name == isb_slice} *]]
-    if {$views != 4} { give_up "found $views slice views, not 4" }
-    puts "top design: $views slice views, mode $mode, corner $corners"
+    source checks/top_design.tcl
 } else {
     give_up "LEVEL is $level, not flat or top"
 }

@@ -1,0 +1,45 @@
+# Setup and hold of the record and raster ready inputs, flat or at the top alone
+# A report, not a check: LEVEL (flat or top) and CORNER (slow or fast). Each
+# input's worst path at the corner, with its endpoint.
+
+proc give_up {message} {
+    puts "FAIL read: $message"
+    exit 1
+}
+
+foreach name {LEVEL CORNER} {
+    if {![info exists ::env($name)]} { give_up "$name is not set" }
+}
+set level $::env(LEVEL)
+set corners [list $::env(CORNER)]
+if {$corners ni {slow fast}} { give_up "CORNER is $corners, not slow or fast" }
+set ::env(SIGNOFF_MODE) func
+if {$level eq "flat"} {
+    source checks/flat_design.tcl
+} elseif {$level eq "top"} {
+    source checks/top_design.tcl
+} else {
+    give_up "LEVEL is $level, not flat or top"
+}
+
+set inputs [get_ports {rec_valid rec_last rec_data[*] ras*_ready}]
+if {[llength $inputs] != 54} { give_up "found [llength $inputs] record and ready inputs, not 54" }
+foreach side {max min} check {setup hold} {
+    set worst {}
+    foreach port $inputs {
+        set ends [find_timing_paths -from $port -path_delay $side -scenes $corners -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $ends] == 0} { give_up "no $check path from [get_name $port]" }
+        set end [lindex $ends 0]
+        set slack [expr {[$end slack] * 1e12}]
+        set name [get_name $port]
+        if {![string match ras* $name]} { regsub {\[[0-9]+\]$} $name {[*]} name }
+        if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
+            dict set worst $name [list $slack [get_full_name [get_property $end endpoint]]]
+        }
+    }
+    dict for {name entry} $worst {
+        lassign $entry slack endpoint
+        puts [format "%-5s %-4s %-4s %-12s %+8.1f  %s" $check $corners $level $name $slack $endpoint]
+    }
+}
+puts "input ports: [llength $inputs] inputs, level $level, corner $corners"
