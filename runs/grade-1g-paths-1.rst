@@ -65,6 +65,26 @@ u_fill -> u_fill                   1          -4.3 ps   -4.3 ps
 u_tile_seq -> leaf                 2          -0.3 ps   -0.4 ps
 =================================  =========  ========  ==========
 
+Record and raster ready inputs
+------------------------------
+
+``make report-inputs`` (commit 450de2e) gives each input's worst path, setup at SS and
+hold at FF, flat and at the top alone, where the slice is its view and the ready paths
+end at the slice pin with the slice's part in the view's arc.
+
+=============  ==========  ==========  ==========  ==========
+Input          Setup SS,   Setup SS,   Hold FF,    Hold FF,
+               flat        top alone   flat        top alone
+=============  ==========  ==========  ==========  ==========
+rec_valid      -41.3 ps    -39.1 ps    +32.6 ps    +33.2 ps
+rec_last       +187.9 ps   +190.1 ps   +38.7 ps    +39.3 ps
+rec_data       +161.2 ps   +163.5 ps   +26.8 ps    +27.4 ps
+ras0_ready     -27.9 ps    -25.7 ps    +42.5 ps    +43.1 ps
+ras1_ready     -31.9 ps    -29.8 ps    +33.3 ps    +33.9 ps
+ras2_ready     -36.2 ps    -34.0 ps    +43.3 ps    +44.0 ps
+ras3_ready     -35.1 ps    -33.0 ps    +31.4 ps    +32.0 ps
+=============  ==========  ==========  ==========  ==========
+
 Reading the classes
 -------------------
 
