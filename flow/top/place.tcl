@@ -161,13 +161,11 @@ foreach k {0 1 2 3} {
 
 # global placement
 # Further options, the placer's seed among them, come from the make
-# variable TOP_PLACE_OPTIONS. At 1.000 ns repair adds enough buffers that the
-# global route left M6 edges of the west region one track over, so the
-# placer also spreads cells where its route estimate is congested.
+# variable TOP_PLACE_OPTIONS.
 set options_file [open $build/place_options.txt]
 set place_options [string trim [read $options_file]]
 close $options_file
-global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
+global_placement -timing_driven -density $place_density {*}$place_options
 source flow/top/scan_stitch.tcl
 
 # The placed design before any repair holds the starting utilization.

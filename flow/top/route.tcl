@@ -30,7 +30,12 @@ puts "raster ready nets on M5: [llength $ready_nets]"
 keep_net_layers M5 $ready_nets
 
 # global routing
-# A quarter of every layer's capacity is held back for the detailed router.
+# A quarter of the capacity of M2 to M5 is held back for the detailed router,
+# which reaches every cell pin there. M6 and M7 hold no cell pin, so a tenth
+# of theirs is held back. The clock nets kept to M6 and M7 crowd M7 beside the
+# grid's stacks in the west region, and at 1.000 ns the global route left one
+# to three edges there a track over a quarter's adjustment, each with free
+# tracks (run grade-1g-build-2).
 # Without -allow_congestion, overflow left after the last round stops the run.
 # The clock stage's trial routes (flow/top/balance.tcl) leave their overflow
 # markers in the database, and a route that ends with none keeps them, so
@@ -41,6 +46,7 @@ if {$old_markers ne "NULL"} {
     odb::dbMarkerCategory_destroy $old_markers
 }
 set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 global_route -congestion_iterations 50 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # south channel overflow
