@@ -28,25 +28,42 @@ proc link_inside {window x1 y1 x2 y2} {
     expr {$x2 > $wx1 && $x1 < $wx2 && $y2 > $wy1 && $y1 < $wy2}
 }
 
-# Shapes on the link layers (and the layers of the stacks below) inside a
-# window, of every net but the given one, as {layer box owner}.
+# Shapes on the link layers (and the layers of the stacks below) of the grid,
+# the blockages and every signal net, as {layer box owner}, gathered once for
+# a call of draw_upper_links into link_cached, since walking every net's
+# wires again for each window took about a minute at the top.
+proc link_cache {layers} {
+    set block [ord::get_db_block]
+    set cache {}
+    set top_level [tcl::mathfunc::max {*}[lmap name $layers {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]]
+    foreach shape [concat [lmap item [supply_shapes $top_level] {lappend item supply}] \
+        [lmap item [obstruction_shapes $top_level] {lappend item blockage}]] {
+        if {[lindex $shape 0] in $layers} { lappend cache $shape }
+    }
+    foreach other [$block getNets] {
+        if {[$other getSigType] in {POWER GROUND}} continue
+        link_cache_net $other $layers cache
+    }
+    set ::link_cached $cache
+}
+
+proc link_cache_net {net layers cache_name} {
+    upvar $cache_name cache
+    foreach item [wire_shapes $net] {
+        lassign $item layer kind x1 y1 x2 y2
+        if {$layer in $layers} { lappend cache [list $layer [list $x1 $y1 $x2 $y2] $net] }
+    }
+}
+
+# Shapes inside a window of every net but the given one: those of link_cached
+# and the cells' pins and obstructions.
 proc link_shapes {net window layers} {
     lassign $window wx1 wy1 wx2 wy2
     set block [ord::get_db_block]
     set found {}
-    set top_level [tcl::mathfunc::max {*}[lmap name $layers {[[ord::get_db_tech] findLayer $name] getRoutingLevel}]]
-    foreach shape [concat [lmap item [supply_shapes $top_level] {lappend item supply}] \
-        [lmap item [obstruction_shapes $top_level] {lappend item blockage}]] {
+    foreach shape $::link_cached {
         lassign $shape layer box owner
-        if {$layer in $layers && [link_inside $window {*}$box]} { lappend found $shape }
-    }
-    foreach other [$block getNets] {
-        if {$other eq $net || [$other getSigType] in {POWER GROUND}} continue
-        foreach item [wire_shapes $other] {
-            lassign $item layer kind x1 y1 x2 y2
-            if {$layer ni $layers} continue
-            if {[link_inside $window $x1 $y1 $x2 $y2]} { lappend found [list $layer [list $x1 $y1 $x2 $y2] $other] }
-        }
+        if {$owner ne $net && [link_inside $window {*}$box]} { lappend found $shape }
     }
     foreach inst [$block getInsts] {
         set bbox [$inst getBBox]
@@ -264,6 +281,9 @@ proc draw_upper_links {iterms lower_name upper_name} {
     set lower [$tech findLayer $lower_name]
     set upper [$tech findLayer $upper_name]
     set land_via [lindex $stack_vias end]
+    set layers [lmap layer $stack_layers {$layer getName}]
+    lappend layers $upper_name
+    link_cache $layers
     set linked {}
     foreach iterm $iterms {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -292,8 +312,6 @@ proc draw_upper_links {iterms lower_name upper_name} {
             lassign $to tx ty
             set window [list [expr {min($fx, $tx) - $margin - 500}] [expr {min($fy, $ty) - $margin - 500}] \
                 [expr {max($fx, $tx) + $margin + 500}] [expr {max($fy, $ty) + $margin + 500}]]
-            set layers [lmap layer $stack_layers {$layer getName}]
-            lappend layers $upper_name
             set shapes [dict create]
             foreach layer $layers { dict set shapes $layer {} }
             foreach shape [link_shapes $net $window $layers] {
@@ -335,6 +353,7 @@ proc draw_upper_links {iterms lower_name upper_name} {
         $encoder addPoint {*}[lindex $path end]
         $encoder end
         lappend linked $name
+        link_cache_net $net $layers ::link_cached
         set xs [lmap point $path {lindex $point 0}]
         set ys [lmap point $path {lindex $point 1}]
         lappend ::trunk_link_boxes [list $name [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
