@@ -5,8 +5,9 @@
 # the cut spacing of 0.034). With trunk_upper_links set, the ECO draws the
 # link itself for a pin that holds a piece in two rounds: a path on the
 # lowest and next trunk layer (M6 and M7 at the top) from the pin's landing
-# to one of the three nearest landings of other pins of the net, every jog
-# at least two tracks long, kept clear of the other nets' wires, the supply
+# to one of the three nearest landings within 20 um of other pins of the
+# net, every jog at least two tracks long, kept clear of the other nets'
+# wires, the supply
 # straps, the held tracks and macro shapes. Against the wires of other nets
 # it keeps the layer's spacing, 0.040 um end to end and at a corner, and
 # 0.050 um between a line end on the next track and any part of the link,
@@ -300,11 +301,14 @@ proc draw_upper_links {iterms lower_name upper_name} {
             lassign [lindex $points end] x y
             lappend targets [list [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}] $other $points]
         }
-        # Each try gathers the wires of every net in its window, which takes
-        # about a minute at the top, so only the three nearest landings are
-        # tried.
+        # The search's grid spans both landings and grows with their
+        # distance, and one to a landing far along the trunk ran for over ten
+        # minutes without an end, so only the three nearest landings within
+        # 20 um are tried.
+        set reach [expr {20 * [[ord::get_db_block] getDbUnitsPerMicron]}]
         set path ""
         foreach target [lrange [lsort -integer -index 0 $targets] 0 2] {
+            if {[lindex $target 0] > $reach} break
             lassign $target distance other points
             set to [lindex $points end]
             set margin 1500
