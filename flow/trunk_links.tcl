@@ -3,20 +3,18 @@
 # reach is joined by the router on a lower layer, since the kit allows no M7
 # jog of a single M6 pitch (two V6 cuts 0.064 um apart keep 0.032 um against
 # the cut spacing of 0.034). With trunk_upper_links set, the ECO draws the
-# link itself for a pin that holds a piece in two rounds: a path on the
-# lowest and next trunk layer (M6 and M7 at the top) from the pin's landing
-# to one of the three nearest landings within 20 um of other pins of the
-# net, every jog at least two tracks long, kept clear of the other nets'
-# wires, the supply
-# straps, the held tracks and macro shapes. Against the wires of other nets
-# it keeps the layer's spacing, 0.040 um end to end and at a corner, and
-# 0.050 um between a line end on the next track and any part of the link,
-# the reach of the kit's end-of-line keep-out on M6, so that neither side's
-# keep-out is entered. The landings of the net's stacks get their
-# minimum-area metal drawn as well, which the router would otherwise add in
-# its first pass and then route the net again from scratch. The router keeps
-# a link that breaks no rule; the trunk rule's check after the round judges
-# the result.
+# link itself for a pin that holds a piece in two rounds: a path on the lowest
+# and next trunk layer (M6 and M7 at the top) from the pin's landing to one of
+# the three nearest landings within 20 um of other pins of the net, every jog
+# at least two tracks long, kept clear of the other nets' wires, the supply
+# straps, the held tracks and macro shapes. Against the wires of other nets it
+# keeps the layer's spacing, 0.040 um end to end and at a corner, and 0.050 um
+# between a line end on the next track and any part of the link, the reach of
+# the kit's end-of-line keep-out on M6, so that neither side's keep-out is
+# entered. The landings of the net's stacks get their minimum-area metal drawn
+# as well, which the router would otherwise add in its first pass and then
+# route the net again from scratch. The router keeps a link that breaks no
+# rule; the trunk rule's check after the round judges the result.
 
 proc link_box_gap {a b} {
     lassign $a ax1 ay1 ax2 ay2
