@@ -163,10 +163,14 @@ proc link_search {from to land_via lower upper shapes margin} {
         dict set back "$i,$jfrom,upper" start
         lappend open [list $c $i $jfrom upper]
     }
+    # The search stops after 4,000 states, which the links drawn so far never
+    # needed, and keeps the best path found by then: a pin with no path spent
+    # minutes on every track of the grid.
     set done [dict create]
     set best ""
     set best_cost 1e18
-    while {[llength $open] > 0} {
+    set states 0
+    while {[llength $open] > 0 && [incr states] <= 4000} {
         set open [lsort -real -index 0 $open]
         set open [lassign $open head]
         lassign $head c i j layer
