@@ -32,7 +32,7 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[timing.port]]
 name = ["ras_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.505]
+input_ns = [0.0, 0.582]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
@@ -46,8 +46,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
