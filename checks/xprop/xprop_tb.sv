@@ -11,7 +11,7 @@ module xprop_tb;
   logic rst_core_n = 1'bx;
   logic presetn = 1'bx;
 
-  always #0.5555 clk_core = ~clk_core;
+  always #0.5 clk_core = ~clk_core;
   always #5 pclk = ~pclk;
 
   logic        rec_valid = 1'b0;
