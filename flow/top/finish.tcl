@@ -21,11 +21,9 @@ set_propagated_clock [all_clocks]
 # ECO pushes a whole chain and up to six cells beyond it along the row. A pin
 # that has no stack among the routed M6 wires gets a second try with the
 # rule's step allowance, and a pin that holds a piece in two rounds a link
-# on M6 and M7 drawn to another stack of its net. At 1.000 ns the ECO starts
-# from up to 17 pieces and left 2 after three rounds, so it gets five.
+# on M6 and M7 drawn to another stack of its net.
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
-set trunk_rounds 5
 set trunk_strict_stacks 1
 set trunk_push_cells 6
 set trunk_push_chains 1
