@@ -163,9 +163,9 @@ proc link_search {from to land_via lower upper shapes margin} {
         dict set back "$i,$jfrom,upper" start
         lappend open [list $c $i $jfrom upper]
     }
-    # The search stops after 4,000 states, which the links drawn so far never
-    # needed, and keeps the best path found by then: a pin with no path spent
-    # minutes on every track of the grid.
+    # The search stops after 4,000 states and keeps the best path found by
+    # then: a pin with no path spent minutes on every track of the grid. The
+    # links of run grade-1g-build-2 came out the same with the stop.
     set done [dict create]
     set best ""
     set best_cost 1e18
