@@ -119,19 +119,19 @@ timescale = "1ns/1ps"
 [[fault]]
 name = "top_placed_as_routed"
 build = "sh tests/faults/placed_as_routed.sh"
-command = "make check-rules-top"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
 says = "FAIL read"
 
 [[fault]]
 name = "top_m7_shape"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/m7_shape.tcl FAULT_DB=build/isb_top/final.odb"
-command = "make check-rules-top"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
 says = "FAIL held_tracks"
 
 [[fault]]
 name = "top_padding"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/padding_step.tcl FAULT_DB=build/isb_top/final.odb"
-command = "make check-rules-top"
+command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
 says = "FAIL padding"
 
 [[fault]]
