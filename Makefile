@@ -367,7 +367,7 @@ report-vt-leakage:
 	@mkdir -p $(CHECKS)
 	@status=0; for level in slice top; do \
 		odb=$$( [ $$level = slice ] && echo $(SLICE_FINAL) || echo $(TOP_FINAL) ); \
-		ODB=$$odb LEVEL=$$level $(PNR) checks/vt_leakage.tcl > $(CHECKS)/vt_leakage_$$level.log 2>&1 || status=1; \
+		ODB=$$odb LEVEL=$$level SLICE_VIEWS=$(SLICE_VIEWS) $(PNR) checks/vt_leakage.tcl > $(CHECKS)/vt_leakage_$$level.log 2>&1 || status=1; \
 		grep -E "^(vt leakage|FAIL)" $(CHECKS)/vt_leakage_$$level.log || { tail -20 $(CHECKS)/vt_leakage_$$level.log; status=1; }; \
 	done; exit $$status
 

@@ -1,5 +1,6 @@
 # Leakage that the LVT cells of one level's final database add at TT
-# A report, not a check: ODB and LEVEL (slice or top). Each LVT cell is
+# A report, not a check: ODB and LEVEL (slice or top), and SLICE_VIEWS for
+# the top. Each LVT cell is
 # swapped for its RVT twin in the session, which changes no footprint, and the
 # leakage of the whole level is read before and after.
 
@@ -16,6 +17,11 @@ if {$level ni {slice top}} { give_up "LEVEL is $level, not slice or top" }
 if {![file readable $::env(ODB)]} { give_up "cannot read $::env(ODB)" }
 
 set corners {typical}
+if {$level eq "top"} {
+    if {![info exists ::env(SLICE_VIEWS)]} { give_up "SLICE_VIEWS is not set" }
+    set slice_views $::env(SLICE_VIEWS)
+    set slice_lef $slice_views/isb_slice.lef
+}
 if {[catch {
     source flow/$level/corners.tcl
     read_db $::env(ODB)
