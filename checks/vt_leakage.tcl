@@ -49,6 +49,8 @@ set swapped 0
 foreach inst $lvt {
     set twin [[ord::get_db] findMaster [string range [[$inst getMaster] getName] 0 end-1]R]
     if {$twin eq "NULL"} continue
+    # The trunk's cells are dont_touch, which also guards their masters.
+    $inst setDoNotTouch 0
     $inst swapMaster $twin
     incr swapped
 }
