@@ -70,11 +70,46 @@ the detailed router needs less of them held back, and I holds back a tenth (comm
 c1fc116). Its route stage ends with no overflow and no violation, with +70.0 ps of
 setup at SS and +3.3 ps of hold at FF before the finish stage's ECOs.
 
-Top finish: the upper link search
----------------------------------
+Top finish: the upper link search and the last trunk pieces
+-----------------------------------------------------------
 
 The finish stage's trunk ECO started from 17 pieces on I. In its second round the
 upper link search walked every net's wires again for each window it tried, about a
 minute each, and the round took over eight minutes. Commit 8cc4f1d gathers those
 shapes once for each call; from the same route database it drew the same links at the
-same places in about three minutes.
+same places in about three minutes. One pin's search still ran for over ten minutes:
+the search's grid spans both landings, and its nearest other landings lay far along
+the net. Commit 02398f9 tries only landings within 20 um, and commit 2d64782 stops a
+search after 4,000 states; the links of the second round came out the same.
+
+The ECO then leaves 2 pieces after three rounds, both on one pin::
+
+    trunk eco round 3: 6 nets routed again, 2 pieces left
+      clknet_leaf_8_clk_core M3 0.028 um at 77.256 193.675
+      clknet_leaf_8_clk_core M4 0.088 um at 77.173 193.680
+
+The pin is ``clkbuf_4_7__f_clk_core/A`` in the north-east corner of the west region,
+by slice 0. The cell drives four leaf buffers (``clkbuf_leaf_22``, ``_23``, ``_89``
+and ``_90``), which abut it in the rows above and below, so six trunk pins and their
+stacks lie within about a micrometre, among some twenty tie cells of the sorted
+buffers' macro pins. The router brings the net on M6 to x = 77.2 um and steps down
+on M4 to the M3 track of the pin, 0.069 um of centre line, which is within the step
+allowance only at the pin and is a landing's 0.060 um higher up. The net's other
+landings, its driver and another level-4 buffer, lie 30 um and more away, so the link
+search has no landing to try. Three attempts left pieces:
+
+==============================================  ==================
+Attempt                                         Pieces left
+==============================================  ==================
+Three rounds (the flow)                         2
+Five rounds (commit fe608af, taken back)        2
+The placer's second seed (``TOP_SEED=2``)       4 after three
+                                                rounds, and 3
+                                                overflow edges at
+                                                the route stage
+==============================================  ==================
+
+So layout I, with 2 pieces on one pin, goes to the release, and the item stays open
+in ``signoff/pending``. Every other figure of I passed: no global route overflow,
+no router violation after the finish stage's ECOs, +65.3 ps of setup at SS and +13.4 ps
+of hold at FF in the flow.

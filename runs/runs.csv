@@ -83,3 +83,14 @@ signoff-top-8,isb_top,sign-off,31384,76.4,0.0,14.1,,0,6557,48.8,release-1.1.rst
 release-slice-4,isb_slice,release,21933,94.3,0.0,10.3,,0,4280,47.0,release-1.1.rst
 release-top-4,isb_top,release,31384,76.4,0.0,14.1,,0,6557,48.8,release-1.1.rst
 rebuild-check-1,isb_top,finish,39259,74.1,0.0,14.6,0,0,6638,48.8,release-1.1.rst
+grade-1g-paths-1,isb_top,release 1.1 flat at 1.000 ns,,-41.3,-7743.0,10.6,,,,,grade-1g-paths-1.rst
+grade-1g-paths-1,isb_slice,release 1.1 alone at 1.000 ns,,-64.1,-3208.2,10.3,,,,,grade-1g-paths-1.rst
+grade-1g-build-1,isb_slice,finish (B),27358,60.0,0.0,9.2,,0,4343,,grade-1g-build-1.rst
+grade-1g-build-1,isb_top,route (A),39878,-47.0,-3507.4,8.6,0,4,6720,,grade-1g-build-1.rst
+grade-1g-build-1,isb_top,route (B),40439,-65.2,-3843.6,6.5,4,4,,,grade-1g-build-1.rst
+grade-1g-build-1,isb_top,finish (C),40240,53.9,0.0,15.6,6,4,6718,,grade-1g-build-1.rst
+grade-1g-build-2,isb_slice,finish,27607,85.1,0.0,10.5,,0,4369,,grade-1g-build-2.rst
+grade-1g-build-2,isb_top,route (E),40272,,,9.8,2,1,,,grade-1g-build-2.rst
+grade-1g-build-2,isb_top,route (F),39764,66.7,0.0,2.8,3,0,6664,,grade-1g-build-2.rst
+grade-1g-build-2,isb_top,route (I),39791,70.0,0.0,3.3,0,0,,,grade-1g-build-2.rst
+grade-1g-build-2,isb_top,finish (I),40001,65.3,0.0,13.4,0,0,6688,,grade-1g-build-2.rst
