@@ -14,6 +14,19 @@ foreach inst [$block getInsts] {
         if {$original ne "NULL"} { lappend copies [list $inst $original] }
     }
 }
+# A layout whose clock stage copied no gate gets a copy of its first gate,
+# named and wired as the clock stage wires one, so that the fault below has a
+# copy to damage.
+if {[llength $copies] == 0 && [llength $gates] > 0} {
+    set original [lindex $gates 0]
+    set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_top"]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect [odb::dbNet_create $block "[$original getName]_top_gclk"]
+    lappend copies [list $copy $original]
+    lappend gates $copy
+}
 if {[llength $copies] == 0} { error "no gate copies" }
 
 # another gate with an enable net of its own
