@@ -2,15 +2,16 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-8) in ASAP7. It contains the top ``isb_top`` with its four chunk
-buffers and four copies of the slice ``isb_slice``, and runs at 900 MHz on
-``clk_core``, with the APB registers on ``pclk``. The function and the register map
+run signoff-top-9) in ASAP7. It contains the top ``isb_top`` with its four chunk
+buffers and four copies of the slice ``isb_slice``, and runs at 1 GHz on
+``clk_core`` (the product's faster grade, release 1.2), with the APB registers on
+``pclk``. The function and the register map
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
 Every figure names the run that made it. The layout and check figures come from the
-release layout (run release-1.1), and the die size, the static drop and the power
-from its sign-off runs signoff-top-8 (top) and signoff-slice-10 (slice). A few
+release layout (run release-1.2), and the die size, the static drop and the power
+from its sign-off runs signoff-top-9 (top) and signoff-slice-11 (slice). A few
 figures of the views come from run views-1.
 
 Outline and orientation
@@ -44,34 +45,36 @@ in the abstract (``isb_top.lef``).
 Supplies and static drop
 ------------------------
 
-``VDD`` and ``VSS`` are the block's M9 straps in the second table above (release-1.1),
+``VDD`` and ``VSS`` are the block's M9 straps in the second table above (release-1.2),
 2.4 um wide and alternating every 5.12 um, so each net repeats every 10.24 um. Every strap is a
 pin, and the chip's grid must reach every strap of both nets, because the block's
 drop analysis holds each strap at the ideal supply.
 
 The 2% static drop allowed on each rail is shared between the levels, because their
-drops add. The top takes 1.5% from its M9 straps to its cells, macros and the slices'
-supply pins, and each slice takes 0.5% inside its own outline. The chip's own drop
-up to the straps is outside this budget.
+drops add. At 1 GHz the top takes 1.6% from its M9 straps to its cells, macros and
+the slices' supply pins, and each slice takes 0.4% inside its own outline (at 900 MHz
+the shares were 1.5% and 0.5%). The chip's own drop up to the straps is outside this
+budget.
 
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.5%    1.417% (9.9 mV)     signoff-top-8
+Top, M9 straps to its cells and    1.6%    1.527% (10.7 mV)    signoff-top-9
 the slices' pins
-Slice, its M6 pins to its cells    0.5%    0.322%              signoff-slice-10
+Slice, its M6 pins to its cells    0.4%    0.337%              signoff-slice-11
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(34.92 mW, signoff-slice-10). The whole block draws 178.2 mW at TT on the workload
-testbench (signoff-top-8). The SRAM macros count with a fixed 3 mW (256 x 64) and
-2 mW (the others) in both analyses, so the power and drop figures are estimates.
+(36.92 mW, signoff-slice-11). The whole block draws 189.7 mW at TT on the
+workload testbench (signoff-top-9), against 178.2 mW at 900 MHz. The SRAM macros
+count with a fixed 3 mW (256 x 64) and 2 mW (the others) in both analyses, so the
+power and drop figures are estimates.
 
 Clocks
 ------
 
 ``clk_core`` enters on M6 at the west edge, 10.064 um above the south-west corner
-(release-1.1), and its trunk runs east in the south channel to a riser beside each
+(release-1.2), and its trunk runs east in the south channel to a riser beside each
 slice. ``pclk`` enters on M6 on the west edge, a trunk layer like ``clk_core``'s, and clocks only the APB registers. It is asynchronous to
 ``clk_core``, and the block crosses between them only through two-flop synchronizers
 and the four-phase request handshake (:doc:`plan`, Clocks, resets and modes). The
@@ -81,21 +84,21 @@ chip needs no phase relation between the two clocks.
 Clock           func period  Uncertainty in the SDC  shift period
                              (setup, hold)
 ==============  ===========  ======================  ==============
-``clk_core``    1.111 ns     33 ps, 8 ps             10 ns
+``clk_core``    1.000 ns     33 ps, 8 ps             10 ns
 ``pclk``        10 ns        33 ps, 8 ps             10 ns
 ==============  ===========  ======================  ==============
 
 The insertion delay below runs from the pin to every register and macro clock pin of
-both levels, at SS with derates off (``check-clock-tree`` on release-1.1). The FF
+both levels, at SS with derates off (``check-clock-tree`` on release-1.2). The FF
 figures and the mean arrivals come from the finish report of the same layout.
 
 ==============  ======  ==================  =======  ==================  ===========
 Clock           Corner  Insertion           Skew     Mean at the top's   Run
                                                      registers
 ==============  ======  ==================  =======  ==================  ===========
-``clk_core``    SS      372.6 to 427.2 ps   54.6 ps  399.1 ps            release-1.1
-``clk_core``    FF      206.3 to 260.3 ps   54.1 ps  242.5 ps            release-1.1
-``pclk``        SS      91.3 to 109.3 ps    18.0 ps                      release-1.1
+``clk_core``    SS      382.0 to 437.5 ps   55.5 ps  409.2 ps            release-1.2
+``clk_core``    FF      215.6 to 268.1 ps   52.5 ps  233.5 ps            release-1.2
+``pclk``        SS      81.7 to 98.9 ps     17.2 ps                      release-1.2
 ==============  ======  ==================  =======  ==================  ===========
 
 The chip's clock tree should treat ``clk_core`` as one sink whose own delay is the
@@ -109,7 +112,7 @@ insertion delay, which is how ``check-models`` compares them with flat timing.
 The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew
 moved between 55 and 100 ps over the six top layouts before release 1.0, and has
 stayed between 49 and 57 ps on every layout since the gate copies and the balance on
-global routes (runs top-clock-1 to trunk-eco-1).
+global routes (runs top-clock-1 to trunk-eco-1), and was 55.5 ps on release 1.2.
 
 Resets
 ------
@@ -148,7 +151,7 @@ Every port is registered right behind its pin. The budgets in the pin table are
 external delays, the time that the chip may spend outside the block, counted from the
 mean arrival of the port's clock at the block's registers. An input delay of 445 ps,
 for example, means that the chip's launching register and its wire to the pin must
-deliver the data 445 ps after that arrival, leaving the rest of the 1.111 ns cycle
+deliver the data 445 ps after that arrival, leaving the rest of the 1.000 ns cycle
 to the block. The minimum external delay is 0 on every port, so the chip's data must
 not change before that arrival. Every input is timed as driven by a
 ``BUFx2_ASAP7_75t_R`` and every output with a 10 fF load.
@@ -172,7 +175,7 @@ top's own chains are 0 to 2 on ``clk_core`` and 3 on ``pclk``, and slice k has c
 top (``u_scan_stage``), which count in its length below. No chain crosses between the
 clock domains, and the shift check drives both clocks from one source.
 
-The lengths come from ``check-scan-top`` on release-1.1, which shifts a pattern
+The lengths come from ``check-scan-top`` on release-1.2, which shifts a pattern
 through every chain of the final netlists. A chain marked inverted returns the
 complement of what went in, because the scan flops have only an inverted output and
 that chain has an odd number of them.
@@ -203,7 +206,7 @@ Held M7 tracks
 Every fourth M7 track of the kit's grid over the whole die is held for chip routing.
 M7 runs north-south with its tracks at 0.016 + 0.064 k um from the block's west edge,
 and a track is held where k is a multiple of 4, so held tracks repeat every 0.256 um.
-The check on release-1.1 counted 1,996 held tracks of 7,984 M7 tracks over the
+The check on release-1.2 counted 1,996 held tracks of 7,984 M7 tracks over the
 outline, with no block shape on any of them (``check-rules-top``).
 
 The chip may run one north-south M7 wire of the kit's width (0.032 um) on each held
@@ -224,7 +227,7 @@ spacing from metal that wide, which would close the gaps. They carry
 ``DESIGNRULEWIDTH 0.032`` instead, so a chip router spaces them as minimum-width
 metal, which every M7 shape of the routed top is. A router then sees exactly the held
 tracks free on M7. In ``check-abstract`` the router takes a held track for each of
-two nets across the block and leaves every other M7 track alone (run release-1.1). No
+two nets across the block and leaves every other M7 track alone (run release-1.2). No
 rule deck has been run with a chip wire on a held track.
 
 Timing models
@@ -247,8 +250,8 @@ The SRAM macros (the four chunk buffers at the top and 24 memories in the slices
 typical views only. Their arcs carry twice the cells' derate (10% against 5%), but a
 path through a macro at SS or FF is an estimate, and so is every figure that rests on
 one. Inside the block both modes meet setup and hold at all three corners when both
-levels are timed flat (``check-flat-timing`` on release-1.1, worst setup +69.2 ps at
-SS in ``func`` and worst hold +10.6 ps at FF in both modes).
+levels are timed flat (``check-flat-timing`` on release-1.2, worst setup +42.6 ps at
+SS in ``func`` and worst hold +10.5 ps at FF in both modes).
 
 The models are written from a copy of ``constraints/isb_top.sdc`` without its
 ``set_driving_cell`` lines. The setup and hold checks at the inputs contain the
@@ -263,8 +266,8 @@ once on the model and once on the flat hierarchy, with the same 5% derates on bo
 sides, and compares the worst setup and hold slack of each port. The tolerance is
 5 ps. That is below the 8 ps hold uncertainty of both clocks, so a model error within
 it cannot use up the hold margin that the SDC keeps, and it still leaves room for the
-model's table interpolation in load and slew. On release-1.1 the worst difference was
--1.31 ps (clock-to-output of ``rec_ready`` at SS in ``shift``). The typical models
+model's table interpolation in load and slew. On release-1.2 the worst difference was
+-1.19 ps (clock-to-output of ``ras0_valid`` at SS in both modes). The typical models
 and the reset, scan and test ports are not compared.
 
 Views and make targets
@@ -272,8 +275,8 @@ Views and make targets
 
 ``make views`` writes the views into ``build/views/`` from the final databases of
 both levels, and a stage reruns only when the content of its inputs changes. On the
-release 1.0 layout it wrote all 14 files in 1 min 22 s, and on release 1.1 they were
-written within ``make signoff``, which builds them first.
+release 1.0 layout it wrote all 14 files in 1 min 22 s, and on releases 1.1 and 1.2
+they were written within ``make signoff``, which builds them first.
 
 ==================================================  ==============================================
 File                                                Content
@@ -296,7 +299,7 @@ File                                                Content
 ==================================================  ==============================================
 
 The mode SDCs are written by the timer, so the reset bounds list every register pin of
-both levels, 113,712 lines a mode (release-1.1). They have been read back by the timer and
+both levels, 113,712 lines a mode (releases 1.1 and 1.2). They have been read back by the timer and
 not checked further.
 
 ``check-abstract`` holds the abstract to the routed top. It compares the outline and
@@ -304,7 +307,7 @@ every pin, checks that M1 to M6 are covered and every routed M7 shape lies in a 
 that no strip overlaps or crowds a held track, and that the design rule width holds
 for every routed M7 shape. It then routes two nets across the abstract in a small
 chip, one of which enters between two held tracks, and needs both to cross on held
-tracks without violations. On release-1.1 all 1,996 held tracks were open in 1,996 strips
+tracks without violations. On release-1.2 all 1,996 held tracks were open in 1,996 strips
 and every item passed.
 
 ===========================  ==========================================================

@@ -334,27 +334,27 @@ kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
 =====================================  ========  ===============
 Level                                  Cells     Run
 =====================================  ========  ===============
-Slice at ``LEAVES`` = 8                21,933    signoff-slice-10
-Top, its own cells                     31,384    signoff-top-8
-Both levels, as the sign-off counts    119,090   signoff-top-8
+Slice at ``LEAVES`` = 8                22,191    signoff-slice-11
+Top, its own cells                     31,725    signoff-top-9
+Both levels, as the sign-off counts    120,463   signoff-top-9
 =====================================  ========  ===============
 
 These are synthesized standard cells, without the macros and the slices. The top's
-own count and four slices add up to 119,116, which is 26 cells more than the
+own count and four slices add up to 120,489, which is 26 cells more than the
 sign-off's count over both levels. The sign-off sums each level's logic cells, which
 leave buffers and tie cells aside: a slice's netlist holds four ``BUFx2`` and one
 ``TIELOx1`` (5 cells, 20 for the four copies), and the top's four ``BUFx2``, one
 ``TIEHIx1`` and one ``TIELOx1`` (6 cells).
 
 The top is about twice its first estimate. The table below counts the cells of the
-final top database (run release-1.1) by the unit that each belongs to, with
+final top database (run release-1.2) by the unit that each belongs to, with
 ``flow/top/unit_cells.tcl`` (``make doc-tables``). A register, a clock gate or a
 buffer that layout put at a macro pin carries its unit in its name. Logic that
 synthesis left without a name goes to the unit that most of the cells it drives
 belong to, so the split of shared logic between two units is itself an estimate.
 "From synthesis" counts the cells of the synthesized netlist that are still in the
 final database. "Added in layout" counts the hold, repair and port buffers and the
-clock tree, which do not enter the 31,384.
+clock tree, which do not enter the 31,725.
 
 .. include:: unit_cells.rst
 
@@ -380,9 +380,14 @@ The register counts are from the synthesized netlist of the same top.
 Sizes
 ~~~~~
 
-The sizes below follow from the measured counts, and the floorplan scripts redo them
-from each synthesis. The areas of cells count scan flops at their scan width with
-their padding, as the floorplan sees them.
+The sizes below follow from the measured counts of release 1.0, which set the
+outline. The outline is the chip's slot and has been fixed since then, so the
+floorplan scripts now print the utilization that each synthesis gives on it. The
+areas of cells count scan flops at their scan width with their padding, as the
+floorplan sees them. At 1.000 ns the slice's cells take 4,361 um2, 47.2% of its core,
+and the top's west region 6,478 um2 with the buffers' 1,124 um2, 49.9% of the region
+(run release-1.2), so the synthesized area grew by 0.7% in a slice and 0.4% at the
+top against the 3.7% and 2.8% that the starting utilization allows.
 
 ===========================  ======================================  =================
 Item                         Derivation                              Size
@@ -488,10 +493,11 @@ paths that need them (LVT first, SLVT only where LVT is not enough, at most 25% 
 cells of each level), then sizing and placement, and the RTL last. The outline stays,
 so the starting utilization is held at 47% and 50% within 2 points, which leaves about
 3.7% more synthesized cell area in a slice and 2.8% in the top region. Threshold
-swaps keep the footprint and come before upsizing. The finish stage of each level
-swaps the cells of every path under 15 ps at the slow corner from RVT to LVT and
-counts them by endpoint class (``reports/vt_swap.txt``), and hold is repaired after
-it.
+swaps keep the footprint and come before upsizing. The top's clock stage swaps the
+cells of every path under its 60 ps repair margin from RVT to LVT before repair, and
+the finish stage of each level does the same for paths under 15 ps on the routed
+wires. Both count the cells by endpoint class (``reports/vt_swap_cts.txt`` and
+``reports/vt_swap.txt``), and hold is repaired after them. SLVT is not offered.
 
 Verification
 ------------
