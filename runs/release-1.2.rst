@@ -24,16 +24,18 @@ Runs
 =====================  ==========  ==================================================  =========
 Run                    Commit      Command                                             Time
 =====================  ==========  ==================================================  =========
-release-1.2 layout,    a649124     ``make signoff SIGNOFF_FLAGS=--record``: both       61 min   
+release-1.2 layout,    a649124     ``make signoff SIGNOFF_FLAGS=--record``: both       61 min
 signoff-slice-11,                  levels from synthesis to GDS and views, the
-signoff-top-9,                     slice's whole sign-off, the top's, then
-own checks                         ``make own-checks``
+signoff-top-9                      slice's whole sign-off, then the top's
 views                  a649124     built inside ``make signoff``
-release-slice-5        @@RECORD@@  ``signoff run signoff/isb_slice.toml --release``    @@TIMES@@
-release-top-5          @@RECORD@@  ``signoff run signoff/isb_top.toml --release``      @@TIMET@@
-drc draws 2 and 3      a649124     ``signoff run ... --only drc --seed 2`` and ``3``,
-                                   each level into its own ``--out``, beside the
-                                   sign-off runs
+own checks             70d196d     ``make own-checks`` on the same build, since
+                                   ``make signoff`` stops at a failed run
+release-slice-5        70d196d     ``signoff run signoff/isb_slice.toml --release``    10 min 4 s
+release-top-5          70d196d     ``signoff run signoff/isb_top.toml --release``      31 min 50 s
+drc draws 2 and 3      a649124,    ``signoff run ... --only drc --seed 2`` and ``3``,
+                       70d196d     each level into its own ``--out``, beside the
+                       (top 3)     sign-off runs, on the same GDS
+top faults alone       21ae320     ``signoff run signoff/isb_top.toml --only faults``  1 min 31 s
 =====================  ==========  ==================================================  =========
 
 The top's recorded run failed one item of its faults check: the gate copy fault
@@ -174,5 +176,54 @@ thresholds while it sizes. The final databases hold 954 LVT cells of 25,570 in a
 0.002 mW of leakage in a slice and 0.008 mW at the top over their RVT twins (``make
 report-vt-leakage``).
 
-@@PHASEB@@
+Release bars
+------------
+
+Both levels were then run whole with ``--release`` into their own folders
+(``build/signoff-release``), on commit 70d196d, which adds the fault's new build and
+the record. At a release only the main bench counts for coverage and mutants, and every
+figure must lie within 2% of the record. Both pass, and the top's faults were all
+planted and caught::
+
+    PASS  faults       6 of 6 items passed, 16 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS isb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS  drc          3 of 3 items passed, 1822 s
+    PASS  faults       12 of 12 items passed, 82 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS isb_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+DRC draws and the trunk ECO's shapes
+------------------------------------
+
+The recorded runs judged 40 of the slice's 198 windows and 208 of the top's 1,040.
+Two more draws of the slice (seeds 2 and 3) and the top's seed 2 ran on the same GDS
+into their own ``--out`` beside the sign-off runs, each clean::
+
+    drc isb_slice seed 2:  PASS  drc  3 of 3 items passed, 716 s
+    drc isb_slice seed 3:  PASS  drc  3 of 3 items passed, 699 s
+    drc isb_top seed 2:    PASS  drc  3 of 3 items passed, 4248 s
+
+The top's trunk ECO wrote where it drew its own stacks and links
+(``build/isb_top/reports/trunk_eco_shapes.txt``): 127 stacks over its three rounds
+and 4 upper links. ``checks/drc_windows.py --shapes`` on the recorded run and the draw
+with seed 2 finds each of the 131 inside a judged window, 120 of them in the recorded
+run's and the other 11, all around the open item's pin at x = 77 um, y = 193 um, in
+window 138 of seed 2::
+
+    distinct windows over 2 runs: 271
+    link - clkbuf_leaf_90_clk_core/A at 76.620 193.168 77.628 194.000: (77.79, 193.32) in build/signoff/drc-seed2/isb_top/window138.gds
+    drawn shapes judged: 131 of 131, not judged: 0
+
+The slice's ECO drew 20 stacks, of which 18 lie in windows of its three draws; the
+other two were not judged.
+
+What was not run
+----------------
+
+The top's recorded run is not a pass, because of the fault that could not be planted;
+the top's whole pass is the release run. No rule deck has been run with a chip wire
+on a held track. The power and drop figures rest on the macros' typical views and
+fixed powers, so they are estimates.
+
 
