@@ -1,5 +1,5 @@
 grade-1g-build-2: the fixed outline, the slice's trunk ECO and the top's routing
-===============================================================================
+================================================================================
 
 With both outlines fixed at release 1.1's (commit 577d33e) we rebuilt the slice and the
 top at 1.000 ns. The slice's finish stage, the top's route stage and the top's finish
