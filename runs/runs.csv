@@ -96,3 +96,5 @@ grade-1g-build-2,isb_top,route (I),39791,70.0,0.0,3.3,0,0,,,grade-1g-build-2.rst
 grade-1g-build-2,isb_top,finish (I),40001,65.3,0.0,13.4,0,0,6688,,grade-1g-build-2.rst
 signoff-slice-11,isb_slice,sign-off,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
 signoff-top-9,isb_top,sign-off,31725,66.6,0.0,3.3,0,0,6607,49.4,release-1.2.rst
+release-slice-5,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
+release-top-5,isb_top,release,31725,66.6,0.0,3.3,0,0,6607,49.4,release-1.2.rst
