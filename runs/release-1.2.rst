@@ -197,12 +197,16 @@ DRC draws and the trunk ECO's shapes
 ------------------------------------
 
 The recorded runs judged 40 of the slice's 198 windows and 208 of the top's 1,040.
-Two more draws of the slice (seeds 2 and 3) and the top's seed 2 ran on the same GDS
-into their own ``--out`` beside the sign-off runs, each clean::
+Two more draws of each level (seeds 2 and 3) ran on the same GDS into their own
+``--out`` beside the sign-off runs, each clean::
 
     drc isb_slice seed 2:  PASS  drc  3 of 3 items passed, 716 s
     drc isb_slice seed 3:  PASS  drc  3 of 3 items passed, 699 s
     drc isb_top seed 2:    PASS  drc  3 of 3 items passed, 4248 s
+    drc isb_top seed 3:    PASS  drc  3 of 3 items passed, 2039 s
+
+Over the three draws of each level, 78 of the slice's 198 windows and 318 of the
+top's 1,040 were judged, all clean.
 
 The top's trunk ECO wrote where it drew its own stacks and links
 (``build/isb_top/reports/trunk_eco_shapes.txt``): 127 stacks over its three rounds
