@@ -1,8 +1,8 @@
 # Leakage that the LVT cells of one level's final database add at TT
 # A report, not a check: ODB and LEVEL (slice or top), and SLICE_VIEWS for
-# the top. Each LVT cell is
-# swapped for its RVT twin in the session, which changes no footprint, and the
-# leakage of the whole level is read before and after.
+# the top. Each LVT cell is swapped for its RVT twin in the session, which
+# changes no footprint, and the leakage of the whole level is read before and
+# after.
 
 proc give_up {message} {
     puts "FAIL read: $message"

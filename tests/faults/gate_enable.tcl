@@ -15,8 +15,9 @@ foreach inst [$block getInsts] {
     }
 }
 # A layout whose clock stage copied no gate gets a copy of its first gate,
-# named and wired as the clock stage wires one, so that the fault below has a
-# copy to damage.
+# named as the clock stage names one and on the gate's own clock, enable and
+# test nets, so that the fault below has a copy to damage. The copy drives no
+# register.
 if {[llength $copies] == 0 && [llength $gates] > 0} {
     set original [lindex $gates 0]
     set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_top"]
