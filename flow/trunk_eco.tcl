@@ -8,7 +8,11 @@
 # allowance (pin_second_stack in flow/trunk_layers.tcl). With
 # trunk_upper_links a pin that holds a piece again in a later round gets a
 # link on the trunk layers drawn to another stack of its net
-# (flow/trunk_links.tcl).
+# (flow/trunk_links.tcl). With trunk_clear_crossing the other nets whose
+# routed wires cross a drawn stack are routed again as well. With
+# trunk_wanted_tracks the stack of a pin under a piece lands, where its steps
+# reach, on a track of the lowest trunk layer on which the router ran the net
+# past the pin (landing_penalty in flow/trunk_layers.tcl).
 
 source checks/trunk_pieces.tcl
 source flow/trunk_layers.tcl
@@ -225,10 +229,80 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
     return $moved
 }
 
+# other nets' wires across the drawn stacks
+# The stacks keep clear of other nets' routed wires on the lowest trunk layer
+# only. A wire on a lower layer that lies across a stack, or nearer to it than
+# the stack's gap, leaves the router a clash that it settles by routing the
+# trunk net again around the other net's wire, and the detour steps on the
+# lower layers beside the pin. The nets of those wires are returned, trunk
+# nets and supplies left out, so that they lose their wires and are routed
+# again around the stacks.
+proc stack_crossing_nets {skip} {
+    global stack_layers stack_vias stack_gaps
+    set boxes [dict create]
+    dict for {iterm points} $::trunk_drawn_stacks {
+        set index 0
+        set previous {}
+        foreach point $points {
+            set via [lindex $stack_vias $index]
+            foreach layer [lrange $stack_layers $index [expr {$index + 1}]] {
+                dict lappend boxes [$layer getName] [via_metal $via $layer {*}$point]
+            }
+            if {$previous ne ""} {
+                set layer [lindex $stack_layers $index]
+                set half [expr {[$layer getWidth] / 2}]
+                lassign $previous px py
+                lassign $point x y
+                dict lappend boxes [$layer getName] [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
+                    [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
+            }
+            set previous $point
+            incr index
+        }
+    }
+    set gaps [dict create]
+    foreach layer $stack_layers gap $stack_gaps { dict set gaps [$layer getName] $gap }
+    # stack metal by layer in buckets of 1 um, widened by the layer's gap
+    set buckets [dict create]
+    dict for {layer list} $boxes {
+        set gap [dict get $gaps $layer]
+        foreach box $list {
+            lassign $box x1 y1 x2 y2
+            set wide [list [expr {$x1 - $gap}] [expr {$y1 - $gap}] [expr {$x2 + $gap}] [expr {$y2 + $gap}]]
+            for {set i [expr {($x1 - $gap) / 1000}]} {$i <= ($x2 + $gap) / 1000} {incr i} {
+                for {set j [expr {($y1 - $gap) / 1000}]} {$j <= ($y2 + $gap) / 1000} {incr j} {
+                    dict lappend buckets "$layer,$i,$j" $wide
+                }
+            }
+        }
+    }
+    set crossing {}
+    foreach other [[ord::get_db_block] getNets] {
+        if {[$other getSigType] in {POWER GROUND} || $other in $skip} continue
+        set hit 0
+        foreach item [wire_shapes $other] {
+            lassign $item layer kind x1 y1 x2 y2
+            if {![dict exists $gaps $layer]} continue
+            for {set i [expr {$x1 / 1000}]} {!$hit && $i <= $x2 / 1000} {incr i} {
+                for {set j [expr {$y1 / 1000}]} {!$hit && $j <= $y2 / 1000} {incr j} {
+                    if {![dict exists $buckets "$layer,$i,$j"]} continue
+                    foreach box [dict get $buckets "$layer,$i,$j"] {
+                        lassign $box bx1 by1 bx2 by2
+                        if {$x1 < $bx2 && $bx1 < $x2 && $y1 < $by2 && $by1 < $y2} { set hit 1; break }
+                    }
+                }
+            }
+            if {$hit} break
+        }
+        if {$hit} { lappend crossing $other }
+    }
+    return $crossing
+}
+
 set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
-foreach {name default} {trunk_rounds 3 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0} {
+foreach {name default} {trunk_rounds 3 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0 trunk_clear_crossing 0 trunk_wanted_tracks 0} {
     if {![info exists $name]} { set $name $default }
 }
 set trunk_block [ord::get_db_block]
@@ -238,6 +312,7 @@ keep_net_layers [join $trunk_layer_names -] [get_nets [lmap net $trunk_all {$net
 set pieces [failing_trunk_pieces $level]
 puts "trunk eco: [llength $pieces] pieces before"
 set ::trunk_link_boxes {}
+set ::stack_tracks_wanted [dict create]
 set drawn_shapes {}
 set handled [dict create]
 set pins_seen [dict create]
@@ -263,6 +338,31 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
             }
         }
         if {$nearest ne ""} { dict set cells [$nearest getInst] $nearest 1 }
+    }
+    # The tracks of the lowest trunk layer on which the router ran each net
+    # within 0.3 um of a pin under a piece, for the stacks drawn next.
+    if {$trunk_wanted_tracks} {
+        set lowest_layer [[ord::get_db_tech] findLayer $lowest_trunk_layer]
+        set horizontal [expr {[$lowest_layer getDirection] eq "HORIZONTAL"}]
+        dict for {inst under_pieces} $cells {
+            foreach iterm [dict keys $under_pieces] {
+                set box [$iterm getBBox]
+                set tracks {}
+                foreach item [wire_shapes [$iterm getNet]] {
+                    lassign $item layer kind x1 y1 x2 y2
+                    if {$layer ne $lowest_trunk_layer} continue
+                    if {$horizontal} {
+                        if {$x2 < [$box xMin] - 300 || $x1 > [$box xMax] + 300} continue
+                        set track [expr {($y1 + $y2) / 2}]
+                    } else {
+                        if {$y2 < [$box yMin] - 300 || $y1 > [$box yMax] + 300} continue
+                        set track [expr {($x1 + $x2) / 2}]
+                    }
+                    if {$track ni $tracks} { lappend tracks $track }
+                }
+                if {[llength $tracks] > 0} { dict set ::stack_tracks_wanted $iterm $tracks }
+            }
+        }
     }
     set link_pins {}
     dict for {inst under_pieces} $cells {
@@ -321,6 +421,17 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
     if {$trunk_upper_links && [llength $link_pins] > 0} {
         set linked [draw_upper_links $link_pins $lowest_trunk_layer [lindex $trunk_layer_names 1]]
         puts "trunk eco round $round: upper links drawn: [llength $linked] of [llength $link_pins]"
+    }
+    if {$trunk_clear_crossing} {
+        set crossing [stack_crossing_nets [concat $trunk_all $nets]]
+        puts "trunk eco round $round: other nets across the stacks routed again: [llength $crossing]"
+        if {[llength $crossing] > 0} {
+            puts "  [join [lmap net $crossing {$net getName}] { }]"
+            global_route -start_incremental
+            foreach net $crossing { odb::dbWire_destroy [$net getWire] }
+            global_route -end_incremental
+            set nets [concat $nets $crossing]
+        }
     }
     detailed_route \
         -bottom_routing_layer $bottom_layer \

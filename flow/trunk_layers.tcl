@@ -193,6 +193,7 @@ proc extend_stack {points index net pins cost} {
         set jog [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
         if {![shape_free [$layer getName] $jog [lindex $stack_gaps $index] $net]} continue
         set penalty [expr {[patch_safe $layer $piece $index $pins] ? 0 : 1000}]
+        if {$index == [llength $stack_vias] - 1} { incr penalty [landing_penalty $above $x $y] }
         set result [extend_stack [concat $points [list $point]] [expr {$index + 1}] $net $pins \
             [expr {$cost + abs($x - $px) + abs($y - $py) + $penalty}]]
         if {$result eq "" || [lindex $result 0] >= $best_cost} continue
@@ -200,6 +201,18 @@ proc extend_stack {points index net pins cost} {
     }
     if {$best eq ""} { return "" }
     list $best_cost $best
+}
+
+# A pin that held a piece has in stack_tracks_wanted the tracks of the
+# lowest trunk layer on which the router ran the net past it (flow/trunk_eco.tcl).
+# A landing on another track costs 500 more, so that the stack meets the
+# router's wire where its steps reach that track, and the router has no jog
+# to make below it.
+proc landing_penalty {layer x y} {
+    if {![info exists ::stack_tracks_wanted] || ![dict exists $::stack_tracks_wanted $::stack_iterm]} { return 0 }
+    set track [expr {[$layer getDirection] eq "HORIZONTAL" ? $y : $x}]
+    if {$track in [dict get $::stack_tracks_wanted $::stack_iterm]} { return 0 }
+    return 500
 }
 
 # Metal short of its layer's minimum area gets a patch from the router, a
@@ -377,6 +390,7 @@ proc net_pins {net} {
 # on the trunk layers
 proc pin_best_stack {iterm net pins} {
     global stack_top_level
+    set ::stack_iterm $iterm
     set best {}
     set best_cost 1e18
     set lowest 99

@@ -83,15 +83,38 @@ proc link_shapes {net window layers} {
     return $found
 }
 
+# The spacing of a net's non-default rule on a layer, 0 without one. The
+# clock tree's nets carry one with twice the spacing, and the router moves a
+# drawn link that keeps only the layer's spacing from such a net.
+proc ndr_spacing {net layer} {
+    if {![string match *dbNet* $net]} { return 0 }
+    if {![info exists ::link_ndr]} { set ::link_ndr [dict create] }
+    set key "$net,[$layer getName]"
+    if {![dict exists $::link_ndr $key]} {
+        set spacing 0
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            foreach layer_rule [$rule getLayerRules] {
+                if {[$layer_rule getLayer] eq $layer} { set spacing [$layer_rule getSpacing] }
+            }
+        }
+        dict set ::link_ndr $key $spacing
+    }
+    dict get $::link_ndr $key
+}
+
 # A box of the net is free on its layer when every other shape keeps the
 # spacing across the tracks, 0.040 um end to end and at a corner (0.072 um
 # from shapes wider than a wire), and no line end of another shape on the
-# next track lies within reach (0.050 um) of the box along the tracks.
+# next track lies within reach (0.050 um) of the box along the tracks. Where
+# the linked net (link_net, when set) or the other shape's net has a
+# non-default rule, its spacing holds in every direction where it is larger.
 proc link_box_free {layer box shapes {reach 50}} {
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
-    set spacing [$layer getSpacing]
     set pitch [$layer getPitch]
     set width [$layer getWidth]
+    set own 0
+    if {$::link_net ne ""} { set own [ndr_spacing $::link_net $layer] }
     lassign $box x1 y1 x2 y2
     foreach shape [dict get $shapes [$layer getName]] {
         lassign $shape other owner
@@ -100,10 +123,12 @@ proc link_box_free {layer box shapes {reach 50}} {
         if {!$horizontal} { lassign [list $dy $dx] dx dy }
         # dx along the tracks, dy across them
         if {$dx < 0 && $dy < 0} { return 0 }
+        set ndr [expr {$::link_net eq "" ? 0 : max($own, [ndr_spacing $owner $layer])}]
+        set spacing [expr {max([$layer getSpacing], $ndr)}]
         set wide [expr {min($ox2 - $ox1, $oy2 - $oy1) > $width}]
-        set gap [expr {$wide ? 72 : 40}]
+        set gap [expr {max($wide ? 72 : 40, $ndr)}]
         if {$dy < 0 && $dx < $gap} { return 0 }
-        if {$dx < 0 && $dy < ($wide ? 72 : $spacing)} { return 0 }
+        if {$dx < 0 && $dy < ($wide ? max(72, $ndr) : $spacing)} { return 0 }
         if {$dx >= 0 && $dy >= 0 && hypot($dx, $dy) < $gap} { return 0 }
         if {$dy >= 0 && $dy < $pitch} {
             set ends [if {$horizontal} {list $ox1 $ox2} else {list $oy1 $oy2}]
@@ -238,9 +263,12 @@ proc link_search {from to land_via lower upper shapes margin} {
 # as {layer box} patches: a landing short of the layer's minimum area grows
 # along the layer's direction, up or right where that side is free and down
 # or left otherwise, to the area plus 1 nm. Against the other nets it keeps
-# the link's rules with a reach of one pitch for line ends.
-proc stack_patches {points shapes} {
+# the link's rules with a reach of one pitch for line ends. The count of
+# landings that found no free side goes into the variable named by missed.
+proc stack_patches {points shapes missed} {
     global stack_layers stack_vias
+    upvar $missed unplaced
+    set unplaced 0
     set patches {}
     for {set index 1} {$index < [llength $points]} {incr index} {
         set layer [lindex $stack_layers $index]
@@ -270,7 +298,7 @@ proc stack_patches {points shapes} {
             set placed 1
             break
         }
-        if {!$placed} { return "" }
+        if {!$placed} { incr unplaced }
     }
     return $patches
 }
@@ -287,6 +315,8 @@ proc draw_upper_links {iterms lower_name upper_name} {
     set layers [lmap layer $stack_layers {$layer getName}]
     lappend layers $upper_name
     link_cache $layers
+    set ::link_ndr [dict create]
+    set ::link_net {}
     set linked {}
     foreach iterm $iterms {
         set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -324,15 +354,20 @@ proc draw_upper_links {iterms lower_name upper_name} {
                 lassign $shape layer box owner
                 dict lappend shapes $layer [list $box $owner]
             }
+            set ::link_net $net
             set path [link_search $from $to $land_via $lower $upper $shapes $margin]
+            set ::link_net {}
             if {$path eq ""} continue
+            # A landing whose patch finds no free side is left to the router's
+            # own patch. The router may then route the net again from scratch,
+            # as it does with no link at all.
             set patches {}
+            set unpatched 0
             foreach stack [list [dict get $::trunk_drawn_stacks $iterm] $points] {
-                set more [stack_patches $stack $shapes]
-                if {$more eq ""} { set path ""; break }
-                lappend patches {*}$more
+                lappend patches {*}[stack_patches $stack $shapes missed]
+                incr unpatched $missed
             }
-            if {$path ne ""} break
+            break
         }
         if {$path eq ""} {
             puts "  upper link: $name found no path"
@@ -364,7 +399,7 @@ proc draw_upper_links {iterms lower_name upper_name} {
         set ys [lmap point $path {lindex $point 1}]
         lappend ::trunk_link_boxes [list $name [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
             [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-        puts "  upper link: $name, [expr {[llength $path] - 2}] jog vias, [llength $patches] landing patches, [join [lmap p $path {format (%.3f,%.3f) [expr {[lindex $p 0] / 1000.0}] [expr {[lindex $p 1] / 1000.0}]}] { }]"
+        puts "  upper link: $name, [expr {[llength $path] - 2}] jog vias, [llength $patches] landing patches, $unpatched landings left to the router's patches, [join [lmap p $path {format (%.3f,%.3f) [expr {[lindex $p 0] / 1000.0}] [expr {[lindex $p 1] / 1000.0}]}] { }]"
     }
     return $linked
 }

@@ -21,7 +21,10 @@ set_propagated_clock [all_clocks]
 # ECO pushes a whole chain and up to six cells beyond it along the row. A pin
 # that has no stack among the routed M6 wires gets a second try with the
 # rule's step allowance, and a pin that holds a piece in two rounds a link
-# on M6 and M7 drawn to another stack of its net.
+# on M6 and M7 drawn to another stack of its net. Other nets whose wires
+# cross a drawn stack are routed again with the round's nets, and the stack
+# of a pin under a piece lands on the M6 track on which the router ran the
+# net past the pin, where its steps reach it (runs/grade-1g-build-3.rst).
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
 set trunk_strict_stacks 1
@@ -29,6 +32,8 @@ set trunk_push_cells 6
 set trunk_push_chains 1
 set trunk_second_try 1
 set trunk_upper_links 1
+set trunk_clear_crossing 1
+set trunk_wanted_tracks 1
 source flow/trunk_eco.tcl
 
 # threshold swap by class
