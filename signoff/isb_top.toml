@@ -113,25 +113,23 @@ timescale = "1ns/1ps"
 
 # Faults planted for the own checks of the top and of both levels
 # (checks/README.rst, Seeing a check fail). Each damages a built file in the
-# copy of the build, or the RTL, and none starts a layout run. The product
-# rules command sets the open trunk item aside (signoff/pending), which fails
-# on a clean copy too.
+# copy of the build, or the RTL, and none starts a layout run.
 [[fault]]
 name = "top_placed_as_routed"
 build = "sh tests/faults/placed_as_routed.sh"
-command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+command = "make check-rules-top"
 says = "FAIL read"
 
 [[fault]]
 name = "top_m7_shape"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/m7_shape.tcl FAULT_DB=build/isb_top/final.odb"
-command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+command = "make check-rules-top"
 says = "FAIL held_tracks"
 
 [[fault]]
 name = "top_padding"
 build = "make -s fault-db FAULT_SCRIPT=tests/faults/padding_step.tcl FAULT_DB=build/isb_top/final.odb"
-command = "make check-rules-top || ! grep -qE '^FAIL (held_tracks|padding|read)' build/checks/rules_top.log"
+command = "make check-rules-top"
 says = "FAIL padding"
 
 [[fault]]
