@@ -17,16 +17,16 @@ isb_slice,wire_length_um,179602
 isb_top,bench_max_tile_start_cycles,17
 isb_top,bench_pass_cycles_2048,2128
 isb_top,bench_tile_start_cycles,17
-isb_top,cell_area_um2,6606.96
+isb_top,cell_area_um2,6606.88
 isb_top,core_area_um2,98781.5
 isb_top,die_area_um2,100305
 isb_top,excepted_endpoints,43380
 isb_top,exceptions,8
-isb_top,hold_slack_ns,0.003326
+isb_top,hold_slack_ns,0.002276
 isb_top,max_delays_ns,1
 isb_top,period_ns,1
-isb_top,power_mw,189.686
-isb_top,setup_slack_ns,0.066626
+isb_top,power_mw,189.685
+isb_top,setup_slack_ns,0.065342
 isb_top,synth_cells,31725
 isb_top,timed_endpoints,44580
-isb_top,wire_length_um,340810
+isb_top,wire_length_um,340802
