@@ -2,7 +2,7 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-9) in ASAP7. It contains the top ``isb_top`` with its four chunk
+run signoff-top-10) in ASAP7. It contains the top ``isb_top`` with its four chunk
 buffers and four copies of the slice ``isb_slice``, and runs at 1 GHz on
 ``clk_core`` (the product's faster grade, release 1.2), with the APB registers on
 ``pclk``. The function and the register map
@@ -11,7 +11,7 @@ supply, clock, test and time the block.
 
 Every figure names the run that made it. The layout and check figures come from the
 release layout (run release-1.2), and the die size, the static drop and the power
-from its sign-off runs signoff-top-9 (top) and signoff-slice-11 (slice). A few
+from its sign-off runs signoff-top-10 (top) and signoff-slice-12 (slice). A few
 figures of the views come from run views-1.
 
 Outline and orientation
@@ -59,14 +59,14 @@ budget.
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.6%    1.527% (10.7 mV)    signoff-top-9
+Top, M9 straps to its cells and    1.6%    1.527% (10.7 mV)    signoff-top-10
 the slices' pins
-Slice, its M6 pins to its cells    0.4%    0.337%              signoff-slice-11
+Slice, its M6 pins to its cells    0.4%    0.337%              signoff-slice-12
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(36.92 mW, signoff-slice-11). The whole block draws 189.7 mW at TT on the
-workload testbench (signoff-top-9), against 178.2 mW at 900 MHz. The SRAM macros
+(36.92 mW, signoff-slice-12). The whole block draws 189.7 mW at TT on the
+workload testbench (signoff-top-10), against 178.2 mW at 900 MHz. The SRAM macros
 count with a fixed 3 mW (256 x 64) and 2 mW (the others) in both analyses, so the
 power and drop figures are estimates.
 
@@ -96,9 +96,9 @@ figures and the mean arrivals come from the finish report of the same layout.
 Clock           Corner  Insertion           Skew     Mean at the top's   Run
                                                      registers
 ==============  ======  ==================  =======  ==================  ===========
-``clk_core``    SS      382.0 to 437.5 ps   55.5 ps  409.2 ps            release-1.2
+``clk_core``    SS      381.3 to 437.6 ps   56.2 ps  409.2 ps            release-1.2
 ``clk_core``    FF      215.6 to 268.1 ps   52.5 ps  233.5 ps            release-1.2
-``pclk``        SS      81.7 to 98.9 ps     17.2 ps                      release-1.2
+``pclk``        SS      81.6 to 98.9 ps     17.2 ps                      release-1.2
 ==============  ======  ==================  =======  ==================  ===========
 
 The chip's clock tree should treat ``clk_core`` as one sink whose own delay is the
@@ -112,7 +112,7 @@ insertion delay, which is how ``check-models`` compares them with flat timing.
 The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew
 moved between 55 and 100 ps over the six top layouts before release 1.0, and has
 stayed between 49 and 57 ps on every layout since the gate copies and the balance on
-global routes (runs top-clock-1 to trunk-eco-1), and was 55.5 ps on release 1.2.
+global routes (runs top-clock-1 to trunk-eco-1), and was 56.2 ps on release 1.2.
 
 Resets
 ------
@@ -250,8 +250,11 @@ The SRAM macros (the four chunk buffers at the top and 24 memories in the slices
 typical views only. Their arcs carry twice the cells' derate (10% against 5%), but a
 path through a macro at SS or FF is an estimate, and so is every figure that rests on
 one. Inside the block both modes meet setup and hold at all three corners when both
-levels are timed flat (``check-flat-timing`` on release-1.2, worst setup +42.6 ps at
-SS in ``func`` and worst hold +10.5 ps at FF in both modes).
+levels are timed flat (``check-flat-timing`` on release-1.2, worst setup +42.7 ps at
+SS in ``func`` and worst hold +10.5 ps at FF in both modes). The check loads the three
+corners in one session, and the output budgets then count from another reference
+register than with one corner loaded; with the slow corner alone, as the sign-off
+loads it, the worst flat setup is +60.7 ps.
 
 The models are written from a copy of ``constraints/isb_top.sdc`` without its
 ``set_driving_cell`` lines. The setup and hold checks at the inputs contain the

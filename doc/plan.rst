@@ -334,9 +334,9 @@ kept in ``signoff/isb_slice.limits.toml`` and ``signoff/isb_top.limits.toml``.
 =====================================  ========  ===============
 Level                                  Cells     Run
 =====================================  ========  ===============
-Slice at ``LEAVES`` = 8                22,191    signoff-slice-11
-Top, its own cells                     31,725    signoff-top-9
-Both levels, as the sign-off counts    120,463   signoff-top-9
+Slice at ``LEAVES`` = 8                22,191    signoff-slice-12
+Top, its own cells                     31,725    signoff-top-10
+Both levels, as the sign-off counts    120,463   signoff-top-10
 =====================================  ========  ===============
 
 These are synthesized standard cells, without the macros and the slices. The top's

@@ -99,3 +99,7 @@ signoff-top-9,isb_top,sign-off,31725,66.6,0.0,3.3,0,0,6607,49.4,release-1.2.rst
 release-slice-5,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
 release-top-5,isb_top,release,31725,66.6,0.0,3.3,0,0,6607,49.4,release-1.2.rst
 grade-1g-build-3,isb_top,finish (trunk ECO H),40000,62.9,0.0,12.8,0,0,6688,,grade-1g-build-3.rst
+signoff-slice-12,isb_slice,sign-off,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
+signoff-top-10,isb_top,sign-off,31725,65.3,0.0,2.3,0,0,6607,49.4,release-1.2.rst
+release-slice-6,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
+release-top-6,isb_top,release,31725,65.3,0.0,2.3,0,0,6607,49.4,release-1.2.rst
