@@ -238,26 +238,11 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
 # nets and supplies left out, so that they lose their wires and are routed
 # again around the stacks.
 proc stack_crossing_nets {skip} {
-    global stack_layers stack_vias stack_gaps
+    global stack_layers stack_gaps
     set boxes [dict create]
     dict for {iterm points} $::trunk_drawn_stacks {
-        set index 0
-        set previous {}
-        foreach point $points {
-            set via [lindex $stack_vias $index]
-            foreach layer [lrange $stack_layers $index [expr {$index + 1}]] {
-                dict lappend boxes [$layer getName] [via_metal $via $layer {*}$point]
-            }
-            if {$previous ne ""} {
-                set layer [lindex $stack_layers $index]
-                set half [expr {[$layer getWidth] / 2}]
-                lassign $previous px py
-                lassign $point x y
-                dict lappend boxes [$layer getName] [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
-                    [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]
-            }
-            set previous $point
-            incr index
+        foreach shape [stack_metal $points] {
+            dict lappend boxes {*}$shape
         }
     }
     set gaps [dict create]

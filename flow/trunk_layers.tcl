@@ -408,6 +408,33 @@ proc pin_best_stack {iterm net pins} {
     return $best
 }
 
+# the metal of a stack as {layer-name box}: the pads of each via on the two
+# layers that it joins, and the jog on each layer between the via below and
+# the via above
+proc stack_metal {points} {
+    global stack_layers stack_vias
+    set metal {}
+    set index 0
+    set previous {}
+    foreach point $points {
+        set via [lindex $stack_vias $index]
+        foreach layer [lrange $stack_layers $index [expr {$index + 1}]] {
+            lappend metal [list [$layer getName] [via_metal $via $layer {*}$point]]
+        }
+        if {$previous ne ""} {
+            set layer [lindex $stack_layers $index]
+            set half [expr {[$layer getWidth] / 2}]
+            lassign $previous px py
+            lassign $point x y
+            lappend metal [list [$layer getName] [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
+                [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]]]
+        }
+        set previous $point
+        incr index
+    }
+    return $metal
+}
+
 # A second try for a pin that has no stack among routed wires: the steps may
 # take the trunk rule's whole step allowance (pitch, enclosure and the reach
 # of the vias at both ends, checks/trunk_pieces.tcl) in place of one pitch
@@ -456,23 +483,8 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
             dict set ::trunk_drawn_stacks $iterm $best
             incr drawn
             # later stacks keep clear of this one
-            set index 0
-            set previous {}
-            foreach point $best {
-                set via [lindex $stack_vias $index]
-                foreach layer [lrange $stack_layers $index [expr {$index + 1}]] {
-                    block_shape [$layer getName] [via_metal $via $layer {*}$point] $net
-                }
-                if {$previous ne ""} {
-                    set layer [lindex $stack_layers $index]
-                    set half [expr {[$layer getWidth] / 2}]
-                    lassign $previous px py
-                    lassign $point x y
-                    block_shape [$layer getName] [list [expr {min($px, $x) - $half}] [expr {min($py, $y) - $half}] \
-                        [expr {max($px, $x) + $half}] [expr {max($py, $y) + $half}]] $net
-                }
-                set previous $point
-                incr index
+            foreach shape [stack_metal $best] {
+                block_shape {*}$shape $net
             }
         }
         if {[llength $stacks] == 0} continue

@@ -315,7 +315,6 @@ proc draw_upper_links {iterms lower_name upper_name} {
     set layers [lmap layer $stack_layers {$layer getName}]
     lappend layers $upper_name
     link_cache $layers
-    set ::link_ndr [dict create]
     set ::link_net {}
     set linked {}
     foreach iterm $iterms {
