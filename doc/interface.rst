@@ -131,13 +131,26 @@ Address  Name        Access  Content
 0x024    ENTRIES1    RO      entries transferred on raster port 1
 0x028    ENTRIES2    RO      entries transferred on raster port 2
 0x02C    ENTRIES3    RO      entries transferred on raster port 3
+0x030    STALL0      RO      ``clk_core`` cycles in which ``ras0_valid`` is 1 and
+                             ``ras0_ready`` is 0
+0x034    STALL1      RO      the same for raster port 1
+0x038    STALL2      RO      the same for raster port 2
+0x03C    STALL3      RO      the same for raster port 3
 =======  ==========  ======  ========================================================
 
+This is the map of release 1.3. Releases 1.0 to 1.2 have no STALL registers and end
+at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error.
+
 The counters count up by one for each event, wrap at 2^32, and read 0 after a core
-reset or a clear. A counter is sampled when the core executes the read.
+reset or a clear. A counter is sampled when the core executes the read. A STALL
+counter sees ``ras{k}_valid`` and ``ras{k}_ready`` as they are at the top's ports,
+so the cycles in which the port's valid is held low by a core reset count nothing.
+For example, an entry that waits three cycles before its raster core takes it adds
+3 to STALLk and 1 to ENTRIESk.
 
 An access ends with ``pslverr`` = 1 and ``prdata`` = 0 when its address is unmapped
-(0x030 and above) or not a multiple of 4, when it writes a read-only register, when
+(0x040 and above in release 1.3, 0x030 and above before) or not a multiple of 4,
+when it writes a read-only register, when
 the core is in reset as the access starts, or when a core reset is seen while the
 access waits for the core. An access that ends with an error has no effect, except
 that a write caught by a core reset after it reached the core may have been done
@@ -181,6 +194,17 @@ A counter event in the cycle of a CONTROL      The clear wins, the event is not 
 clear
 A counter event in the cycle in which the      The read returns the value before the
 counter is read                                event.
+A raster stall in the cycle of a CONTROL       The clear wins: STALLk reads 0 afterwards
+clear                                          and that stall cycle is not counted.
+A raster stall in the cycle in which STALLk    The read returns the count before that
+is read                                        stall cycle, which is counted for the next
+                                               read.
+A raster stall when ``rst_core_n`` asserts     No cycle is counted from the one in which
+                                               the pin asserts, because the port's valid
+                                               is 0 from then on. STALLk reads 0 after the
+                                               reset and counts again from the first
+                                               stall cycle after the slice offers an
+                                               entry.
 =============================================  ===========================================
 
 The four raster ports, and the record port against the raster ports, are independent:
