@@ -34,6 +34,25 @@ proc touch {net} {
 remove_fillers
 global_route -start_incremental
 
+# the partners' clock arrivals on the release's extracted wires
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners { read_spef -corner $corner $start_spef }
+set release_arrival [dict create]
+foreach register $eco_registers {
+    set partner [string map $eco_partner_map [lindex $register 0]]
+    set inst [$block findInst $partner]
+    if {$inst eq "NULL"} { error "eco: [lindex $register 0] has no partner $partner" }
+    dict set release_arrival $partner [get_property [sta::db_to_sta_pin [$inst findITerm CLK]] arrival_max_rise]
+}
+
+# Start cells stay locked through every step, since hold repair makes room
+# for its buffers by moving placed cells, and regain their status at the end.
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
+}
+
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} { error "eco: $name is not in the release top" }
@@ -432,19 +451,8 @@ set lengths [lmap k {0 1 2} {llength [chain_of "scan_in\[$k\]"]}]
 puts "eco scan: chain lengths [join $lengths { }]"
 
 # legalization
-# Start cells are locked, so that only new cells move, and regain their
-# status afterwards.
 proc legalize {} {
-    global start
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-            lappend held [list $inst [$inst getPlacementStatus]]
-            $inst setPlacementStatus LOCKED
-        }
-    }
     detailed_placement
-    foreach item $held { [lindex $item 0] setPlacementStatus [lindex $item 1] }
 }
 legalize
 
@@ -452,8 +460,6 @@ legalize
 # Each new gate hangs on its ENTRIES partner's gate driver net, and its 32
 # flops get a buffered branch of their own from the tree builder, limited to
 # the four new gated nets.
-set ::clock_tree_built 0
-read_sdc $sdc
 set gated_nets {}
 foreach inst $new_registers {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -475,34 +481,16 @@ legalize
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-foreach corner $corners { read_spef -corner $corner $start_spef }
-estimate_parasitics -placement
-
-# new clock pins against the release's window
-proc clock_pins {insts} {
-    set pins {}
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} { lappend pins $iterm }
-        }
-    }
-    return $pins
-}
-set window_report [open $reports/eco_clock_pins.txt w]
-puts $window_report "# new clock pins, arrival at SS (ps) and slew (ps), placement estimates"
-foreach iterm [clock_pins $new_registers] {
-    set pin [sta::db_to_sta_pin $iterm]
-    set arrival [expr {[get_property $pin arrival_max_rise] * 1.0}]
-    set slew [expr {[get_property $pin slew_max_rise] * 1.0}]
-    puts $window_report [format "%s/%s %.1f %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $arrival $slew]
-}
-close $window_report
 
 # timing repair on the new logic
 # Start cells keep their sizes and places, and the nets that the ECO did not
 # touch keep their wires, so repair can only size new cells and buffer the
-# new and touched nets. scan_en is held at 0 for setup and left free for
-# hold, as in the release's stages.
+# new and touched nets. Setup is repaired on placement estimates, which also
+# show the release's long port paths short by up to 150 ps where the
+# extracted wires have them met; repair can touch none of those cells, and
+# it spends its effort on the counters' incrementers, which need sizes and
+# LVT cells as the ENTRIES counters did. scan_en is held at 0 for setup, as
+# in the release's stages.
 set new_names [dict create]
 foreach inst [$block getInsts] {
     if {![dict exists $start [$inst getName]]} { dict set new_names [$inst getName] 1 }
@@ -512,12 +500,19 @@ set frozen_nets [lmap net [$block getNets] {
     expr {[dict exists $start_nets [$net getName]] && ![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND} ? [$net getName] : [continue]}
 }]
 set_dont_touch [get_nets $frozen_nets]
-set setup_margin 20
 set hold_margin 10
+set setup_margin 20
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
+legalize
+
+# Hold is repaired on the release's extracted wires, where the new nets have
+# none yet and so err on the short side. The placement estimates of the
+# release's long port nets show hold misses into the slices that the
+# extracted wires do not have.
+foreach corner $corners { read_spef -corner $corner $start_spef }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 legalize
@@ -543,12 +538,46 @@ dict for {name value} $touched {
 global_route -end_incremental
 puts "eco: [dict size $new_names] new cells, [llength $removed] removed, [dict size $touched] nets to route, $rerouted of them with old wires"
 
+# new clock pins against the release's window
+# Measured on the global routes, before detailed routing. These estimates
+# put the release's own clock pins about 20 ps later than their extracted
+# wires do, so each new pin's estimate is taken against its partner's, and
+# the difference is added to the partner's extracted arrival. The timer's
+# arrivals carry the constraints' late derate, which is taken out to compare
+# them with the release's flat window. Only slow and
+# fast corners are loaded, so the slew is the slow corner's, which lies
+# above the typical one that the limit names.
+estimate_parasitics -global_routing
+set window_report [open $reports/eco_clock_pins.txt w]
+puts $window_report "# kind, new clock pin, arrival at SS without derate (ps, the partner's extracted arrival plus the difference of the estimates), slew at SS (ps), partner, partner's extracted arrival with derate"
+set window_misses 0
+foreach inst $new_registers {
+    set partner [partner_of [$inst getName]]
+    set pin [sta::db_to_sta_pin [$inst findITerm CLK]]
+    set partner_pin [sta::db_to_sta_pin [$partner findITerm CLK]]
+    set partner_arrival [dict get $release_arrival [$partner getName]]
+    set arrival [expr {($partner_arrival + [get_property $pin arrival_max_rise] - [get_property $partner_pin arrival_max_rise]) / $clock_derate}]
+    set slew [get_property $pin slew_max_rise]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gate" : "register"}]
+    if {$kind eq "register" && ($arrival < $clock_window_ps(min) || $arrival > $clock_window_ps(max) || $slew > $clock_slew_ps)} {
+        incr window_misses
+    }
+    puts $window_report [format "%s %s/CLK %.1f %.1f %s %.1f" $kind [$inst getName] $arrival $slew [$partner getName] $partner_arrival]
+}
+close $window_report
+puts [format "eco clock pins: %d register clock pins outside %.1f to %.1f ps or over %.0f ps of slew (%s)" $window_misses $clock_window_ps(min) $clock_window_ps(max) $clock_slew_ps $reports/eco_clock_pins.txt]
+
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route \
     -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer \
     -output_drc $reports/eco_route_drc.rpt \
     -verbose 1
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+}
 
 # fill
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -19,6 +19,13 @@ set eco_prefix eco1_
 # ENTRIES counter of the same port.
 set eco_partner_map {g_stalls g_entries u_stalls u_entries}
 
+# A new register's clock pin must land in the release's flat window of
+# clk_core pins at SS, 381.3 to 437.6 ps, and under the clock slew limit,
+# before it is routed. The constraints derate late clock paths by 5%.
+array set clock_window_ps {min 381.0 max 438.0}
+set clock_slew_ps 60.0
+set clock_derate 1.05
+
 proc read_file {path} {
     set file [open $path]
     set text [read $file]

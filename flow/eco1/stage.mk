@@ -1,0 +1,31 @@
+# ECO 1 stage: the changed logic by equivalence, the patched cones, and the
+# ECO on the release's routed top, which it reads and never writes
+
+ECO ?= build/isb_top_eco1
+ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
+
+.PHONY: eco1-diff eco1-cones eco1-final
+eco1-diff: $(ECO)/diff/changed.txt
+eco1-cones: $(ECO)/cones.tcl
+eco1-final: $(ECO)/final.def
+
+# registers and clock gate enables that differ from the release
+$(ECO)/stamps/diff.stamp: $(TOP)/synth/isb_top.v $(ECO)/synth/isb_top.v tools/eco/diff.py
+$(ECO)/diff/changed.txt: $(ECO)/stamps/diff.stamp
+	$(ECO_DIFF) $(TOP)/synth/isb_top.v $(ECO)/synth/isb_top.v $(ECO)/diff \
+		$(ECO)/src/rtl/isb_pkg.sv $$(ls $(ECO)/src/rtl/*.sv | grep -v /isb_pkg.sv) \
+		> $(ECO)/diff.log 2>&1 || (tail -20 $(ECO)/diff.log; false)
+	@tail -1 $(ECO)/diff.log
+
+# the patched netlist's cones of that logic and of the new registers
+$(ECO)/stamps/cones.stamp: $(ECO)/synth/isb_top.v $(ECO)/diff/changed.txt $(SLICE)/views/isb_slice.lef flow/eco1/cones.tcl $(ECO_SETTINGS)
+$(ECO)/cones.tcl: $(ECO)/stamps/cones.stamp
+	$(PNR) flow/eco1/cones.tcl > $(ECO)/cones.log 2>&1 || (tail -20 $(ECO)/cones.log; false)
+	@grep "^cones:" $(ECO)/cones.log
+
+# the ECO on the routed top
+$(ECO)/stamps/eco.stamp: $(TOP)/final.odb $(TOP)/final.spef $(ECO)/cones.tcl flow/eco1/eco.tcl $(TOP_STAGE) $(ECO_SETTINGS)
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/stamps/eco.stamp
+	$(PNR) flow/eco1/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
+	@grep -E "^eco" $(ECO)/eco.log
+	@cat $(ECO)/reports/final_summary.txt
