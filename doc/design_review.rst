@@ -111,6 +111,36 @@ the requirements, the whole plan and the proposed limits, for budget faults only
                                                                     overrun stand in :doc:`plan`
 ==  ====================================================  ========  =================================================  ==========================
 
+Review of ECO 1
+---------------
+
+The plan's section on ECO 1 (raster stall counters) was reviewed with the
+requirements and the whole plan, against the released RTL, constraints and run
+records.
+
+==  ====================================================  ========  =================================================  ==========================
+#   Failing case                                          Severity  Fix                                                Covered by
+==  ====================================================  ========  =================================================  ==========================
+17  A new clock gate hung on a core register leaf net     high      The new gates hang on the ENTRIES gates' driver    ``eco1`` stage report
+    either drives its 32 flops at about 70 ps of slew               net, each with a buffered branch built like the    (``eco_clock_pins.txt``),
+    at TT against 60 ps, or with a buffered branch puts             ENTRIES branches by the tree builder limited to    ``check-clock-tree`` and
+    them about 98 ps after the leaf, so skew reaches 98             those nets; every new clock pin must land in 381   the sign-off's clocks
+    to 154 ps against 100 ps.                                       to 438 ps at SS with at most 60 ps of slew before  check on the ECO database
+                                                                    routing
+18  The frozen check as planned sees neither the clock    medium    ``clock_tree`` is kept too, with only the new      The ECO sign-off's frozen
+    tree nor cell sizes, so an upsized leaf buffer                  gates, branch buffers and flops under ``except``,  check and goals
+    passes unseen.                                                  and the goals hold cells moved and resized at 0
+19  Copying only register cones leaves the old mapped-    medium    The logic to replace is found by an equivalence    ``test=apb`` of the ECO
+    range decode in the APB read-data gate's enable,                run that compares every register and every clock   bench (reads of every
+    which then loads the previous access's data in the              gate's enable; ``u_apb.u_prdata_gate`` is among    STALL register after an
+    first cycle of a read of 0x030.                                 them                                               access with other data),
+                                                                                                                       the sign-off's equiv
+20  The view steps read ``build/isb_top/final.odb`` and   medium    The ECO has its own build and views folders and    ``make signoff`` and the
+    write ``build/views`` by name, so the ECO either                its own make include; the view steps take their    views of release 1.3 from
+    destroys its own start or leaves ``make views``                 folders from make, with release 1.2's as           a clean checkout
+    building release 1.2's views.                                   defaults
+==  ====================================================  ========  =================================================  ==========================
+
 Later changes
 -------------
 

@@ -499,6 +499,86 @@ the finish stage of each level does the same for paths under 15 ps on the routed
 wires. Both count the cells by endpoint class (``reports/vt_swap_cts.txt`` and
 ``reports/vt_swap.txt``), and hold is repaired after them. SLVT is not offered.
 
+ECO 1: raster stall counters
+----------------------------
+
+Release 1.2 is the released layout of the faster grade. The chip team balances work
+between the four raster cores, and for that it needs to see how often each core holds
+its port back. ECO 1 adds four read-only counters, STALL0 to STALL3 at 0x030 to 0x03C
+(:doc:`interface`, APB registers), and goes out as release 1.3. Each counts the
+``clk_core`` cycles in which ``ras{k}_valid`` is 1 and ``ras{k}_ready`` is 0 at the
+top's ports, with the rules of the other counters. It is one more
+``isb_event_counter`` in ``isb_core_regs``, so its event is registered once before it
+is counted, exactly as for ENTRIES. The event is the port's gated valid and its ready,
+so a core reset counts nothing. Addresses from 0x040 are unmapped. The word index
+stays four bits wide and now uses all sixteen values, so the handshake between the
+APB and core sides does not change.
+
+The ECO is done on the released layout, not as a new build. The RTL, the locked
+testbench and reference model, the constraints and the layout scripts of release 1.2
+stay as they are, so make still rebuilds release 1.2 and signs it off alone. The RTL
+and testbench changes are patches (``eco/stall_counters.patch`` and
+``eco/stall_bench.patch``) that make applies to a copy in ``build/isb_top_eco1/src``.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+1. The patched copy is synthesized with the release's synthesis script.
+2. An equivalence run pairs the registers of the release's synthesized netlist with
+   the patched one by name and brings every clock gate's enable out as an output. The
+   registers and gate enables whose function differs, the new registers and gates, and
+   the registers whose cone reaches a new register are the logic to replace.
+3. The patched netlist's cones of that logic are written out up to registers, ports
+   and the slices' pins (``flow/eco1/cones.tcl``).
+4. The ECO stage (``flow/eco1/eco.tcl``) reads the release's routed top and never
+   writes it. It locks every cell, cuts the old cones out, keeping any cell that still
+   drives other logic, and copies the new cones in. A cone's edge joins the nearest
+   copy of its signal that does not lead into a slice or a memory, so the stall event
+   takes the ENTRIES event's branch of ``ras{k}_ready`` and adds nothing to the chain
+   of three buffers in front of the slice's ``ras_ready`` pin.
+5. Each new counter takes the place of its ENTRIES partner: the event flop joins the
+   partner's leaf net, the clock gate the partner gate's driver net, and the 32 count
+   flops get a buffered branch from the tree builder, limited to the four new gated
+   nets. The new cells are legalized beside the cells they feed, in the west region.
+6. The 132 new flops join the top's three ``clk_core`` chains beside the core
+   registers, shared out so that the chains end within two flops of each other.
+7. Repair sizes and buffers the new logic only: every start cell keeps its size and
+   place and every untouched net its wires. Hold is repaired on the release's
+   extracted wires. Only the nets that gained or lost a pin, or belong to a new cell,
+   are routed again.
+8. Fill, extraction, the GDS merge with the slice's GDS and release 1.3's views
+   (``build/views_eco1``) follow as for the release.
+
+Targets and budget
+~~~~~~~~~~~~~~~~~~
+
+The limits are the top's, at 1.000 ns, through ``signoff/isb_top.limits.toml``, and
+the slice is release 1.2's, byte for byte. Every new register clock pin must arrive
+within the release's flat window of 381 to 438 ps at SS, with at most 60 ps of slew,
+before it is routed. The stall event path runs about 360 um from slice 3's north pins
+to the core registers, as the ENTRIES path does.
+
+The ECO's own targets were set from the synthesis of the patch and the equivalence
+run (run eco1-synth-1), before the ECO stage ran, and are held by the sign-off's
+frozen check:
+
+==================  =====  =====================================================================
+Figure              Bound  Derivation
+==================  =====  =====================================================================
+Cells added         1,150  759 cone cells and 136 registers and gates, 20 branch buffers as the
+                           ENTRIES branches have, and a quarter more for repair and hold
+Cells removed       400    272 cells in the old cones of the release's synthesis, and half as
+                           many again for the repair and hold buffers of the routed top
+Cells moved         0      every start cell stays locked
+Cells resized       0      repair may size new cells only
+Nets routed again   2,000  the nets of every added and removed cell and the 491 edges of the
+                           cones, and about a third more for neighbours the router moves
+==================  =====  =====================================================================
+
+The synthesis adds 543 cells and 93 um2 to the top (32,276 cells, 132 more registers).
+The west region ends release 1.2 at 49.4%, so the ECO ends it at about 50.0%, and
+somewhat above with its clock branch and hold buffers.
+
 Verification
 ------------
 

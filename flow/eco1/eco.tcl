@@ -418,23 +418,40 @@ set order [lsort -command {apply {{a b} {
     expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx))}
 }}} $new_flops]
 set target [expr {($total + 2) / 3}]
-set next 0
-set ranked [lsort -integer -index 1 [lmap k {0 1 2} {list $k [lindex $lengths $k]}]]
-foreach item $ranked position {0 1 2} {
-    lassign $item k length
-    set share [expr {$position == 2 ? [llength $order] - $next : max(0, min([llength $order] - $next, $target - $length))}]
-    set segment [lrange $order $next [expr {$next + $share - 1}]]
-    incr next $share
-    if {[llength $segment] == 0} continue
-    # after the chain flop nearest to the segment's first flop
-    set chain [lindex $chains $k]
-    set first [lindex $segment 0]
+
+# the chain flop nearest to a new flop, with that distance
+proc nearest_link {chain inst} {
     set best {}
     set best_distance 1e18
     foreach flop [lrange $chain 0 end-1] {
-        set d [distance [$flop getLocation] [$first getLocation]]
+        set d [distance [$flop getLocation] [$inst getLocation]]
         if {$d < $best_distance} { set best $flop; set best_distance $d }
     }
+    list $best $best_distance
+}
+
+# The run of new flops is cut into one segment a chain, each sized to bring
+# its chain to the common length, and the chains take the segments in the
+# order that puts each segment's first flop nearest to a flop of its chain.
+set plans {}
+foreach permutation {{0 1 2} {0 2 1} {1 0 2} {1 2 0} {2 0 1} {2 1 0}} {
+    set next 0
+    set cost 0
+    set plan {}
+    foreach k $permutation position {0 1 2} {
+        set share [expr {$position == 2 ? [llength $order] - $next : max(0, min([llength $order] - $next, $target - [lindex $lengths $k]))}]
+        set segment [lrange $order $next [expr {$next + $share - 1}]]
+        incr next $share
+        if {[llength $segment] == 0} continue
+        lassign [nearest_link [lindex $chains $k] [lindex $segment 0]] link link_distance
+        set cost [expr {$cost + $link_distance}]
+        lappend plan [list $k $segment $link $link_distance]
+    }
+    lappend plans [list $cost $plan]
+}
+foreach item [lindex [lsort -real -index 0 $plans] 0 1] {
+    lassign $item k segment best best_distance
+    set chain [lindex $chains $k]
     set successor [lindex $chain [expr {[lsearch -exact $chain $best] + 1}]]
     set link [[$successor findITerm SI] getNet]
     [$successor findITerm SI] disconnect
