@@ -113,6 +113,10 @@ while {$kept > 0} {
     }
 }
 set removed [dict keys $cone]
+set removed_report [open $reports/eco_removed.txt w]
+puts $removed_report "# cells of the old cones that the ECO removed"
+foreach name [lsort $removed] { puts $removed_report $name }
+close $removed_report
 foreach iterm $cut_pins {
     touch [$iterm getNet]
     $iterm disconnect

@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Compare the arcs of some pins between two Liberty files.
+
+liberty_arcs.py OLD.lib NEW.lib PIN [PIN ..]
+
+For each pin, its capacitance and every timing group (by related pin and
+timing type) are read from both files. Each table's largest change is printed
+in the files' units. A pin or arc that one file lacks, or a table whose size
+differs, is printed as a change too; a pin that neither file has fails.
+"""
+
+import re
+import sys
+
+
+def pins(path, names):
+    text = open(path).read()
+    found = {}
+    for name in names:
+        start = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(name), text)
+        if not start:
+            continue
+        depth = 0
+        for index in range(start.end() - 1, len(text)):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        body = text[start.end():index]
+        arcs = {}
+        capacitance = re.search(r"\bcapacitance\s*:\s*([-0-9.eE]+)", body)
+        arcs["capacitance"] = [float(capacitance.group(1))] if capacitance else []
+        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s*\}\s*\n(?=\s*(timing|\}|internal_power))", body, re.S):
+            group = timing.group(1)
+            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?', group).group(1)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
+            for table in re.finditer(r"(\w+)\s*\([^)]*\)\s*\{\s*(?:index_1[^;]*;\s*)?(?:index_2[^;]*;\s*)?values\s*\((.*?)\);", group, re.S):
+                values = [float(value) for value in re.findall(r"-?[0-9.]+(?:[eE]-?[0-9]+)?", table.group(2))]
+                arcs[f"{kind} {table.group(1)} to {related}"] = values
+        found[name] = arcs
+    return found
+
+
+old_path, new_path = sys.argv[1:3]
+names = sys.argv[3:]
+old = pins(old_path, names)
+new = pins(new_path, names)
+status = 0
+for name in names:
+    if name not in old and name not in new:
+        print(f"FAIL {name}: in neither file")
+        status = 1
+        continue
+    if name not in old or name not in new:
+        print(f"{name}: only in {'the new' if name in new else 'the old'} file")
+        continue
+    worst = 0.0
+    for arc in sorted(set(old[name]) | set(new[name])):
+        before = old[name].get(arc)
+        after = new[name].get(arc)
+        if before is None or after is None:
+            print(f"{name} {arc}: only in {'the new' if before is None else 'the old'} file")
+        elif len(before) != len(after):
+            print(f"{name} {arc}: table of {len(before)} values, now {len(after)}")
+        else:
+            change = max(abs(a - b) for a, b in zip(before, after)) if before else 0.0
+            worst = max(worst, change)
+            print(f"{name} {arc}: largest change {change:.2f}")
+    print(f"{name}: largest change of any arc {worst:.2f}")
+sys.exit(status)
