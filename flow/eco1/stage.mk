@@ -4,7 +4,7 @@
 ECO ?= build/isb_top_eco1
 ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
 
-.PHONY: eco1-diff eco1-cones eco1-final
+.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen
 eco1-diff: $(ECO)/diff/changed.txt
 eco1-cones: $(ECO)/cones.tcl
 eco1-final: $(ECO)/final.def
@@ -25,7 +25,15 @@ $(ECO)/cones.tcl: $(ECO)/stamps/cones.stamp
 
 # the ECO on the routed top
 $(ECO)/stamps/eco.stamp: $(TOP)/final.odb $(TOP)/final.spef $(ECO)/cones.tcl flow/eco1/eco.tcl $(TOP_STAGE) $(ECO_SETTINGS)
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef &: $(ECO)/stamps/eco.stamp
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/eco_removed.txt &: $(ECO)/stamps/eco.stamp
 	$(PNR) flow/eco1/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
 	@grep -E "^eco" $(ECO)/eco.log
 	@cat $(ECO)/reports/final_summary.txt
+
+# the sign-off's frozen table from the cells that the stage removed
+# The sign-off includes the committed copy, signoff/isb_top_eco1_frozen.toml,
+# and its rebuilt check holds that copy to this one.
+eco1-frozen: $(ECO)/frozen.toml
+$(ECO)/stamps/frozen.stamp: $(ECO)/reports/eco_removed.txt flow/eco1/frozen_toml.tcl
+$(ECO)/frozen.toml: $(ECO)/stamps/frozen.stamp
+	tclsh flow/eco1/frozen_toml.tcl $(ECO)/reports/eco_removed.txt $@
