@@ -19,7 +19,3 @@ EQUIV ?= eqcheck --config
 VIEW ?= QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 SIGNOFF ?= signoff
-
-# registers and clock gate enables that differ between two netlists of the
-# top: script GOLDEN CANDIDATE WORK SOURCES..
-ECO_DIFF ?= python3 tools/eco/diff.py
