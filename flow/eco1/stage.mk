@@ -1,6 +1,8 @@
 # ECO 1 stage: the changed logic by equivalence, the patched cones, and the
 # ECO on the release's routed top, which it reads and never writes
 
+include tools/eco.mk
+
 ECO ?= build/isb_top_eco1
 ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
 
