@@ -557,7 +557,8 @@ dict for {name value} $touched {
     }
 }
 global_route -end_incremental
-puts "eco: [dict size $new_names] new cells, [llength $removed] removed, [dict size $touched] nets to route, $rerouted of them with old wires"
+set added [llength [lmap inst [$block getInsts] {expr {[dict exists $start [$inst getName]] ? [continue] : 1}}]]
+puts "eco: $added new cells, [llength $removed] removed, [dict size $touched] nets to route, $rerouted of them with old wires"
 
 # new clock pins against the release's window
 # Measured on the global routes, before detailed routing. These estimates
