@@ -4,9 +4,10 @@
 liberty_arcs.py OLD.lib NEW.lib PIN [PIN ..]
 
 For each pin, its capacitance and every timing group (by related pin and
-timing type) are read from both files. Each table's largest change is printed
-in the files' units. A pin or arc that one file lacks, or a table whose size
-differs, is printed as a change too; a pin that neither file has fails.
+timing type) are read from both files. Each table's largest change, new less
+old, is printed in the files' units. A pin or arc that one file lacks, or a
+table whose size differs, is printed as a change too; a pin that neither file
+has fails.
 """
 
 import re
@@ -65,8 +66,8 @@ for name in names:
         elif len(before) != len(after):
             print(f"{name} {arc}: table of {len(before)} values, now {len(after)}")
         else:
-            change = max(abs(a - b) for a, b in zip(before, after)) if before else 0.0
-            worst = max(worst, change)
-            print(f"{name} {arc}: largest change {change:.2f}")
-    print(f"{name}: largest change of any arc {worst:.2f}")
+            change = max((b - a for a, b in zip(before, after)), key=abs) if before else 0.0
+            worst = max(worst, abs(change))
+            print(f"{name} {arc}: largest change {change:+.2f}")
+    print(f"{name}: largest change of any arc, either way, {worst:.2f}")
 sys.exit(status)

@@ -6,7 +6,7 @@ include tools/eco.mk
 ECO ?= build/isb_top_eco1
 ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
 
-.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen
+.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen eco1-liberty-arcs
 eco1-diff: $(ECO)/diff/changed.txt
 eco1-cones: $(ECO)/cones.tcl
 eco1-final: $(ECO)/final.def
@@ -39,3 +39,15 @@ eco1-frozen: $(ECO)/frozen.toml
 $(ECO)/stamps/frozen.stamp: $(ECO)/reports/eco_removed.txt flow/eco1/frozen_toml.tcl
 $(ECO)/frozen.toml: $(ECO)/stamps/frozen.stamp
 	tclsh flow/eco1/frozen_toml.tcl $(ECO)/reports/eco_removed.txt $@
+
+# the raster ready inputs' arcs in release 1.3's models against release 1.2's
+# A report, not a check: it reads both releases' views and fails only when
+# a pin is missing from both.
+ECO_ARC_PINS := ras0_ready ras1_ready ras2_ready ras3_ready
+eco1-liberty-arcs:
+	@mkdir -p $(ECO)/reports
+	@status=0; for view in func_slow func_typical func_fast shift_slow shift_typical shift_fast; do \
+		echo "== $$view"; \
+		python3 checks/liberty_arcs.py build/views/isb_top_$$view.lib build/views_eco1/isb_top_$$view.lib $(ECO_ARC_PINS) || status=1; \
+	done > $(ECO)/reports/liberty_arcs.txt; \
+	grep -E "^==|largest change of any|FAIL|only in" $(ECO)/reports/liberty_arcs.txt; exit $$status
