@@ -48,6 +48,6 @@ eco1-liberty-arcs:
 	@mkdir -p $(ECO)/reports
 	@status=0; for view in func_slow func_typical func_fast shift_slow shift_typical shift_fast; do \
 		echo "== $$view"; \
-		python3 checks/liberty_arcs.py build/views/isb_top_$$view.lib build/views_eco1/isb_top_$$view.lib $(ECO_ARC_PINS) || status=1; \
+		python3 checks/liberty_arcs.py $(VIEWS)/isb_top_$$view.lib $(ECO_VIEWS)/isb_top_$$view.lib $(ECO_ARC_PINS) || status=1; \
 	done > $(ECO)/reports/liberty_arcs.txt; \
 	grep -E "^==|largest change of any|FAIL|only in" $(ECO)/reports/liberty_arcs.txt; exit $$status
