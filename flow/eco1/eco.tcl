@@ -21,10 +21,10 @@ set dbu [$block getDbUnitsPerMicron]
 # start state
 set start [dict create]
 foreach inst [$block getInsts] {
-    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] [$inst isDoNotTouch]]
 }
 set start_nets [dict create]
-foreach net [$block getNets] { dict set start_nets [$net getName] 1 }
+foreach net [$block getNets] { dict set start_nets [$net getName] [$net isDoNotTouch] }
 set touched [dict create]
 proc touch {net} {
     global touched
@@ -596,9 +596,18 @@ detailed_route \
     -output_drc $reports/eco_route_drc.rpt \
     -verbose 1
 
+# Start cells and nets get back their placement status and dont_touch.
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $start $name]} { $inst setPlacementStatus [lindex [dict get $start $name] 2] }
+    if {[dict exists $start $name]} {
+        $inst setPlacementStatus [lindex [dict get $start $name] 2]
+        $inst setDoNotTouch [lindex [dict get $start $name] 3]
+    } else {
+        $inst setDoNotTouch 0
+    }
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch [expr {[dict exists $start_nets [$net getName]] ? [dict get $start_nets [$net getName]] : 0}]
 }
 
 # fill
