@@ -557,7 +557,12 @@ dict for {name value} $touched {
     }
 }
 global_route -end_incremental
-set added [llength [lmap inst [$block getInsts] {expr {[dict exists $start [$inst getName]] ? [continue] : 1}}]]
+set added_names [lmap inst [$block getInsts] {expr {[dict exists $start [$inst getName]] ? [continue] : [$inst getName]}}]
+set added [llength $added_names]
+set added_report [open $reports/eco_added.txt w]
+puts $added_report "# cells that the ECO added"
+foreach name [lsort $added_names] { puts $added_report $name }
+close $added_report
 puts "eco: $added new cells, [llength $removed] removed, [dict size $touched] nets to route, $rerouted of them with old wires"
 
 # new clock pins against the release's window

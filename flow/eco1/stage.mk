@@ -6,7 +6,7 @@ include tools/eco.mk
 ECO ?= build/isb_top_eco1
 ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
 
-.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen eco1-liberty-arcs
+.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen eco1-liberty-arcs eco1-image
 eco1-diff: $(ECO)/diff/changed.txt
 eco1-cones: $(ECO)/cones.tcl
 eco1-final: $(ECO)/final.def
@@ -27,7 +27,7 @@ $(ECO)/cones.tcl: $(ECO)/stamps/cones.stamp
 
 # the ECO on the routed top
 $(ECO)/stamps/eco.stamp: $(TOP)/final.odb $(TOP)/final.spef $(ECO)/cones.tcl flow/eco1/eco.tcl $(TOP_STAGE) $(ECO_SETTINGS)
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/eco_removed.txt &: $(ECO)/stamps/eco.stamp
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/eco_removed.txt $(ECO)/reports/eco_added.txt &: $(ECO)/stamps/eco.stamp
 	$(PNR) flow/eco1/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
 	@grep -E "^eco" $(ECO)/eco.log
 	@cat $(ECO)/reports/final_summary.txt
@@ -51,3 +51,10 @@ eco1-liberty-arcs:
 		python3 checks/liberty_arcs.py $(VIEWS)/isb_top_$$view.lib $(ECO_VIEWS)/isb_top_$$view.lib $(ECO_ARC_PINS) || status=1; \
 	done > $(ECO)/reports/liberty_arcs.txt; \
 	grep -E "^==|largest change of any|FAIL|only in" $(ECO)/reports/liberty_arcs.txt; exit $$status
+
+# picture of the west region with the new cells, for the documents
+eco1-image: doc/images/isb_top_eco1_west.png
+doc/images/isb_top_eco1_west.png: $(ECO)/final.def $(ECO)/reports/eco_added.txt flow/eco1/image.tcl
+	DEF=$(ECO)/final.def PNG=$@ ADDED=$(ECO)/reports/eco_added.txt SLICE_LEF=$(SLICE)/views/isb_slice.lef \
+		$(VIEW_GUI) flow/eco1/image.tcl > $(ECO)/image.log 2>&1 || (tail -20 $(ECO)/image.log; false)
+	@grep "^image:" $(ECO)/image.log
