@@ -4,11 +4,11 @@ Each run folder holds the windows it judged as drc/window*.gds. A window is
 named by the centre of its densest layer, which is the same for the same
 window in every draw and differs between windows.
 
-With --shapes FILE (the trunk ECO's reports/trunk_eco_shapes.txt), each drawn
-stack and link is also looked up: a window holds it when the shape, with
-0.5 um around it, lies inside the box of the window's via cuts (V1 to V7),
-which are small and local, so their box is the clipped area without the cells
-that stick out.
+With --shapes FILE (the trunk ECO's reports/trunk_eco_shapes.txt, or ECO 1's
+reports/eco_cells.txt), each drawn stack and link, or each new cell, is also
+looked up: a window holds it when the shape, with 0.5 um around it, lies inside
+the box of the window's via cuts (V1 to V7), which are small and local, so
+their box is the clipped area without the cells that stick out.
 """
 import sys
 from pathlib import Path
@@ -48,7 +48,7 @@ def read_shapes(path):
     shapes = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
-        if len(fields) != 7 or fields[0] not in ("stack", "link"):
+        if len(fields) != 7 or fields[0] not in ("stack", "link", "cell"):
             raise SystemExit(f"FAIL read: {path}:{number}: {line}")
         kind, round_, name = fields[:3]
         shapes.append((kind, round_, name, [float(value) for value in fields[3:]]))
@@ -80,13 +80,16 @@ def main(arguments):
         return
     shapes = read_shapes(shapes_file)
     unjudged = 0
+    holding = set()
     for kind, round_, name, box in shapes:
         held = [f"({cx}, {cy}) in {' '.join(where)}" for (cx, cy), (window_box, where) in sorted(seen.items())
                 if holds(window_box, box)]
+        holding.update(centre for centre, (window_box, where) in seen.items() if holds(window_box, box))
         if not held:
             unjudged += 1
         place = "{:.3f} {:.3f} {:.3f} {:.3f}".format(*box)
         print(f"{kind} {round_} {name} at {place}: " + ("; ".join(held) if held else "not judged"))
+    print(f"windows that hold shapes: {len(holding)}: " + ", ".join(f"({cx}, {cy})" for cx, cy in sorted(holding)))
     print(f"drawn shapes judged: {len(shapes) - unjudged} of {len(shapes)}, not judged: {unjudged}")
 
 

@@ -615,6 +615,15 @@ foreach net [$block getNets] {
     $net setDoNotTouch [expr {[dict exists $start_nets [$net getName]] ? [dict get $start_nets [$net getName]] : 0}]
 }
 
+# the new cells' boxes, for the sampled DRC's window lookup
+set cells_report [open $reports/eco_cells.txt w]
+foreach name [lsort $added_names] {
+    set box [[$block findInst $name] getBBox]
+    puts $cells_report [format "cell eco1 %s %.3f %.3f %.3f %.3f" $name [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $cells_report
+
 # fill
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

@@ -27,7 +27,7 @@ $(ECO)/cones.tcl: $(ECO)/stamps/cones.stamp
 
 # the ECO on the routed top
 $(ECO)/stamps/eco.stamp: $(TOP)/final.odb $(TOP)/final.spef $(ECO)/cones.tcl flow/eco1/eco.tcl $(TOP_STAGE) $(ECO_SETTINGS)
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/eco_removed.txt $(ECO)/reports/eco_added.txt &: $(ECO)/stamps/eco.stamp
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef $(ECO)/reports/eco_removed.txt $(ECO)/reports/eco_added.txt $(ECO)/reports/eco_cells.txt &: $(ECO)/stamps/eco.stamp
 	$(PNR) flow/eco1/eco.tcl > $(ECO)/eco.log 2>&1 || (tail -20 $(ECO)/eco.log; false)
 	@grep -E "^eco" $(ECO)/eco.log
 	@cat $(ECO)/reports/final_summary.txt
