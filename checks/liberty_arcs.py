@@ -14,6 +14,20 @@ import re
 import sys
 
 
+def block(text, start):
+    """The text inside the braces that open at or after start, and the end."""
+    opening = text.index("{", start)
+    depth = 0
+    for index in range(opening, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:index], index + 1
+    raise SystemExit(f"FAIL read: unbalanced braces after character {start}")
+
+
 def pins(path, names):
     text = open(path).read()
     found = {}
@@ -21,25 +35,23 @@ def pins(path, names):
         start = re.search(r'pin\s*\(\s*"?%s"?\s*\)\s*\{' % re.escape(name), text)
         if not start:
             continue
-        depth = 0
-        for index in range(start.end() - 1, len(text)):
-            if text[index] == "{":
-                depth += 1
-            elif text[index] == "}":
-                depth -= 1
-                if depth == 0:
-                    break
-        body = text[start.end():index]
+        body, _ = block(text, start.start())
         arcs = {}
         capacitance = re.search(r"\bcapacitance\s*:\s*([-0-9.eE]+)", body)
         arcs["capacitance"] = [float(capacitance.group(1))] if capacitance else []
-        for timing in re.finditer(r"timing\s*\(\s*\)\s*\{(.*?)\n\s*\}\s*\n(?=\s*(timing|\}|internal_power))", body, re.S):
-            group = timing.group(1)
-            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?', group).group(1)
-            kind = re.search(r"timing_type\s*:\s*(\w+)", group).group(1)
-            for table in re.finditer(r"(\w+)\s*\([^)]*\)\s*\{\s*(?:index_1[^;]*;\s*)?(?:index_2[^;]*;\s*)?values\s*\((.*?)\);", group, re.S):
-                values = [float(value) for value in re.findall(r"-?[0-9.]+(?:[eE]-?[0-9]+)?", table.group(2))]
-                arcs[f"{kind} {table.group(1)} to {related}"] = values
+        for timing in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            group, _ = block(body, timing.start())
+            related = re.search(r'related_pin\s*:\s*"?([^";]+)"?', group)
+            kind = re.search(r"timing_type\s*:\s*(\w+)", group)
+            # Liberty's defaults: the pin itself, and a combinational arc
+            related_name = related.group(1) if related else name
+            kind_name = kind.group(1) if kind else "combinational"
+            for table in re.finditer(r"(\w+)\s*\(\s*\w*\s*\)\s*\{", group):
+                content, _ = block(group, table.start())
+                values = re.search(r"values\s*\((.*?)\)\s*;", content, re.S)
+                if values:
+                    numbers = [float(value) for value in re.findall(r"-?[0-9.]+(?:[eE]-?[0-9]+)?", values.group(1))]
+                    arcs[f"{kind_name} {table.group(1)} to {related_name}"] = numbers
         found[name] = arcs
     return found
 
