@@ -1,12 +1,19 @@
 # LEF abstract of isb_top, open on the held M7 tracks
 
+# VIEW_DB, VIEW_DIR and VIEW_WORK name another routed top and its folders
+set database build/isb_top/final.odb
+if {[info exists ::env(VIEW_DB)]} { set database $::env(VIEW_DB) }
+set views build/views
+if {[info exists ::env(VIEW_DIR)]} { set views $::env(VIEW_DIR) }
+set work build/isb_top/views
+if {[info exists ::env(VIEW_WORK)]} { set work $::env(VIEW_WORK) }
+
 source flow/kit.tcl
 read_lef $::env(SLICE_LEF)
-read_db build/isb_top/final.odb
+read_db $database
 source flow/top/held_tracks.tcl
 
-set work build/isb_top/views
-file mkdir $work build/views
+file mkdir $work $views
 write_abstract_lef -bloat_occupied_layers $work/isb_top.bloated.lef
 
 # M7 strips between the held tracks
@@ -43,9 +50,9 @@ if {$at < 0 || ![regexp {^\s*RECT\s} [lindex $lines $at+1]] || [regexp {^\s*RECT
 }
 set rule_width [format %.3f [expr {double([$m7 getWidth]) / $dbu}]]
 set lines [lreplace $lines $at $at+1 "    LAYER M7 DESIGNRULEWIDTH $rule_width ;" {*}$strips]
-set abstract [open build/views/isb_top.lef.part w]
+set abstract [open $views/isb_top.lef.part w]
 puts -nonewline $abstract [join $lines \n]
 close $abstract
-file rename -force build/views/isb_top.lef.part build/views/isb_top.lef
+file rename -force $views/isb_top.lef.part $views/isb_top.lef
 puts [format "abstract: %d held tracks open on M7 in %d strips, gaps of %.3f um" \
     [llength $held_tracks] [llength $strips] [expr {2.0 * $gap_half / $dbu}]]

@@ -11,5 +11,7 @@ set corners {slow typical fast}
 source checks/flat_design.tcl
 
 set mode $::env(SIGNOFF_MODE)
-file mkdir build/views
-write_sdc -digits 4 build/views/isb_top_$mode.sdc
+set views build/views
+if {[info exists ::env(VIEW_DIR)]} { set views $::env(VIEW_DIR) }
+file mkdir $views
+write_sdc -digits 4 $views/isb_top_$mode.sdc

@@ -8,7 +8,9 @@ proc give_up {message} {
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(CORNER)
 set views build/views
+if {[info exists ::env(VIEW_DIR)]} { set views $::env(VIEW_DIR) }
 set work build/isb_top/views
+if {[info exists ::env(VIEW_WORK)]} { set work $::env(VIEW_WORK) }
 file mkdir $views $work
 
 # constraints without driving cells
