@@ -298,10 +298,12 @@ $(CHECKS)/flat/isb_top_place.v $(CHECKS)/flat/isb_top_place.spef &: $(TOP_PLACED
 		$(PNR) checks/placed_top.tcl > $(CHECKS)/flat/placed_top.log 2>&1 || (tail -20 $(CHECKS)/flat/placed_top.log; false)
 
 # insertion and skew over both levels at SS
+# CLOCK_PINS lists instance patterns whose clock pins are printed as well.
+CLOCK_PINS ?=
 check-clock-tree: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
 	@mkdir -p $(CHECKS)/flat
-	$(FLAT_INPUTS) $(PNR) checks/clock_tree.tcl > $(CHECKS)/flat/clock_tree.log 2>&1; status=$$?; \
-		grep -E $(RESULT_LINES) $(CHECKS)/flat/clock_tree.log || tail -20 $(CHECKS)/flat/clock_tree.log; \
+	CLOCK_PINS='$(CLOCK_PINS)' $(FLAT_INPUTS) $(PNR) checks/clock_tree.tcl > $(CHECKS)/flat/clock_tree.log 2>&1; status=$$?; \
+		grep -E $(RESULT_LINES)"|^clock pin " $(CHECKS)/flat/clock_tree.log || tail -20 $(CHECKS)/flat/clock_tree.log; \
 		exit $$status
 
 # flat setup and hold, each mode in a session of its own
@@ -349,15 +351,17 @@ report-classes:
 	done; exit $$status
 
 # record and raster ready inputs, setup at SS and hold at FF, flat and at the top alone
+# INPUT_REGISTERS lists register patterns whose D pins are reported as well.
+INPUT_REGISTERS ?=
 .PHONY: report-inputs
 report-inputs: private THREADS = 4
 report-inputs:
 	@mkdir -p $(PATHS)
 	@status=0; for run in flat_slow flat_fast top_slow top_fast; do \
 		set -- $$(echo $$run | tr _ ' '); \
-		LEVEL=$$1 CORNER=$$2 SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) \
+		LEVEL=$$1 CORNER=$$2 SLICE_VIEWS=$(SLICE_VIEWS) INPUT_REGISTERS='$(INPUT_REGISTERS)' $(FLAT_INPUTS) \
 			$(PNR) checks/input_ports.tcl > $(PATHS)/inputs_$$run.log 2>&1 || status=1; \
-		grep -E "^(setup|hold|FAIL|input ports:) " $(PATHS)/inputs_$$run.log || { tail -20 $(PATHS)/inputs_$$run.log; status=1; }; \
+		grep -E "^(setup|hold|FAIL|input ports:|registers:) " $(PATHS)/inputs_$$run.log || { tail -20 $(PATHS)/inputs_$$run.log; status=1; }; \
 	done; exit $$status
 
 # leakage that the LVT cells add, each level's final database at TT
@@ -462,7 +466,7 @@ fault-db:
 # mix, the top's abstract and timing models against the routed top, scan shift
 # through every chain of each level and the four-state run. The top's views
 # are built first, because the planted faults of the view checks are run in a
-# copy of the build.
+# copy of the build. ECO 1 is signed off last, on its own database and views.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS passes --record or --release, and SIGNOFF_JOBS the cores of each run.
 SIGNOFF_FLAGS ?=
@@ -471,6 +475,10 @@ signoff: slice-gds slice-views top-gds views
 	$(SIGNOFF) run signoff/isb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) eco1-signoff
 
 own-checks:
 	$(MAKE) -k layout-checks $(VIEW_CHECKS) check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
+
+# ECO 1, release 1.3
+include flow/eco1/eco1.mk

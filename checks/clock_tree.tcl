@@ -80,5 +80,34 @@ dict for {clock entries} $sinks {
         $skew [lindex $earliest 0] [lindex $earliest 2] $insertion $skew_limit]
 }
 
+# clock pins of named cells
+# CLOCK_PINS lists instance patterns, for example the cells that an ECO adds.
+# Each clock pin that they match is listed with its arrival and slew at SS,
+# and a pattern that matches none fails.
+if {[info exists ::env(CLOCK_PINS)]} {
+    foreach pattern $::env(CLOCK_PINS) {
+        set pins {}
+        foreach cell [get_cells -quiet $pattern] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {![sta::is_clock $pin]} continue
+                lappend pins [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin slew_max] \
+                    [get_name [lindex [get_property $pin clocks] 0]]]
+            }
+        }
+        if {[llength $pins] == 0} {
+            verdict clock_pins/$pattern 0 "no clock pin matches"
+            continue
+        }
+        foreach entry [lsort -dictionary -index 0 $pins] {
+            lassign $entry name arrival slew clock
+            puts [format "clock pin %-8s %6.1f ps, slew %5.1f ps  %s" $clock $arrival $slew $name]
+        }
+        set arrivals [lsort -real [lmap entry $pins {lindex $entry 1}]]
+        set slews [lsort -real [lmap entry $pins {lindex $entry 2}]]
+        verdict clock_pins/$pattern 1 [format "%d clock pins, arrival %.1f to %.1f ps, slew up to %.1f ps" \
+            [llength $pins] [lindex $arrivals 0] [lindex $arrivals end] [lindex $slews end]]
+    }
+}
+
 puts "clock tree: $passed passed, $failed failed"
 if {$failed > 0} { exit 1 }

@@ -42,4 +42,37 @@ foreach side {max min} check {setup hold} {
         puts [format "%-5s %-4s %-4s %-12s %+8.1f  %s" $check $corners $level $name $slack $endpoint]
     }
 }
+
+# D pins of named registers
+# INPUT_REGISTERS lists register patterns, for example an ECO's event flops.
+# Each D pin's worst setup and hold path is listed, by slack.
+if {[info exists ::env(INPUT_REGISTERS)]} {
+    foreach pattern $::env(INPUT_REGISTERS) {
+        set pins {}
+        foreach cell [get_cells -quiet $pattern] {
+            foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+                if {[get_property $pin lib_pin_name] eq "D"} { lappend pins $pin }
+            }
+        }
+        if {[llength $pins] == 0} {
+            puts "FAIL registers: no register D pin matches $pattern"
+            exit 1
+        }
+        foreach side {max min} check {setup hold} {
+            set lines {}
+            foreach pin $pins {
+                set ends [find_timing_paths -to $pin -path_delay $side -scenes $corners -group_path_count 1 -endpoint_path_count 1]
+                if {[llength $ends] == 0} { give_up "no $check path to [get_full_name $pin]" }
+                set end [lindex $ends 0]
+                lappend lines [list [expr {[$end slack] * 1e12}] [get_full_name $pin] [get_full_name [get_property $end startpoint]]]
+            }
+            foreach entry [lsort -real -index 0 $lines] {
+                lassign $entry slack pin start
+                puts [format "%-5s %-4s %-4s %+8.1f  %s from %s" $check $corners $level $slack $pin $start]
+            }
+        }
+        puts "registers: [llength $pins] D pins of $pattern"
+    }
+}
+
 puts "input ports: [llength $inputs] inputs, level $level, corner $corners"
