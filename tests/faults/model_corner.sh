@@ -1,2 +1,4 @@
 # deliberate test bug: the SS model of func given as the FF one
-cp build/views/isb_top_func_slow.lib build/views/isb_top_func_fast.lib
+# FAULT_VIEWS names another views folder, such as the ECO's.
+views=${FAULT_VIEWS:-build/views}
+cp $views/isb_top_func_slow.lib $views/isb_top_func_fast.lib

@@ -1,2 +1,4 @@
 # deliberate test bug: the placed top given as the routed one
-cp build/isb_top/place.odb build/isb_top/final.odb
+# FAULT_TOP names another top's build folder, such as the ECO's.
+top=${FAULT_TOP:-build/isb_top}
+cp build/isb_top/place.odb $top/final.odb
