@@ -14,6 +14,49 @@ release layout (run release-1.2), and the die size, the static drop and the powe
 from its sign-off runs signoff-top-10 (top) and signoff-slice-12 (slice). A few
 figures of the views come from run views-1.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with ECO 1, which adds the read-only counters STALL0 to
+STALL3 at 0x030 to 0x03C (:doc:`interface`, APB registers). Addresses from 0x040 are
+unmapped; in release 1.2 the map ended at 0x02C. The ECO was made on release 1.2's
+routed top (:doc:`plan`, ECO 1), so the outline, the pins and their order, the
+abstract, the supply grid and the slice are release 1.2's: the abstract
+``isb_top.lef`` and the slice's netlist and SPEF are byte-identical to release 1.2's,
+and the pin table below holds for both releases. ``make eco1-views`` writes release
+1.3's views into ``build/views_eco1/``, with the same files as ``make views`` writes
+for release 1.2 into ``build/views/``, and ``make signoff`` builds both.
+
+The top's GDS, netlist, SPEF, timing models and mode SDCs are new. Each STALL counter
+reads the raster port's ready from the same branch as the ENTRIES counter, so the
+ready chain into the slice and the slice's own ``ras_ready`` budget are unchanged.
+The arcs of ``ras{k}_ready`` in the new models differ from release 1.2's by these
+largest amounts, new less old, in ps (``make eco1-liberty-arcs``; ``shift`` models
+alike):
+
+===============  ==========================  ======  ======  ======
+Pin              Arc                         SS      TT      FF
+===============  ==========================  ======  ======  ======
+``ras0_ready``   hold, falling data          -5.7    -5.2    -4.7
+``ras1_ready``   hold, falling data          -27.3   -19.2   -13.1
+``ras2_ready``   setup, falling data         0.0     +2.8    +6.4
+``ras3_ready``   setup, falling data         0.0     +2.3    +17.6
+``ras3_ready``   setup, rising data          0.0     0.0     +5.4
+===============  ==========================  ======  ======  ======
+
+Every other arc of these pins moved by less than 0.1 ps, and their capacitance by
+0.01 fF. The setup arcs at SS, which set the chip's budget, are unchanged, and the
+hold arcs only fall. A falling ready now also starts the stall event, whose path into
+the core registers is the longest one from ``ras2_ready`` and ``ras3_ready`` at the
+fast corner. On the APB side the new decode lengthens the ``pclk`` paths: the
+clock-to-output arcs of ``prdata`` grow by up to 7.3 ps and of ``pready`` by up to
+18 ps at SS, the arc from ``presetn`` to ``pready`` by 28 ps, and the minimum
+``pclk`` period from 672 to 736 ps, against the 10 ns of the port.
+
+The new flops are on the top's ``clk_core`` chains 0 to 2, which now hold 3,586,
+3,586 and 3,584 flops, 37,001 scan flops in all (`Scan and test`_ gives release
+1.2's). The figures of release 1.3 come from its record, ``runs/release-1.3.rst``.
+
 Outline and orientation
 -----------------------
 
