@@ -6,7 +6,7 @@ include tools/eco.mk
 ECO ?= build/isb_top_eco1
 ECO_SETTINGS := flow/eco1/settings.tcl $(TOP_SETTINGS)
 
-.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen eco1-liberty-arcs eco1-image
+.PHONY: eco1-diff eco1-cones eco1-final eco1-frozen eco1-liberty-arcs eco1-image eco1-route-image
 eco1-diff: $(ECO)/diff/changed.txt
 eco1-cones: $(ECO)/cones.tcl
 eco1-final: $(ECO)/final.def
@@ -58,3 +58,9 @@ doc/images/isb_top_eco1_west.png: $(ECO)/final.def $(ECO)/reports/eco_added.txt 
 	DEF=$(ECO)/final.def PNG=$@ ADDED=$(ECO)/reports/eco_added.txt SLICE_LEF=$(SLICE)/views/isb_slice.lef \
 		$(VIEW_GUI) flow/eco1/image.tcl > $(ECO)/image.log 2>&1 || (tail -20 $(ECO)/image.log; false)
 	@grep "^image:" $(ECO)/image.log
+
+# picture of the whole routed ECO top, as make final-images draws the release's
+eco1-route-image: doc/images/isb_top_eco1_route.png
+doc/images/isb_top_eco1_route.png: $(ECO)/final.def $(SLICE)/views/isb_slice.lef flow/top/image.tcl
+	WIRES=1 DEF=$(ECO)/final.def PNG=$@ SLICE_LEF=$(SLICE)/views/isb_slice.lef $(VIEW) flow/top/image.tcl \
+		> $(ECO)/route_image.log 2>&1 || (tail -20 $(ECO)/route_image.log; false)
