@@ -6,8 +6,9 @@
 // Bound to the macro models, which every level keeps as instances, so the
 // same probes work on the RTL, on a flattened design and on a netlist.
 module isb_macro_probe #(parameter bit CURSOR_TABLE = 1'b0) (
-  input wire enable,
-  input wire write
+  input wire       enable,
+  input wire       write,
+  input wire [7:0] address
 );
   int    slice;
   int    half;
@@ -32,11 +33,19 @@ module isb_macro_probe #(parameter bit CURSOR_TABLE = 1'b0) (
   always @(posedge isb_tb.clk_core) begin
     isb_tb.macro_pins(where, slice, CURSOR_TABLE ? half : -1, enable === 1'b1, write === 1'b1);
   end
+
+  // A cursor table word is {local tile, leaf}, so with 8 leaves the leaf's
+  // top bit is never set on an access.
+  always @(posedge isb_tb.clk_core) begin
+    if (CURSOR_TABLE && enable === 1'b1 && address[3] !== 1'b0) begin
+      isb_tb.fail($sformatf("%m: cursor table access at %h, a leaf beyond the 8 leaves", address));
+    end
+  end
 endmodule
 
-bind fakeram_256x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ce_in), .write(we_in));
-bind fakeram7_256x34 isb_macro_probe #(1'b1) u_pin_probe (.enable(ce_in), .write(we_in));
-bind fakeregfile_128x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ren_in | wen_in), .write(wen_in));
+bind fakeram_256x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ce_in), .write(we_in), .address(addr_in));
+bind fakeram7_256x34 isb_macro_probe #(1'b1) u_pin_probe (.enable(ce_in), .write(we_in), .address(addr_in));
+bind fakeregfile_128x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ren_in | wen_in), .write(wen_in), .address(8'd0));
 
 // Slice contracts
 // Bound to the slice's own modules, so they run wherever the slice is
