@@ -206,9 +206,17 @@ Slice 27   Leaf 1's queue slots lose       The slots are known in the first    R
            (``isb_leaf.sv:266``)                                               ``u_slice0.leaf[1].u_leaf.u_contract_probe``
                                                                                ``queue slots unknown after reset``, also the 11
                                                                                other runs
+ECO 16     Slice 3's cursor table address  A cursor table is never accessed    RTL with the fault in every slice, ``test=workload``
+           bit 3 stuck at 1, which moves   at a leaf beyond the 8 leaves       seed 1, cycle 228:
+           every access to leaf + 8                                            ``u_slice1.u_cursor0.u_macro.u_pin_probe``
+           (``isb_slice.sv:126``)                                              ``cursor table access at 38, a leaf beyond the 8
+                                                                               leaves``
 =========  ==============================  ==================================  ==================================================
 
-Every message above is prefixed with ``isb_tb.dut.``. The same checks, and the bank
+The ECO row is the draw of ECO 1's sign-off (run eco1-check-3), on the patched RTL.
+Its fault writes and reads every cursor word one leaf row higher, so no port sees
+it; the probe was added after that run. Every message above is prefixed with
+``isb_tb.dut.``. The same checks, and the bank
 order check of :doc:`interface` (Bank order), pass in all twelve runs of both benches
 on the unmutated RTL, in the sign-off's runs and in the four-state simulator. Note
 that top 108 is more than a change of an internal flag. Going by the RTL, a cold tile whose last three or more

@@ -80,3 +80,15 @@ of removed cells (run eco1-check-2)::
 
 with cells added 951, removed 254, moved 0, resized 0 and nets routed again 1,644.
 The drc, lvs, function and project checks did not run in these subsets.
+
+A whole run of the ECO's configuration (run eco1-check-3, commit 8a6280e, on the same
+database with the GDS and views of release 1.3) passed every check that it reached
+in 21 minutes (lock, rebuilt, size, structure, equiv, parasitics, placement,
+electrical, corners, slack, frozen, grid, design, bench, exceptions, clocks,
+constrained, sdc, coverage, routing, macros, gatesim, rtl, power, crossings, lvs, ir
+and mutants), and was stopped before drc, faults, levels, goals and record, so that
+the clean-checkout run of the release could have the machine. Mutants caught 28 of 30
+and 18 of 20 by the main bench; the survivors were 16 (slice 3's cursor table address
+bit 3 stuck at 1), 90 and 108, the last two as in release 1.2. The drc check ran on
+the same GDS in run eco1-check-4 and passed on 208 of the 1,040 windows, with 913 of
+the 951 new cells inside judged windows.
