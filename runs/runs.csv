@@ -103,3 +103,11 @@ signoff-slice-12,isb_slice,sign-off,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.
 signoff-top-10,isb_top,sign-off,31725,65.3,0.0,2.3,0,0,6607,49.4,release-1.2.rst
 release-slice-6,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.2.rst
 release-top-6,isb_top,release,31725,65.3,0.0,2.3,0,0,6607,49.4,release-1.2.rst
+eco1-synth-1,isb_top,synthesis of the ECO 1 patch,32276,,,,,,6443,,eco1-synth-1.rst
+eco1-stage-1,isb_top,ECO 1 stage (repair on estimates),40697,51.1,0.0,7.1,,0,6794,,eco1-stage-1.rst
+eco1-stage-2,isb_top,ECO 1 stage (no setup repair),,-124.4,-1191.7,16.1,,0,,,eco1-stage-1.rst
+eco1-stage-3,isb_top,ECO 1 stage (start cells locked),40697,59.4,0.0,12.8,,0,6793,,eco1-stage-1.rst
+eco1-check-1,isb_top_eco1,sign-off subset (logic layout timing),37919,64.9,0.0,3.4,,,6712,,eco1-stage-1.rst
+eco1-check-2,isb_top_eco1,sign-off subset (frozen),,,,,,,,,eco1-stage-1.rst
+eco1-check-3,isb_top_eco1,sign-off trial (stopped before drc),37919,64.9,0.0,3.4,,,6712,,eco1-stage-1.rst
+eco1-check-4,isb_top_eco1,sign-off subset (drc lvs power ir),,,,,,0,,,eco1-stage-1.rst
