@@ -109,5 +109,5 @@ eco1-stage-2,isb_top,ECO 1 stage (no setup repair),,-124.4,-1191.7,16.1,,0,,,eco
 eco1-stage-3,isb_top,ECO 1 stage (start cells locked),40697,59.4,0.0,12.8,,0,6793,,eco1-stage-1.rst
 eco1-check-1,isb_top_eco1,sign-off subset (logic layout timing),37919,64.9,0.0,3.4,,,6712,,eco1-stage-1.rst
 eco1-check-2,isb_top_eco1,sign-off subset (frozen),,,,,,,,,eco1-stage-1.rst
-eco1-check-3,isb_top_eco1,sign-off trial (stopped before drc),37919,64.9,0.0,3.4,,,6712,,eco1-stage-1.rst
+eco1-check-3,isb_top_eco1,sign-off trial (stopped before drc),,,,,,,,,eco1-stage-1.rst
 eco1-check-4,isb_top_eco1,sign-off subset (drc lvs power ir),,,,,,0,,,eco1-stage-1.rst
