@@ -30,3 +30,19 @@ isb_top,setup_slack_ns,0.065342
 isb_top,synth_cells,31725
 isb_top,timed_endpoints,44580
 isb_top,wire_length_um,340802
+isb_top_eco1,bench_max_tile_start_cycles,17
+isb_top_eco1,bench_pass_cycles_2048,2128
+isb_top_eco1,bench_tile_start_cycles,17
+isb_top_eco1,cell_area_um2,6712.03
+isb_top_eco1,core_area_um2,98781.5
+isb_top_eco1,die_area_um2,100305
+isb_top_eco1,excepted_endpoints,43908
+isb_top_eco1,exceptions,8
+isb_top_eco1,hold_slack_ns,0.003385
+isb_top_eco1,max_delays_ns,1
+isb_top_eco1,period_ns,1
+isb_top_eco1,power_mw,188.687
+isb_top_eco1,setup_slack_ns,0.064901
+isb_top_eco1,synth_cells,32268
+isb_top_eco1,timed_endpoints,45116
+isb_top_eco1,wire_length_um,350290
