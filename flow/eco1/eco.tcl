@@ -309,6 +309,21 @@ proc net_distance {net x y} {
     }
     return $best
 }
+# the copy of a net nearest to a point, and its distance
+proc nearest_copy {base x y} {
+    set choice {}
+    set choice_distance 1e18
+    foreach copy [copies $base] {
+        if {[into_macro $copy]} continue
+        set distance [net_distance $copy $x $y]
+        if {$distance < $choice_distance} {
+            set choice $copy
+            set choice_distance $distance
+        }
+    }
+    list $choice $choice_distance
+}
+
 set edge_report {}
 dict for {name pins} $loads {
     lassign [dict get $sources $name] type source pin
@@ -326,16 +341,7 @@ dict for {name pins} $loads {
     set ys [lmap iterm $pins {lindex [[$iterm getInst] getLocation] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set choice {}
-    set choice_distance 1e18
-    foreach copy [copies $base] {
-        if {[into_macro $copy]} continue
-        set distance [net_distance $copy $x $y]
-        if {$distance < $choice_distance} {
-            set choice $copy
-            set choice_distance $distance
-        }
-    }
+    lassign [nearest_copy $base $x $y] choice choice_distance
     if {$choice eq {}} {
         if {$type eq "port"} { error "eco: every copy of port $source leads into a slice or memory" }
         set choice $base
@@ -381,17 +387,7 @@ proc scan_loads {net} {
 set scan_enable_port [[$block findBTerm scan_en] getNet]
 set new_flops [lmap inst $new_registers {expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]}}]
 foreach inst $new_flops {
-    lassign [$inst getLocation] x y
-    set choice {}
-    set choice_distance 1e18
-    foreach copy [copies $scan_enable_port] {
-        if {[into_macro $copy]} continue
-        set distance [net_distance $copy $x $y]
-        if {$distance < $choice_distance} {
-            set choice $copy
-            set choice_distance $distance
-        }
-    }
+    set choice [lindex [nearest_copy $scan_enable_port {*}[$inst getLocation]] 0]
     [$inst findITerm SE] connect $choice
     touch $choice
 }
