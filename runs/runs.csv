@@ -111,3 +111,8 @@ eco1-check-1,isb_top_eco1,sign-off subset (logic layout timing),37919,64.9,0.0,3
 eco1-check-2,isb_top_eco1,sign-off subset (frozen),,,,,,,,,eco1-stage-1.rst
 eco1-check-3,isb_top_eco1,sign-off trial (stopped before drc),,,,,,,,,eco1-stage-1.rst
 eco1-check-4,isb_top_eco1,sign-off subset (drc lvs power ir),,,,,,0,,,eco1-stage-1.rst
+signoff-slice-13,isb_slice,sign-off,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.3.rst
+signoff-top-11,isb_top,sign-off,31725,65.3,0.0,2.3,,0,6607,49.4,release-1.3.rst
+signoff-eco1-1,isb_top_eco1,sign-off,32268,64.9,0.0,3.4,,0,6712,50.1,release-1.3.rst
+release-slice-7,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.3.rst
+release-eco1-1,isb_top_eco1,release,32268,64.9,0.0,3.4,,0,6712,50.1,release-1.3.rst
