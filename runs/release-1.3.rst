@@ -8,8 +8,9 @@ release 1.2's own checks, then made the patched copy, synthesized it, ran the
 equivalence script, wrote the cones, ran the ECO stage on release 1.2's routed top,
 merged the GDS, wrote release 1.3's views and signed the ECO off with its own
 configuration and own checks. ``make views eco1-views`` then found every view up to
-date. The record is commit d0f789d (only ``runs/signoff.csv``, the ECO's rows new),
-on which the release bars ran.
+date. The record is commit 44aae2a (8a6280e with ``runs/signoff.csv`` recorded, the
+ECO's rows new; the same change is d0f789d on the main line), on which the release
+bars ran.
 
 Sign-off
 --------
@@ -57,7 +58,7 @@ command set one mutant aside by its rule and drew another.
 Release bars
 ------------
 
-On the record commit d0f789d, in the same build, ``signoff run --release`` passed on
+On the record commit 44aae2a, in the same build, ``signoff run --release`` passed on
 the slice and on the ECO, each into its own ``--out``::
 
     SIGNOFF PASS isb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
