@@ -22,14 +22,20 @@ if {$level eq "flat"} {
     give_up "LEVEL is $level, not flat or top"
 }
 
+# the worst path from or to an object (-from or -to) on one side
+proc worst_path {direction object side check} {
+    global corners
+    set ends [find_timing_paths $direction $object -path_delay $side -scenes $corners -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ends] == 0} { give_up "no $check path [string range $direction 1 end] [get_full_name $object]" }
+    lindex $ends 0
+}
+
 set inputs [get_ports {rec_valid rec_last rec_data[*] ras*_ready}]
 if {[llength $inputs] != 54} { give_up "found [llength $inputs] record and ready inputs, not 54" }
 foreach side {max min} check {setup hold} {
     set worst {}
     foreach port $inputs {
-        set ends [find_timing_paths -from $port -path_delay $side -scenes $corners -group_path_count 1 -endpoint_path_count 1]
-        if {[llength $ends] == 0} { give_up "no $check path from [get_name $port]" }
-        set end [lindex $ends 0]
+        set end [worst_path -from $port $side $check]
         set slack [expr {[$end slack] * 1e12}]
         set name [get_name $port]
         if {![string match ras* $name]} { regsub {\[[0-9]+\]$} $name {[*]} name }
@@ -61,9 +67,7 @@ if {[info exists ::env(INPUT_REGISTERS)]} {
         foreach side {max min} check {setup hold} {
             set lines {}
             foreach pin $pins {
-                set ends [find_timing_paths -to $pin -path_delay $side -scenes $corners -group_path_count 1 -endpoint_path_count 1]
-                if {[llength $ends] == 0} { give_up "no $check path to [get_full_name $pin]" }
-                set end [lindex $ends 0]
+                set end [worst_path -to $pin $side $check]
                 lappend lines [list [expr {[$end slack] * 1e12}] [get_full_name $pin] [get_full_name [get_property $end startpoint]]]
             }
             foreach entry [lsort -real -index 0 $lines] {
