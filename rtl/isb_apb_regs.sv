@@ -31,7 +31,7 @@ module isb_apb_regs (
   localparam logic [3:0] INDEX_ID      = 4'd0;
   localparam logic [3:0] INDEX_SCRATCH = 4'd2;
   localparam logic [3:0] INDEX_CONTROL = 4'd3;
-  localparam logic [3:0] INDEX_LAST    = 4'd11;
+  localparam logic [3:0] INDEX_LAST    = 4'd15;
 
   typedef enum logic [2:0] {
     IDLE,

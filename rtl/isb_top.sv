@@ -369,10 +369,12 @@ module isb_top
   logic [3:0] ras_valid;
   logic [3:0] ras_ready;
   logic [3:0] ras_transfer;
+  logic [3:0] ras_stall;
 
   assign ras_valid = slice_ras_valid & {4{rst_core_sync_n}};
   assign ras_ready = {ras3_ready, ras2_ready, ras1_ready, ras0_ready};
   assign ras_transfer = ras_valid & ras_ready;
+  assign ras_stall = ras_valid & ~ras_ready;
   assign slice_ras_ready = ras_ready;
 
   assign ras0_valid = ras_valid[0];
@@ -438,6 +440,7 @@ module isb_top
     .stat_chunk        (stat_chunk),
     .stat_batch        (stat_batch),
     .ras_transfer      (ras_transfer),
+    .ras_stall         (ras_stall),
     .status_half_busy  (status_half_busy),
     .status_chunk_open (status_chunk_open)
   );
