@@ -98,14 +98,15 @@ module isb_run_merger
 
   for (genvar b = 0; b < 2; b++) begin : buffer
     isb_rf_128x64 u_runs (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .write   (run_we & (run_wbuf == b[0])),
-      .waddr   (run_waddr),
-      .wdata   ({16'd0, run_wdata}),
-      .read    (read[b]),
-      .raddr   (read_addr[b]),
-      .rdata   (read_word[b])
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .write     (run_we & (run_wbuf == b[0])),
+      .waddr     (run_waddr),
+      .wdata     ({16'd0, run_wdata}),
+      .read      (read[b]),
+      .raddr     (read_addr[b]),
+      .rdata     (read_word[b])
     );
 
     assign read_data[b] = read_word[b][47:0];

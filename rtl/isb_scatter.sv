@@ -185,14 +185,15 @@ module isb_scatter
 
   for (genvar b = 0; b < 2; b++) begin : g_sorted
     isb_rf_128x64 u_sorted (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .write   (sorted_we && sorted_wbuf == 1'(b)),
-      .waddr   (sorted_waddr),
-      .wdata   ({16'h0000, sorted_wdata}),
-      .read    (read_issue && read_buffer == 1'(b)),
-      .raddr   (read_addr),
-      .rdata   (read_data[b])
+      .clk       (clk),
+      .scan_en   (scan_en),
+      .test_mode (test_mode),
+      .write     (sorted_we && sorted_wbuf == 1'(b)),
+      .waddr     (sorted_waddr),
+      .wdata     ({16'h0000, sorted_wdata}),
+      .read      (read_issue && read_buffer == 1'(b)),
+      .raddr     (read_addr),
+      .rdata     (read_data[b])
     );
   end
 

@@ -127,23 +127,25 @@ module isb_slice
   end
 
   isb_sram_256x34 u_cursor0 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (table_write[0] | table_read[0]),
-    .write   (table_write[0]),
-    .addr    (table_addr[0]),
-    .wdata   (cur_wdata),
-    .rdata   (table_rdata[0])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (table_write[0] | table_read[0]),
+    .write     (table_write[0]),
+    .addr      (table_addr[0]),
+    .wdata     (cur_wdata),
+    .rdata     (table_rdata[0])
   );
 
   isb_sram_256x34 u_cursor1 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (table_write[1] | table_read[1]),
-    .write   (table_write[1]),
-    .addr    (table_addr[1]),
-    .wdata   (cur_wdata),
-    .rdata   (table_rdata[1])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (table_write[1] | table_read[1]),
+    .write     (table_write[1]),
+    .addr      (table_addr[1]),
+    .wdata     (cur_wdata),
+    .rdata     (table_rdata[1])
   );
 
   // Leaves
@@ -218,43 +220,47 @@ module isb_slice
   );
 
   isb_sram_256x64 u_bank0 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (bank_req[0]),
-    .write   (bank_write[0]),
-    .addr    (bank_addr[0]),
-    .wdata   (bank_wdata[0]),
-    .rdata   (bank_rdata[0])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (bank_req[0]),
+    .write     (bank_write[0]),
+    .addr      (bank_addr[0]),
+    .wdata     (bank_wdata[0]),
+    .rdata     (bank_rdata[0])
   );
 
   isb_sram_256x64 u_bank1 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (bank_req[1]),
-    .write   (bank_write[1]),
-    .addr    (bank_addr[1]),
-    .wdata   (bank_wdata[1]),
-    .rdata   (bank_rdata[1])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (bank_req[1]),
+    .write     (bank_write[1]),
+    .addr      (bank_addr[1]),
+    .wdata     (bank_wdata[1]),
+    .rdata     (bank_rdata[1])
   );
 
   isb_sram_256x64 u_bank2 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (bank_req[2]),
-    .write   (bank_write[2]),
-    .addr    (bank_addr[2]),
-    .wdata   (bank_wdata[2]),
-    .rdata   (bank_rdata[2])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (bank_req[2]),
+    .write     (bank_write[2]),
+    .addr      (bank_addr[2]),
+    .wdata     (bank_wdata[2]),
+    .rdata     (bank_rdata[2])
   );
 
   isb_sram_256x64 u_bank3 (
-    .clk     (clk_core),
-    .scan_en (scan_en),
-    .req     (bank_req[3]),
-    .write   (bank_write[3]),
-    .addr    (bank_addr[3]),
-    .wdata   (bank_wdata[3]),
-    .rdata   (bank_rdata[3])
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .req       (bank_req[3]),
+    .write     (bank_write[3]),
+    .addr      (bank_addr[3]),
+    .wdata     (bank_wdata[3]),
+    .rdata     (bank_rdata[3])
   );
 
   isb_return_xbar u_return (

@@ -1,8 +1,12 @@
 // Cursor table: one read or one write a cycle, read data one cycle after
-// the request. The chip enable is held off during scan shift.
-module isb_sram_256x34 (
+// the request. The macro is clocked only in a cycle with a request, and the
+// chip enable is held off during scan shift.
+module isb_sram_256x34 #(
+  parameter int GATE_DRIVE = 5
+) (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -10,8 +14,19 @@ module isb_sram_256x34 (
   output logic [33:0] rdata
 );
 
+  logic macro_clk;
+
+  isb_clock_gate #(
+    .DRIVE (GATE_DRIVE)
+  ) u_clock_gate (
+    .clk       (clk),
+    .enable    (req),
+    .test_mode (test_mode),
+    .gclk      (macro_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (req & ~scan_en),
     .we_in   (write),
     .addr_in (addr),
