@@ -59,20 +59,20 @@ $(SLICE)/stamps/power.stamp: $(SLICE)/scan.odb flow/slice/power.tcl $(SLICE_SETT
 $(SLICE)/power.odb: $(SLICE)/stamps/power.stamp
 	$(PNR) flow/slice/power.tcl > $(SLICE)/power.log 2>&1 || (tail -20 $(SLICE)/power.log; false)
 
-$(SLICE)/stamps/place.stamp: $(SLICE)/power.odb flow/slice/place.tcl flow/rules.tcl flow/scan_stitch.tcl $(SLICE_SETTINGS)
+$(SLICE)/stamps/place.stamp: $(SLICE)/power.odb flow/slice/place.tcl flow/rules.tcl flow/scan_stitch.tcl flow/macro_gates.tcl $(SLICE_SETTINGS)
 $(SLICE)/place.odb $(SLICE)/place.def $(SLICE)/place_start.odb &: $(SLICE)/stamps/place.stamp
 	$(PNR) flow/slice/place.tcl > $(SLICE)/place.log 2>&1 || (tail -20 $(SLICE)/place.log; false)
 	@cat $(SLICE)/reports/place_summary.txt
 
 # slice clock tree, routing and views
-SLICE_STAGE := flow/slice/corners.tcl flow/slice/report.tcl flow/rules.tcl $(SLICE_SETTINGS)
+SLICE_STAGE := flow/slice/corners.tcl flow/slice/report.tcl flow/macro_gates.tcl flow/rules.tcl $(SLICE_SETTINGS)
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
 slice-final: $(SLICE)/final.def
 slice-gds: $(SLICE)/final.gds
 slice-views: $(SLICE)/views/isb_slice.lef $(foreach corner,slow typical fast,$(SLICE)/views/isb_slice_$(corner).lib)
 
-$(SLICE)/stamps/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl flow/trunk_layers.tcl flow/gate_drivers.tcl $(SLICE_STAGE)
+$(SLICE)/stamps/cts.stamp: $(SLICE)/place.odb flow/slice/cts.tcl flow/trunk_layers.tcl flow/gate_drivers.tcl flow/macro_gates.tcl $(SLICE_STAGE)
 $(SLICE)/cts.odb $(SLICE)/cts.def &: $(SLICE)/stamps/cts.stamp
 	$(PNR) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1 || (tail -20 $(SLICE)/cts.log; false)
 	@cat $(SLICE)/reports/cts_summary.txt

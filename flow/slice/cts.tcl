@@ -24,21 +24,34 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 30
 
 # memory clocks
-# The tree builder hangs the memories' clock pins on branches of the
-# register tree at the depth that balances them with the flops. Each one is
-# listed with its driver and the root of the branch, which must be the
-# clock port's net and never a clock gate.
+# The tree builder hangs each memory's wrapper gate on a branch of the
+# register tree. The walk back from every memory clock pin may pass clock
+# buffers and that one gate, and must end on the clock port's net, so a
+# memory clocked behind any other gate stops the stage.
+source flow/macro_gates.tcl
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set net [[$inst findITerm clk] getNet]
-    set driver [[$net getFirstOutput] getInst]
-    set root $net
-    while {[set source [$root getFirstOutput]] ne "NULL" && [[[$source getInst] getMaster] getName] in $clock_buffers} {
-        set root [[[$source getInst] findITerm A] getNet]
+foreach iterm [macro_clock_pins {}] {
+    set root [$iterm getNet]
+    set path {}
+    set gates 0
+    while {[set source [$root getFirstOutput]] ne "NULL"} {
+        set cell [$source getInst]
+        set master [[$cell getMaster] getName]
+        if {$master in $clock_buffers} {
+            set root [[$cell findITerm A] getNet]
+        } elseif {$gates == 0 && [own_gate $iterm $cell]} {
+            set root [[$cell findITerm CLK] getNet]
+            incr gates
+        } else {
+            break
+        }
+        lappend path "[$cell getName] $master"
     }
-    puts "[$inst getName] clk on [$net getName] by [[$driver getMaster] getName], root [$root getName]"
-    if {[$root getName] ne "clk_core"} { error "[$inst getName] is clocked behind [$root getName]" }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    puts "$pin: [join $path {, }], root [$root getName]"
+    if {$gates != 1 || [$root getName] ne "clk_core"} {
+        error "$pin is clocked behind [$root getName], not through its own gate from clk_core"
+    }
 }
 
 # clock gates off the trunk

@@ -14,6 +14,11 @@ foreach corner $corners {
     }
     lappend summary_lines [format "latency_mean_%s_ps %.1f" $corner [mean_clock_arrival clk_core $corner]]
 }
+# memory clock gate enables
+source flow/macro_gates.tcl
+lassign [report_macro_gate_enables {isb_slice} $reports/${stage}_macro_gate_enables.rpt] enable_setup enable_hold
+lappend summary_lines [format "macro_gate_enable_setup_ps %.1f" $enable_setup] [format "macro_gate_enable_hold_ps %.1f" $enable_hold]
+
 # insertion and skew
 # Latencies are read with the derates off, at every register and memory
 # clock pin, so that skew is the tree's own.

@@ -181,6 +181,11 @@ foreach group [$block getGroups] {
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
+# chunk buffer clock gates
+# Each wrapper gate stands beside its buffer's read or write clock pin.
+source flow/macro_gates.tcl
+place_macro_gates {isb_slice}
+
 # repair
 # The test inputs are constant in either mode, and the timer gives a constant
 # net no slew, so they are set free here to get their buffers. Without that,
@@ -192,6 +197,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 detailed_placement
 check_placement -verbose
+report_macro_gates {isb_slice} $reports/place_macro_gates.txt
 
 # channel registers outside their stretch after legalization
 set astray 0
@@ -219,8 +225,10 @@ report_design_area > $reports/place_area.rpt
 report_failing_paths -format tsv -max_count 200 -file $reports/place_failing.tsv
 set wns [worst_slack -max]
 set tns [total_negative_slack -max]
-puts [format "placed setup WNS %.1f ps TNS %.1f ps" $wns $tns]
+lassign [report_macro_gate_enables {isb_slice} $reports/place_macro_gate_enables.rpt] enable_setup enable_hold
+puts [format "placed setup WNS %.1f ps TNS %.1f ps, memory clock gate enables %.1f ps setup %.1f ps hold" $wns $tns $enable_setup $enable_hold]
 set summary [open $reports/place_summary.txt w]
 puts $summary [format "wns_ps %.1f\ntns_ps %.1f\nhold_ps %.1f" $wns $tns [worst_slack -min]]
+puts $summary [format "macro_gate_enable_setup_ps %.1f\nmacro_gate_enable_hold_ps %.1f" $enable_setup $enable_hold]
 puts $summary "instances [llength [[ord::get_db_block] getInsts]]"
 close $summary

@@ -30,7 +30,7 @@ $(TOP)/place_options.txt: FORCE
 	@echo '$(TOP_PLACE_OPTIONS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(TOP)/stamps/place.stamp: $(TOP)/power.odb $(TOP)/place_options.txt flow/top/place.tcl flow/top/scan_stitch.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+$(TOP)/stamps/place.stamp: $(TOP)/power.odb $(TOP)/place_options.txt flow/top/place.tcl flow/top/scan_stitch.tcl flow/macro_gates.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/place.odb $(TOP)/place.def $(TOP)/place_start.odb &: $(TOP)/stamps/place.stamp
 	$(PNR) flow/top/place.tcl > $(TOP)/place.log 2>&1 || (tail -20 $(TOP)/place.log; false)
 	@cat $(TOP)/reports/place_summary.txt
@@ -40,7 +40,7 @@ $(TOP)/place.png: $(TOP)/place.def $(SLICE)/views/isb_slice.lef flow/top/image.t
 	DEF=$< PNG=$@ SLICE_LEF=$(SLICE)/views/isb_slice.lef $(VIEW) flow/top/image.tcl > $(TOP)/image.log 2>&1
 
 # top clock tree, routing and finish
-TOP_STAGE := flow/top/corners.tcl flow/top/report.tcl flow/slice/corners.tcl flow/slice/report.tcl $(SLICE_VIEW_FILES) $(TOP_TRACKS) $(TOP_SETTINGS)
+TOP_STAGE := flow/top/corners.tcl flow/top/report.tcl flow/slice/corners.tcl flow/slice/report.tcl flow/macro_gates.tcl $(SLICE_VIEW_FILES) $(TOP_TRACKS) $(TOP_SETTINGS)
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.def
