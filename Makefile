@@ -466,7 +466,7 @@ fault-db:
 # mix, the top's abstract and timing models against the routed top, scan shift
 # through every chain of each level and the four-state run. The top's views
 # are built first, because the planted faults of the view checks are run in a
-# copy of the build. ECO 1 is signed off last, on its own database and views.
+# copy of the build.
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS passes --record or --release, and SIGNOFF_JOBS the cores of each run.
 SIGNOFF_FLAGS ?=
@@ -475,10 +475,6 @@ signoff: slice-gds slice-views top-gds views
 	$(SIGNOFF) run signoff/isb_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/isb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
-	$(MAKE) eco1-signoff
 
 own-checks:
 	$(MAKE) -k layout-checks $(VIEW_CHECKS) check-scan-top check-xprop check-scan-slice SLICE_PLACED=$(SLICE_FINAL)
-
-# ECO 1, release 1.3
-include flow/eco1/eco1.mk

@@ -29,9 +29,6 @@ step slice-equiv make equiv-slice
 step slice-early make slice-early
 step top-synth make top-synth
 step top-early make top-early
-step eco1-synth make eco1-synth
-step eco1-function signoff run signoff/isb_top_eco1.toml --only lock,design,bench --out build/ci/isb_top_eco1-function
-step eco1-early make eco1-early
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
