@@ -359,20 +359,45 @@ clock tree, which do not enter the 31,725.
 .. include:: unit_cells.rst
 
 Four units hold most of the top, and each is large for the rate of one record a
-cycle that the throughput target needs:
+cycle that the throughput target needs. Each queue below is sized by the loop that
+it covers:
 
 * ``isb_run_merger`` keeps a queue of four records in each of its eight leaves,
-  counting reads in flight, so that presorted input, which drains one leaf at a time,
-  still leaves the tree at one record a cycle (1,808 registers). Its seven nodes add
-  their two-entry output buffers (917 registers).
+  counting reads in flight (1,808 registers). The queue covers the leaf's refill
+  loop, which is four cycles long. A pop lowers the leaf's fill count at the next
+  edge, the leaf then asks for a read and is granted it in the same cycle, the merger
+  registers the read, and the buffer returns the record one cycle later. A leaf of D
+  records therefore gives D records every four cycles. Presorted input drains one
+  leaf at a time, so four records keep it at one record a cycle. Three would give
+  three records every four cycles, about 2,700 cycles for 2,048 presorted records,
+  and two about 4,100, against 2,300.
+* The merger's seven nodes add their two-entry output buffers (917 registers). A node
+  refills its buffer from the smaller child without looking at its parent's pop, so a
+  pop and its refill complete in one cycle and no path crosses a tree level. A
+  one-entry node would pass a record every cycle only with the parent's pop in its
+  handshake, a combinational path through all three levels. The node is also the
+  slice's, so any change to it rebuilds the slice.
 * ``isb_scatter`` gives each slice its own entry queue of 16 words of 46 bits (2,868
   registers for the four). The four streams then run apart from the reader, which is
-  held up only when a slow slice's queue is full, for example while a stream sends a
-  chunk's 16 cursor words or waits for credits. Its count slot holds a chunk's 64 tile counts
-  until every stream has sent its cursors (512 registers).
-* ``isb_ingress`` counts the open chunk's 64 tiles (512 registers) and queues two
-  closed-chunk descriptors, each with all 64 counts (1,042 registers), so that the
-  next chunk can close while the allocator still holds the one before.
+  held up only when a slow slice's queue is full. The queue covers a stream's cursor
+  phase. For every chunk a stream takes a cycle to start the job, one more for a close
+  word at the end of a batch, and 16 for the cursor words, about 19 cycles in which it
+  pops no entry, and longer while it waits for credits. The reader meanwhile pushes
+  about half a word a cycle into each queue, about 10 words a chunk. The reader
+  issues a read only while every queue has room for it and for the two reads still in
+  its read and decode stages, so two of the 16 slots are held for those, and the rest
+  leave room for chunks whose records reach one slice more often than half the time.
+* The scatter's count slot holds a chunk's 64 tile counts until every stream has sent
+  its cursors (512 registers), and ``isb_ingress`` queues two closed-chunk
+  descriptors, each with all 64 counts (1,042 registers), beside the open chunk's 64
+  tile counts (512 registers). The allocator takes a descriptor only once the count
+  slot is free. A chunk's counts are needed until its cursors have left, about 165
+  cycles after it closes, while the next chunk closes about 128 cycles later. With a
+  single place for them every close would wait about 40 cycles, about 600 cycles in a
+  window of 16 chunks. The count slot and the first descriptor cover that loop, and
+  the second descriptor lets a chunk close early, at a frame end or by the size rule,
+  while the one before still waits. A count cannot be narrower, because it runs from
+  0 to 128 and the cursor carries it exactly.
 * ``isb_run_former`` is the 16-entry sliding insertion sorter (800 slot registers).
 
 The register counts are from the synthesized netlist of the same top.
