@@ -539,14 +539,16 @@ so a core reset counts nothing. Addresses from 0x040 are unmapped. The word inde
 stays four bits wide and now uses all sixteen values, so the handshake between the
 APB and core sides does not change.
 
-The ECO is done on the released layout, not as a new build. The RTL, the locked
+The ECO was done on the released layout, not as a new build. The RTL, the locked
 testbench and reference model, the constraints and the layout scripts of release 1.2
-stay as they are, so make still rebuilds release 1.2 and signs it off alone. The RTL
-and testbench changes are patches (``eco/stall_counters.patch`` and
-``eco/stall_bench.patch``) that make applies to a copy in ``build/isb_top_eco1/src``.
+stayed as they were, so make rebuilt release 1.2 and signed it off alone. The RTL and
+testbench changes were patches (``eco/stall_counters.patch`` and
+``eco/stall_bench.patch``) that make applied to a copy in ``build/isb_top_eco1/src``.
+Release 1.4 has the counters in its RTL and the bench in the lock (Release 1.4: gated
+macro clocks, below).
 
-How it is built
-~~~~~~~~~~~~~~~
+How release 1.3 was built
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 1. The patched copy is synthesized with the release's synthesis script.
 2. An equivalence run pairs the registers of the release's synthesized netlist with
@@ -584,7 +586,7 @@ before it is routed. The stall event path runs about 360 um from slice 3's north
 to the core registers, as the ENTRIES path does.
 
 The ECO's own targets were set from the synthesis of the patch and the equivalence
-run (run eco1-synth-1), before the ECO stage ran, and are held by the sign-off's
+run (run eco1-synth-1), before the ECO stage ran, and were held by the sign-off's
 frozen check:
 
 ==================  =====  =====================================================================
@@ -603,6 +605,166 @@ Nets routed again   2,000  the nets of every added and removed cell and the 491 
 The synthesis adds 543 cells and 93 um2 to the top (32,276 cells, 132 more registers).
 The west region ends release 1.2 at 49.4%, so the ECO ends it at about 50.0%, and
 somewhat above with its clock branch and hold buffers.
+
+Release 1.4: gated macro clocks
+-------------------------------
+
+Release 1.3 is the released block, release 1.2's layout with ECO 1. Release 1.4 has
+the same function and draws about a third less power, because each SRAM macro is
+clocked only in the cycles in which it is accessed. The levels, clocks, modes, ports,
+register map and outline are release 1.3's, and so are the limits at 1.000 ns, with
+a power goal added at each level.
+
+Release 1.4 is built from RTL at both levels, as release 1.2 was. The stall counters
+are part of the RTL, and the lock holds release 1.3's bench (the release bench with
+the stall tests) with the reference model. The ECO's patches, stage and configuration
+leave the tree with this release. Releases 1.2 and 1.3 are rebuilt from their own
+commits (a8cfdbb and 8a6280e), with the commands that the README gives for each.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The macros' Liberty views charge 1.345 pJ of internal energy on every rising and
+every falling edge of a clock pin (``clk`` of ``fakeram_256x64`` and
+``fakeram7_256x34``, ``rclk`` and ``wclk`` of ``fakeregfile_128x64``), whether the
+macro is enabled or not, against 0.013 pJ on an enable pin. On a free-running clock an
+idle macro therefore costs as much as a busy one, 2.69 mW a clock pin at 1 GHz. The
+sign-off's power also adds the fixed macro power of the limits to every instance,
+3 mW a run bank and 2 mW a cursor table or chunk buffer, as the requirements fix them.
+
+Release 1.2 draws 36.92 mW a slice (signoff-slice-12) and 189.7 mW for the block
+(signoff-top-10) at TT on the bench's workload. Split by level:
+
+=======================  ========  ==========  ==========================================
+Part                     Slice     Top's own   Derivation
+=======================  ========  ==========  ==========================================
+Fixed macro power        16 mW     8 mW        4 x 3 + 2 x 2 mW, and 4 x 2 mW
+Macro clock energy       16.1 mW   21.5 mW     6 and 8 clock pins, 2 edges of 1.345 pJ
+                                               each at 1 GHz
+Clock tree and logic     4.8 mW    12.5 mW     the rest, data and enable pins included
+Total                    36.92 mW  42.0 mW     the top's own is 189.7 - 4 x 36.92 mW
+=======================  ========  ==========  ==========================================
+
+The macros are busy in a small part of the cycles. At the load of the throughput
+target (Throughput above) a batch of 8 chunks fills a half in about 1,024 cycles, with
+about 72 word-aligned entries a chunk in each slice, and while one half fills the
+other drains.
+
+==================  ===========================================================  =========
+Macro               Accesses                                                     Clocked
+==================  ===========================================================  =========
+Run bank            A batch brings a slice about 576 entries, 288 words, so      about 14%
+                    each bank takes 72 writes for the filling half and 72 reads
+                    from the draining one, 144 in about 1,024 cycles
+Cursor table        16 writes a chunk, 128 while its half fills, then at most    about 12%
+                    8 reads for each of the 16 tiles while it drains, 256 in
+                    about 2,048 cycles
+Chunk buffer port   128 accesses for every other chunk, 128 in about 256         about 50%
+                    cycles
+==================  ===========================================================  =========
+
+With these shares a slice draws about 16 + 0.14 x 10.8 + 0.12 x 5.4 + 4.8 = 23 mW,
+and the block about 4 x 23 + 8 + 0.5 x 21.5 + 12.5 = 123 mW. The goals are 25 mW a
+slice and 128 mW for the block. A slice meets its goal while its six macros are
+clocked in up to about 26% of cycles, and the block meets its goal, with the chunk
+buffers at half, while the slices' macros stay under about 21%. The fixed powers set a
+floor that no gating can pass: with no macro clock edge at all a slice still draws
+16 + 4.8 = 20.8 mW, and the block 4 x 20.8 + 8 + 12.5 = 103.7 mW. The saving can only
+come out of the macro clock energy, so the release record splits each level's power
+into fixed macro power, macro clock power, clock tree and logic (``make
+report-power``), and gives each macro's clocked share in the workload from the extra
+bench's probes at the macro pins.
+
+Gates
+~~~~~
+
+Each of the 32 macro clock pins has its own gate behind ``isb_clock_gate``, inside
+its wrapper: the 16 run banks (``isb_sram_256x64``), the 8 cursor tables
+(``isb_sram_256x34``), and a write gate and a read gate for each of the 4 chunk
+buffers (``isb_rf_128x64``). A gate's enable is its wrapper's request (``req``, or
+``write`` and ``read`` for a chunk buffer), so a macro is clocked in exactly the
+cycles in which its port makes an access. An enable may be wider than the accesses,
+never narrower, because a gate that is closed in a cycle with an access loses the
+access. ``test_mode`` opens every gate, as it does for the logic's gates, and the chip
+enables stay held off while ``scan_en`` is high, so ``shift`` clocks the macros with
+nothing selected.
+
+A macro clock pin is 25 fF. On that load the logic's ICGx2 gives about 104 to 120 ps
+of slew at TT, against the 60 ps that sign-off allows at a clock pin, and about 102
+to 115 ps of delay at SS. ICG cells are on the flow's dont-use list, so repair never
+resizes one, and the drive is chosen in the RTL. The wrappers' ``GATE_DRIVE``
+parameter picks ICGx5 for the macro gates, which gives about 54 ps of slew at TT and
+74 ps of delay at SS. Each macro gate is placed beside its macro's clock pin. The
+logic's gates stay ICGx2.
+
+The gate's latch samples the enable at the rising edge of the gate's own clock pin,
+one gate delay (about 74 ps at SS) ahead of the macro's clock pin, and its setup is
+about 61 to 68 ps at SS, against 50 ps at the macro's ``ce_in``. With the macro pin
+balanced with the registers, an enable launched by a register therefore has about
+1,000 - 33 - 74 - 68 = 825 ps at SS, less the register's clock to output, where the
+same signal into ``ce_in`` had 1,000 - 33 - 50 = 917 ps. Every macro enable is a
+register or a few gates after one: the bank arbiter's registered ``bank_req``, a
+cursor table's fill write or drain read, and a chunk buffer's write or read request.
+The enable is therefore the same request that drives ``ce_in``, and the paths into
+the 32 gates' enables are reported as an endpoint class of their own at every run.
+
+A gated macro keeps its last output through the cycles in which it is not clocked.
+Our macro models return unknown after an idle edge, one at which the macro is not
+enabled, and behind a gate no idle edge comes in ``func``, so they keep their output
+as the macro does. No logic may use read data outside the cycle after its read.
+Release 1.3's wrappers clocked every macro in every cycle, so its four-state run
+turned any late use into unknowns, and the bench's exact comparison at the raster
+ports shows wrong read data as wrong entries. The logic that takes read data is
+release 1.3's, and the models are left as they are. Note that on the gated RTL a late
+use reads stale data rather than unknowns, so the four-state run no longer shows it.
+
+Clock tree
+~~~~~~~~~~
+
+Each gate stands on the branch that fed its macro's clock pin in release 1.3, and the
+tree is balanced again with the gates in. The macro pin comes one gate delay after
+the gate's clock pin, so the gate must be fed about 74 ps earlier than the registers
+for the macro pin to land in their window (381 to 438 ps at SS in release 1.3).
+Insertion delay (595 ps) and skew (100 ps) are measured at SS over every register and
+all 32 macro clock pins, after the gates.
+
+The slice's clock stage (``flow/slice/cts.tcl``) lists each macro's clock net and
+walks back through clock buffers to the root of its branch, which must be
+``clk_core``. It stops at the first other cell, so a gated macro would fail it. In
+release 1.4 the walk goes from each macro's clock pin back through the gate of its own
+wrapper and on to ``clk_core``, and fails on a macro behind any other gate.
+
+``check-clock-tree`` takes its sinks from the registers' clock pins. That leaves out
+the chunk buffers' ``wclk``, which has only setup and hold arcs, so release 1.2
+counted 28 memory pins where there are 32. While ``wclk`` shared ``rclk``'s net
+nothing went unmeasured, but with a gate and a branch of its own a write clock would.
+The check therefore also lists the clock pins of every macro by query and fails
+unless it finds all 32.
+
+IR drop
+~~~~~~~
+
+The drop analysis keeps the macros' fixed currents (3 mW and 2 mW), and at the top
+each slice is loaded with its own power, which can only fall. The shares stay at
+0.4% in a slice and 1.6% at the top (release 1.3: 0.337% and 1.526%), and the drop is
+checked at every routed run.
+
+What stays
+~~~~~~~~~~
+
+* The outline and the die area goals (17,450 um2 a slice, 100,700 um2 the top), the
+  starting utilization of 47% and 50% within 2 points, and channels of 12 um at most.
+  The slice's floorplan and macro placement stay.
+* SLVT at most 25% of the cells of each level, and the product rules.
+* The port budgets, and setup and hold at or above 0 at every corner in both modes, at
+  each level alone and flat. Top hold was +3.4 ps in release 1.3 and is checked at
+  every routed run.
+* Throughput (2,048 records within 2,300 cycles, release 1.3 2,128) and tile start
+  (28 cycles, release 1.3 17). Gating adds no cycle, so both figures must come out as
+  in release 1.3.
+
+Both levels are rebuilt from RTL with release 1.2's layout scripts and the changes
+named here.
 
 Verification
 ------------
