@@ -141,6 +141,107 @@ records.
     building release 1.2's views.                                   defaults
 ==  ====================================================  ========  =================================================  ==========================
 
+Review of the area recovery (withdrawn)
+---------------------------------------
+
+After release 1.3 the plan proposed to recover area in the top's queues, with goals of
+25,000 synthesized cells for the top's own logic and a die of 97,600 um2. The section
+was reviewed with the requirements, the whole plan and the released RTL and records,
+against its budgets. The rows below showed that the goals could not be met without
+losing throughput, so the section was withdrawn and the power recovery took its
+place. No limit was changed for it, and every queue keeps its size.
+
+==  ====================================================  ========  =================================================  ==========================
+#   Failing case                                          Severity  Fix                                                Covered by
+==  ====================================================  ========  =================================================  ==========================
+21  Leaf queues of three or two records miss the          high      None: the leaf queues stay at four records, which  ``FIGURE
+    presorted rate. A merger leaf's refill loop is four             the presorted rate needs (:doc:`plan`, Cell        pass_cycles_2048`` of the
+    cycles (the pop reaches the fill count at the next              counts)                                            sign-off's bench at
+    edge, two read stages count in flight, the merger                                                                  release-1.4
+    registers the read and the buffer returns the record                                                               (``test=workload``,
+    a cycle later), so a leaf of D records gives D                                                                     presorted stretches)
+    records every four cycles. Presorted input drains
+    one leaf at a time, so three records give three
+    quarters of the rate and two give half, about 2,700
+    and 4,100 cycles for 2,048 presorted records against
+    2,300.
+22  One-entry merge node buffers. ``isb_merge_node``,     high      None: the node buffers stay at two entries         ``FIGURE
+    ``isb_merge_subtree`` and ``isb_merge_tree`` are                                                                   pass_cycles_2048`` of the
+    slice sources too, so changing the node's buffer                                                                   sign-off's bench at
+    rebuilds the slice. A one-entry node passes a record                                                               release-1.4
+    every cycle only with the parent's pop in its                                                                      (``test=workload``,
+    handshake, a combinational path through all three                                                                  presorted stretches)
+    levels that the node avoids by design.
+23  One ingress descriptor and a count slot shared with   high      None: at most one of the two could go, about 520   ``FIGURE
+    the ingress head exclude each other. A closed                   registers, far short of the goal, so both stay     pass_cycles_2048`` of the
+    chunk's counts are held until all four streams have                                                                sign-off's bench at
+    sent its cursors, about 165 cycles after it closes,                                                                release-1.4
+    while the next chunk closes after 128, so with a                                                                   (``test=workload``,
+    single place every close waits about 40 cycles,                                                                    presorted stretches)
+    about 600 cycles a window. Narrower counts save
+    nothing, because a tile's count runs from 0 to 128
+    and the cursor carries it exactly.
+24  The rows that survive give about 1,200 to 1,900       high      None: the section was withdrawn, since the top's   ``FIGURE
+    registers, far from the 7,268 cells and 1,430 um2               storage is what its loops need. :doc:`plan` (Cell  pass_cycles_2048`` of the
+    asked for. At 8 words a scatter queue is smaller                counts) gives each queue with its loop and size    sign-off's bench at
+    than the cursor phase it covers (about 19 cycles a                                                                 release-1.4
+    chunk in which a stream pops nothing, with two slots                                                               (``test=workload``,
+    held for reads in flight), about 130 stall cycles a                                                                presorted stretches)
+    window and at worst about 160, against 120 for all
+    the section's changes together. At 12 words it costs
+    about 33 cycles and saves about 720 registers.
+    25,000 cells would need 3.7 to 5.8 cells per removed
+    register, where the scatter unit has fewer than 2.8,
+    and the west region would stay at least 70 um wide,
+    a die of at least 98,700 um2.
+25  The main bench watches only the ports, and a main     medium    Release 1.4 locks release 1.3's bench and          ``signoff lock`` and
+    bench that reaches inside the design fails the                  reference model before its work starts, and        ``FIGURE
+    design check, so queue occupancy can only come from             internal figures come from the extra bench         pass_cycles_2048`` of the
+    the extra bench. The lock also still held release               (``tb/isb_probes.sv``)                             sign-off's bench at
+    1.2's bench, without the stall tests.                                                                              release-1.4
+==  ====================================================  ========  =================================================  ==========================
+
+Review of the power recovery
+----------------------------
+
+The plan's section on release 1.4 (gated macro clocks) was reviewed with the
+requirements, the whole plan, the released RTL, scripts and records, and the kit's
+macro views, for its limits, errors and mode changes.
+
+==  ====================================================  ========  =================================================  ==========================
+#   Failing case                                          Severity  Fix                                                Covered by
+==  ====================================================  ========  =================================================  ==========================
+26  The first power goals (18.5 mW a slice, 95 mW the     high      The goals are derived from this split and the      The power check of both
+    block) lie below the floor that the fixed macro                 clocked share of each macro type: about 23 mW a    levels and ``make
+    powers set. The sign-off adds the limits' fixed                 slice and 123 mW for the block are expected,       report-power`` at
+    macro power to every instance (16 mW a slice, 8 mW              against goals of 25 and 128 mW. The record splits  release-1.4; the extra
+    for the chunk buffers). Release 1.2's slice is 16 mW            the power by level and shows the saving in the     bench's gate check and
+    fixed, 16.1 mW of macro clock energy and about 4.8              macros' clock power                                clocked-share report
+    mW of the rest, so with no macro clock edge at all                                                                 (bench-probes-2)
+    it still draws about 20.8 mW, and the block about
+    104 mW. The first version also counted the slices'
+    power as macro power at the top.
+27  ``isb_clock_gate`` is a fixed ICGx2 and the flow      high      The macro gates take ICGx5 through the wrappers'   The sign-off's clocks
+    keeps every ICG out of repair. On a 25 fF macro                 drive parameter (about 54 ps of slew at TT, 74 ps  check and
+    clock pin it gives about 104 to 120 ps of slew at TT            of delay at SS), placed beside the pin, and the    ``check-clock-tree`` on
+    against sign-off's 60 ps, and about 102 to 115 ps of            enable budget uses that delay                      each level's final layout
+    delay at SS, three times the first version's figure,                                                               at release-1.4, with every
+    on which the enable budget and the balance rested.                                                                 macro pin's slew listed
+28  The slice's clock stage walks back from each macro's  high      The walk steps through the macro's own wrapper     The slice's clock stage on
+    clock net through clock buffers only, and stops with            gate and still requires ``clk_core`` beyond it. A  the gated netlist at
+    an error unless it reaches ``clk_core``. With a gate            macro behind any other gate fails the stage        release-1.4, and the stage
+    in front of each macro the slice never passes its                                                                  seen to fail on a macro
+    clock tree stage.                                                                                                  clocked from another gate
+                                                                                                                       (slice-cts-gates-1)
+29  ``check-clock-tree`` takes its sinks from the         medium    The check also lists the clock pins of every       ``check-clock-tree`` at
+    registers' clock pins, which leaves out ``wclk`` of             macro by query and fails unless it counts 32       release-1.4 with all 32
+    ``fakeregfile_128x64`` (setup and hold arcs only),                                                                 macro pins, and its
+    so release 1.2 counts 28 memory pins where there are                                                               planted fault
+    32. While ``wclk`` shared ``rclk``'s net this lost                                                                 ``macro_pin_left_out``
+    nothing, but with a gate and branch of its own each
+    write clock would go unmeasured.
+==  ====================================================  ========  =================================================  ==========================
+
 Later changes
 -------------
 
