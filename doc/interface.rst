@@ -139,7 +139,8 @@ Address  Name        Access  Content
 =======  ==========  ======  ========================================================
 
 This is the map of release 1.3. Releases 1.0 to 1.2 have no STALL registers and end
-at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error.
+at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error. Release 1.4
+has release 1.3's ports and register map.
 
 The counters count up by one for each event, wrap at 2^32, and read 0 after a core
 reset or a clear. A counter is sampled when the core executes the read. A STALL
@@ -149,7 +150,7 @@ For example, an entry that waits three cycles before its raster core takes it ad
 3 to STALLk and 1 to ENTRIESk.
 
 An access ends with ``pslverr`` = 1 and ``prdata`` = 0 when its address is unmapped
-(0x040 and above in release 1.3, 0x030 and above before) or not a multiple of 4,
+(0x040 and above from release 1.3, 0x030 and above before) or not a multiple of 4,
 when it writes a read-only register, when
 the core is in reset as the access starts, or when a core reset is seen while the
 access waits for the core. An access that ends with an error has no effect, except
