@@ -303,7 +303,7 @@ CLOCK_PINS ?=
 check-clock-tree: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
 	@mkdir -p $(CHECKS)/flat
 	CLOCK_PINS='$(CLOCK_PINS)' $(FLAT_INPUTS) $(PNR) checks/clock_tree.tcl > $(CHECKS)/flat/clock_tree.log 2>&1; status=$$?; \
-		grep -E $(RESULT_LINES)"|^clock pin " $(CHECKS)/flat/clock_tree.log || tail -20 $(CHECKS)/flat/clock_tree.log; \
+		grep -E $(RESULT_LINES)"|^(clock|macro) pin " $(CHECKS)/flat/clock_tree.log || tail -20 $(CHECKS)/flat/clock_tree.log; \
 		exit $$status
 
 # flat setup and hold, each mode in a session of its own
