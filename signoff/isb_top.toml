@@ -139,6 +139,12 @@ command = "make check-clock-tree"
 says = "FAIL insertion/clk_core"
 
 [[fault]]
+name = "chunk_wclk_open"
+build = "python3 tests/faults/wclk_open.py build/isb_top/final.v"
+command = "make check-clock-tree"
+says = "FAIL macro_clock_pins"
+
+[[fault]]
 name = "heavy_top_spef"
 build = "python3 tests/faults/heavy_spef.py build/isb_top/final.spef"
 command = "make check-flat-timing"
