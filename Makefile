@@ -375,6 +375,27 @@ report-vt-leakage:
 		grep -E "^(vt leakage|FAIL)" $(CHECKS)/vt_leakage_$$level.log || { tail -20 $(CHECKS)/vt_leakage_$$level.log; status=1; }; \
 	done; exit $$status
 
+# power split of the slice, the top and the block from their sign-off reports
+# A report, not a check, on the sign-off folders as they stand. POWER_SHARES names
+# a workload log with the probe bench's clocked shares, POWER_RST a file for the
+# split as reStructuredText, POWER_RUNS the runs that made the reports
+# (isb_slice=RUN isb_top=RUN) and POWER_TITLE the first words of its title.
+POWER_SLICE ?= build/signoff/isb_slice
+POWER_TOP ?= build/signoff/isb_top
+POWER_SHARES ?=
+POWER_RST ?=
+POWER_RUNS ?=
+# POWER_NOTE is a paragraph under that title. Both reach the script through the
+# environment, so that quotes in them need no escaping.
+POWER_TITLE ?= Power
+POWER_NOTE ?=
+export POWER_TITLE POWER_NOTE
+.PHONY: report-power
+report-power:
+	python3 checks/power_split.py $(POWER_SLICE) $(POWER_TOP) $(if $(POWER_SHARES),--shares $(POWER_SHARES)) \
+		$(if $(POWER_RST),--rst $(POWER_RST)) $(foreach run,$(POWER_RUNS),--run $(run)) \
+		--title "$$POWER_TITLE" --note "$$POWER_NOTE"
+
 # Vt mix, utilization and channels
 # Utilization is judged on the placed databases, where the specification's
 # figures are starting figures, and the final one is only printed.
