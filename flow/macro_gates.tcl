@@ -101,3 +101,57 @@ proc report_macro_gate_enables {skip_masters file} {
     close $out
     return [list $worst_setup $worst_hold]
 }
+
+# gates up the tree
+# The tree builder hangs a gate's clock pin where a register's would go, so
+# the memory pin behind the gate and its buffer lands one gate delay or more
+# after the registers. Each gate's clock pin moves up its own branch, one
+# buffer at a time, to the net that brings the memory pin nearest to the
+# registers' mean arrival. Arrivals are read at the slow corner as set up
+# by the caller.
+proc clock_arrival {iterm} {
+    get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
+}
+
+proc balance_macro_gates {skip_masters} {
+    estimate_parasitics -placement
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set sum [expr {$sum + [clock_arrival $iterm]}]
+        incr count
+    }
+    set target [expr {$sum / $count}]
+    puts [format "memory clock balance: %d register clock pins, mean arrival %.1f ps" $count $target]
+
+    foreach iterm [macro_clock_pins $skip_masters] {
+        set gate [macro_gate $iterm]
+        set clock_pin [$gate findITerm CLK]
+        set before [clock_arrival $iterm]
+        set behind [expr {$before - [clock_arrival $clock_pin]}]
+        set net [$clock_pin getNet]
+        set best $net
+        set best_error [expr {abs($before - $target)}]
+        while {[set source [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+            set input [[$source getInst] findITerm A]
+            set net [$input getNet]
+            set error [expr {abs([clock_arrival $input] + $behind - $target)}]
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+        set moved 0
+        if {$best ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            estimate_parasitics -placement
+            set moved 1
+        }
+        puts [format "%s/%s: %.1f ps, gate and buffer %.1f ps, %s%.1f ps on %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $before $behind [expr {$moved ? "moved up, " : "kept, "}] \
+            [clock_arrival $iterm] [$best getName]]
+    }
+}

@@ -54,6 +54,9 @@ foreach iterm [macro_clock_pins {}] {
     }
 }
 
+# memory pins balanced with the registers
+balance_macro_gates {}
+
 # clock gates off the trunk
 source flow/trunk_layers.tcl
 source flow/gate_drivers.tcl

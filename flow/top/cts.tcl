@@ -194,6 +194,10 @@ source flow/top/trunk.tcl
 estimate_parasitics -placement
 source flow/top/balance.tcl
 
+# chunk buffer pins balanced with the registers
+source flow/macro_gates.tcl
+balance_macro_gates {isb_slice}
+
 # clock gates off the trunk
 # This follows the balance, because its pads in front of a gate put the
 # gate's net on the trunk as well. Each copy is sized to the arrival that its
