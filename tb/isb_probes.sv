@@ -2,6 +2,15 @@
 
 // Probes of the slice and the macros, bound from outside the design
 
+// Clock share records
+// Each macro clock pin probe keeps its count here, so that one reporter can
+// print every pin at the end of the run.
+package isb_probe_pkg;
+  string  share_macro [$];
+  string  share_pin [$];
+  longint share_clocked [$];
+endpackage
+
 // Macro pins
 // Bound to the macro models, which every level keeps as instances, so the
 // same probes work on the RTL, on a flattened design and on a netlist.
@@ -46,6 +55,102 @@ endmodule
 bind fakeram_256x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ce_in), .write(we_in), .address(addr_in));
 bind fakeram7_256x34 isb_macro_probe #(1'b1) u_pin_probe (.enable(ce_in), .write(we_in), .address(addr_in));
 bind fakeregfile_128x64 isb_macro_probe #(1'b0) u_pin_probe (.enable(ren_in | wen_in), .write(wen_in), .address(8'd0));
+
+// Macro clock pins
+// The gated pin must rise at every clk_core edge at which its port is
+// enabled. It rises a few delta cycles after clk_core in the RTL and in a
+// netlist without delays, so each edge is judged at the falling edge after it.
+module isb_clock_pin_probe #(parameter string PIN = "clk") (
+  input wire clock,
+  input wire enable
+);
+  import isb_probe_pkg::*;
+
+  string   macro;
+  int      index;
+  realtime core_rise = -1.0;
+  realtime pin_rise = -2.0;
+  bit      enabled = 1'b0;
+  bit      running = 1'b0;
+
+  initial begin
+    macro = $sformatf("%m");
+    for (int i = macro.len() - 1; i > 0; i--) begin
+      if (macro[i] == ".") begin
+        macro = macro.substr(0, i - 1);
+        break;
+      end
+    end
+    index = share_macro.size();
+    share_macro.push_back(macro);
+    share_pin.push_back(PIN);
+    share_clocked.push_back(0);
+  end
+
+  always @(posedge clock) begin
+    pin_rise = $realtime;
+  end
+
+  always @(posedge isb_tb.clk_core) begin
+    core_rise = $realtime;
+    enabled = enable === 1'b1;
+    running = isb_tb.rst_core_n === 1'b1;
+  end
+
+  always @(negedge isb_tb.clk_core) begin
+    if (enabled && pin_rise != core_rise) begin
+      isb_tb.fail($sformatf("%s %s: port enabled at the clk_core edge at %0.3f ns, but its clock gate held the pin low",
+                            macro, PIN, core_rise));
+    end
+    if (running && pin_rise == core_rise) begin
+      share_clocked[index]++;
+    end
+    enabled = 1'b0;
+  end
+endmodule
+
+// Clock share report
+// Cycles and clocked edges both count only the clk_core edges at which
+// rst_core_n is high. The shares are printed from a final block, after the
+// testbench's verdict, so a report that cannot be made prints its own BENCH
+// FAIL there.
+module isb_clock_share_report;
+  import isb_probe_pkg::*;
+
+  localparam int MACRO_CLOCK_PINS = 32;
+
+  longint cycles = 0;
+
+  always @(posedge isb_tb.clk_core) begin
+    if (isb_tb.rst_core_n === 1'b1) begin
+      cycles++;
+    end
+  end
+
+  final begin
+    string lines [$];
+    if (isb_tb.test_name == "workload") begin
+      foreach (share_macro[i]) begin
+        lines.push_back($sformatf("clocked share %s %s %0d %0d %0.2f", share_macro[i], share_pin[i], share_clocked[i],
+                                  cycles, cycles > 0 ? 100.0 * share_clocked[i] / cycles : 0.0));
+      end
+      lines.sort();
+      foreach (lines[i]) begin
+        $display("%s", lines[i]);
+      end
+      if (share_macro.size() != MACRO_CLOCK_PINS || cycles == 0) begin
+        $display("BENCH FAIL: clock shares of %0d macro clock pins, expected %0d, over %0d cycles", share_macro.size(),
+                 MACRO_CLOCK_PINS, cycles);
+      end
+    end
+  end
+endmodule
+
+bind fakeram_256x64 isb_clock_pin_probe #("clk") u_clk_probe (.clock(clk), .enable(ce_in));
+bind fakeram7_256x34 isb_clock_pin_probe #("clk") u_clk_probe (.clock(clk), .enable(ce_in));
+bind fakeregfile_128x64 isb_clock_pin_probe #("wclk") u_wclk_probe (.clock(wclk), .enable(wen_in));
+bind fakeregfile_128x64 isb_clock_pin_probe #("rclk") u_rclk_probe (.clock(rclk), .enable(ren_in));
+bind isb_top isb_clock_share_report u_share_report ();
 
 // Slice contracts
 // Bound to the slice's own modules, so they run wherever the slice is
