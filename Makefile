@@ -396,6 +396,18 @@ report-power:
 		$(if $(POWER_RST),--rst $(POWER_RST)) $(foreach run,$(POWER_RUNS),--run $(run)) \
 		--title "$$POWER_TITLE" --note "$$POWER_NOTE"
 
+# memory clock gates and their branch buffers of each final level, as
+# shapes for the DRC window lookup (checks/drc_windows.py --shapes)
+.PHONY: macro-gate-cells
+macro-gate-cells: private THREADS = 2
+macro-gate-cells: $(SLICE_FINAL) $(TOP_FINAL)
+	@mkdir -p $(CHECKS)
+	ODB=$(SLICE_FINAL) OUT=$(CHECKS)/macro_gate_cells_slice.txt $(PNR) checks/macro_gate_cells.tcl \
+		> $(CHECKS)/macro_gate_cells_slice.log 2>&1 || (tail -20 $(CHECKS)/macro_gate_cells_slice.log; false)
+	ODB=$(TOP_FINAL) OUT=$(CHECKS)/macro_gate_cells_top.txt $(PNR) checks/macro_gate_cells.tcl \
+		> $(CHECKS)/macro_gate_cells_top.log 2>&1 || (tail -20 $(CHECKS)/macro_gate_cells_top.log; false)
+	@tail -1 $(CHECKS)/macro_gate_cells_slice.log $(CHECKS)/macro_gate_cells_top.log
+
 # Vt mix, utilization and channels
 # Utilization is judged on the placed databases, where the specification's
 # figures are starting figures, and the final one is only printed.
