@@ -47,7 +47,7 @@ $(TOP)/synth/isb_top.v: $(TOP)/stamps/synth.stamp
 # slice layout through global placement
 slice-place: $(SLICE)/place.odb
 
-$(SLICE)/stamps/floorplan.stamp: $(SLICE)/synth/isb_slice.v flow/slice/floorplan.tcl flow/rules.tcl $(SLICE_SETTINGS)
+$(SLICE)/stamps/floorplan.stamp: $(SLICE)/synth/isb_slice.v flow/slice/floorplan.tcl flow/fixed_pins.tcl flow/slice/pins.txt flow/rules.tcl $(SLICE_SETTINGS)
 $(SLICE)/floorplan.odb: $(SLICE)/stamps/floorplan.stamp
 	$(PNR) flow/slice/floorplan.tcl > $(SLICE)/floorplan.log 2>&1 || (tail -20 $(SLICE)/floorplan.log; false)
 

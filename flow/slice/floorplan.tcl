@@ -132,12 +132,13 @@ place_pin -pin_name clk_core -layer M6 -location [list 0 $mid_y] -force_to_die_b
 proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
-set span_begin [expr {$die_urx * 0.2}]
-set span_end [expr {$die_urx * 0.8}]
 set south [port_names {rst_core_n scan_en test_mode scan_in[*] scan_out[*] fill_valid fill_data[*] fill_credit bat_free[*]}]
 set north [port_names {ras_valid ras_entry[*] ras_tile[*] ras_last ras_ready}]
-set_io_pin_constraint -pin_names $south -region bottom:$span_begin-$span_end
-set_io_pin_constraint -pin_names $north -region top:$span_begin-$span_end
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+
+# The pin placer put them on the middle three fifths of each edge in release
+# 1.2, and the top's wiring and the abstract follow those places, so they are
+# read back from its table.
+source flow/fixed_pins.tcl
+place_listed_pins flow/slice/pins.txt [concat $south $north]
 
 write_db $build/floorplan.odb

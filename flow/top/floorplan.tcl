@@ -200,41 +200,11 @@ proc port_names {patterns} {
 }
 set west [port_names {rec_* psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr
     pclk rst_core_n presetn scan_en test_mode scan_in[*] scan_out[*]}]
-set_io_pin_constraint -pin_names $west -region left:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
-# pclk on the trunk layer
-# The pin placer puts pclk on M4 with the other west pins, and the router then
-# leaves a piece of M4 at the edge. It moves to the nearest M6 track that keeps
-# the placer's four tracks from every other M6 pin.
-set m6 [$tech findLayer M6]
-set m6_pitch [$m6 getPitch]
-set pclk_box [[$block findBTerm pclk] getBBox]
-set pclk_y [expr {([$pclk_box yMin] + [$pclk_box yMax]) / 2}]
-set taken {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] eq "pclk"} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box getTechLayer] ne $m6} continue
-            lappend taken [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-}
-set grid [$block findTrackGrid $m6]
-lassign [$grid getGridPatternY 0] track_origin track_count track_step
-set best {}
-for {set k 0} {$k < $track_count} {incr k} {
-    set y [expr {$track_origin + $k * $track_step}]
-    if {[um $y] < $core_lly || [um $y] > $core_ury} continue
-    set clear 1
-    foreach other $taken {
-        if {abs($other - $y) < 4 * $m6_pitch} { set clear 0; break }
-    }
-    if {$clear && ($best eq "" || abs($y - $pclk_y) < abs($best - $pclk_y))} { set best $y }
-}
-if {$best eq ""} { error "no free M6 track for pclk on the west edge" }
-place_pin -pin_name pclk -layer M6 -location [list 0 [um $best]] -force_to_die_boundary
-puts [format "pclk on M6 at %.3f um, placed on M4 at %.3f um" [um $best] [um $pclk_y]]
+# The pin placer put them on the west edge in release 1.2, with pclk moved
+# onto M6, the trunk's layer, and the chip's wiring and the abstract follow
+# those places, so they are read back from its table.
+source flow/fixed_pins.tcl
+place_listed_pins flow/top/pins.txt $west
 
 write_db $build/floorplan.odb

@@ -11,7 +11,7 @@ include tools/place.mk
 # top layout
 top-place: $(TOP)/place.odb
 
-$(TOP)/stamps/floorplan.stamp: $(TOP)/synth/isb_top.v $(SLICE_VIEW_FILES) flow/top/floorplan.tcl $(TOP_TRACKS) $(TOP_SETTINGS)
+$(TOP)/stamps/floorplan.stamp: $(TOP)/synth/isb_top.v $(SLICE_VIEW_FILES) flow/top/floorplan.tcl flow/fixed_pins.tcl flow/top/pins.txt $(TOP_TRACKS) $(TOP_SETTINGS)
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan.stamp
 	$(PNR) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1 || (tail -20 $(TOP)/floorplan.log; false)
 
