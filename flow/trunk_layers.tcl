@@ -519,9 +519,11 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
 # misses the tracks above gets a stack that leaves router patches beside it.
 # Such a cell moves along its row, up to 16 sites, to the nearest place clear
 # of fixed and other trunk cells where each of its trunk pins has a stack
-# without that risk and 0.5 um from the net's other pins, or failing that to
-# one with any stack and 0.25 um, still clear of an M2 link. It is held there
-# (FIRM), and the placer then moves the cells around it.
+# without that risk and 1 um from the net's other pins, or failing that to
+# one with any stack and 0.25 um, still clear of an M2 link. Two pins of one
+# net 0.57 and 0.64 um apart (a leaf buffer and the copy that drives its
+# gates) still got joined on M4 beside their stacks, so 0.5 um was too near.
+# It is held there (FIRM), and the placer then moves the cells around it.
 proc trunk_pins_clear {inst terms strict} {
     foreach term $terms {
         lassign $term iterm net
@@ -535,7 +537,7 @@ proc trunk_pins_clear {inst terms strict} {
             set other_box [$other getBBox]
             set dx [expr {max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax])}]
             set dy [expr {max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax])}]
-            if {max($dx, $dy) < ($strict ? 500 : 250)} { return 0 }
+            if {max($dx, $dy) < ($strict ? 1000 : 250)} { return 0 }
         }
     }
     return 1

@@ -11,11 +11,18 @@ set_propagated_clock [all_clocks]
 # trunk pieces by ECO
 # A trunk buffer may stand between padded scan flops, so the ECO pushes up to
 # six cells along the row, and a pin without a stack among the routed wires
-# gets a second try with the rule's step allowance.
+# gets a second try with the rule's step allowance. With the memory clock
+# gates in, the slice's trunk left one to four pieces under this alone, so it
+# takes every remedy that the top's ECO takes (flow/trunk_eco.tcl).
 set_dont_use $dont_use
 source flow/rules.tcl
 set trunk_push_cells 6
 set trunk_second_try 1
+set trunk_strict_stacks 1
+set trunk_push_chains 1
+set trunk_upper_links 1
+set trunk_clear_crossing 1
+set trunk_wanted_tracks 1
 source flow/trunk_eco.tcl
 
 # threshold swap by class
