@@ -11,7 +11,7 @@ proc gate_arrival {pins} {
 # buffers wherever that balances the gated branch, and such a net is then a
 # trunk net with the gate's thin CLK pin on it. The gates of each such net
 # move to a copy of its driver, fed from the driver's own input and placed
-# beside it, so that the new net feeds gates alone and stays a leaf. The copy
+# near it, so that the new net feeds gates alone and stays a leaf. The copy
 # and then the driver take the buffer size whose arrival at their loads comes
 # closest to the one before, since the lighter load alone makes the driver's
 # other branches a few ps early.
@@ -51,7 +51,22 @@ proc move_gates_off_trunk {ports block_masters driver_masters} {
             $pin disconnect
             $pin connect $gate_net
         }
-        $copy setLocation {*}[$driver getLocation]
+        # The copy stands 2 um from its driver, toward its gates. Right beside
+        # the driver, the two pins on the driver's input net had no room for
+        # two straight stacks, and the router joined them below the trunk.
+        lassign [$driver getLocation] driver_x driver_y
+        set gate_x [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {lindex [[$pin getInst] getLocation] 0}]] / [llength $gate_pins]}]
+        set gate_y [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {lindex [[$pin getInst] getLocation] 1}]] / [llength $gate_pins]}]
+        set length [expr {hypot($gate_x - $driver_x, $gate_y - $driver_y)}]
+        set step [expr {2.0 * [$block getDbUnitsPerMicron]}]
+        if {$length < 1.0} {
+            set copy_x [expr {$driver_x + $step}]
+            set copy_y $driver_y
+        } else {
+            set copy_x [expr {$driver_x + $step * ($gate_x - $driver_x) / $length}]
+            set copy_y [expr {$driver_y + $step * ($gate_y - $driver_y) / $length}]
+        }
+        $copy setLocation [expr {round($copy_x)}] [expr {round($copy_y)}]
         $copy setPlacementStatus PLACED
         estimate_parasitics -placement
 
