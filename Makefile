@@ -396,6 +396,18 @@ report-power:
 		$(if $(POWER_RST),--rst $(POWER_RST)) $(foreach run,$(POWER_RUNS),--run $(run)) \
 		--title "$$POWER_TITLE" --note "$$POWER_NOTE"
 
+# pin tables of the floorplans, written from a routed level (release 1.2's
+# for the tables in flow/): make pin-tables PIN_SOURCE=.. PIN_SLICE_DB=..
+# PIN_TOP_DB=..
+PIN_SOURCE ?= the routed levels of this build
+PIN_SLICE_DB ?= $(SLICE_FINAL)
+PIN_TOP_DB ?= $(TOP_FINAL)
+.PHONY: pin-tables
+pin-tables: private THREADS = 2
+pin-tables:
+	ODB=$(PIN_SLICE_DB) OUT=flow/slice/pins.txt SOURCE="$(PIN_SOURCE)" $(PNR) flow/pin_places.tcl
+	ODB=$(PIN_TOP_DB) OUT=flow/top/pins.txt SOURCE="$(PIN_SOURCE)" $(PNR) flow/pin_places.tcl
+
 # memory clock gates and their branch buffers of each final level, as
 # shapes for the DRC window lookup (checks/drc_windows.py --shapes)
 .PHONY: macro-gate-cells

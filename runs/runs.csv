@@ -116,3 +116,11 @@ signoff-top-11,isb_top,sign-off,31725,65.3,0.0,2.3,,0,6607,49.4,release-1.3.rst
 signoff-eco1-1,isb_top_eco1,sign-off,32268,64.9,0.0,3.4,,0,6712,50.1,release-1.3.rst
 release-slice-7,isb_slice,release,22191,88.2,0.0,8.9,,0,4310,47.2,release-1.3.rst
 release-eco1-1,isb_top_eco1,release,32268,64.9,0.0,3.4,,0,6712,50.1,release-1.3.rst
+slice-cts-gates-1,isb_slice,clock tree (macro pin behind another gate),,,,,,,,,slice-cts-gates-1.rst
+gates-build-1,isb_slice,finish (build 1),27521,48.2,0.0,10.1,,0,4347,,gates-build-1.rst
+gates-build-1,isb_top,finish (build 1),41362,46.1,0.0,17.1,3,0,6849,,gates-build-1.rst
+gates-build-2,isb_slice,finish (build 2),27527,66.3,0.0,7.1,,0,4346,,gates-build-1.rst
+gates-build-2,isb_top,finish (build 2),40779,25.1,0.0,12.5,2,0,6800,,gates-build-1.rst
+gates-build-3,isb_slice,finish (build 3),27570,66.5,0.0,9.5,,0,4352,,gates-build-1.rst
+gates-build-4,isb_slice,finish (build 4),27568,71.3,0.0,9.6,,0,4336,,gates-build-1.rst
+gates-build-4,isb_top,finish (build 4),40781,33.2,0.0,12.2,6,0,6815,,gates-build-1.rst
