@@ -697,6 +697,14 @@ parameter picks ICGx5 for the macro gates, which gives about 54 ps of slew at TT
 74 ps of delay at SS. Each macro gate is placed beside its macro's clock pin. The
 logic's gates stay ICGx2.
 
+In the slice every gate lands within 2.5 um of its pin. At the top the rows beside
+the chunk buffers' clock pins, which sit near the buffers' north-west corners, are
+cut, because the gaps between the buffers are narrower than the 14 um that the tap
+step keeps as a row's minimum, so those gates stand on the nearest rows, 11 to 34 um
+away (run gates-build-1). The tree builder roots every net that it builds, so it
+puts one BUFx12f between each gate and its pin. The gate then drives a light load,
+and the buffer the pin and its wire, at 17 to 38 ps of slew at TT.
+
 The gate's latch samples the enable at the rising edge of the gate's own clock pin,
 one gate delay (about 74 ps at SS) ahead of the macro's clock pin, and its setup is
 about 61 to 68 ps at SS, against 50 ps at the macro's ``ce_in``. With the macro pin
@@ -727,6 +735,13 @@ the gate's clock pin, so the gate must be fed about 74 ps earlier than the regis
 for the macro pin to land in their window (381 to 438 ps at SS in release 1.3).
 Insertion delay (595 ps) and skew (100 ps) are measured at SS over every register and
 all 32 macro clock pins, after the gates.
+
+The tree builder balances a gated branch against the rest of the tree, and it hung
+each gate high enough: after the clock stage every memory pin lay within 13 ps of the
+registers' mean arrival at its level (234 to 246 ps against 237.5 ps in the slice,
+422 to 443 ps against 430 ps at the top, run gates-build-1). Both clock stages still
+check this, and move a gate's clock pin up its branch, one buffer at a time, where
+that brings its memory pin nearer the mean.
 
 The slice's clock stage (``flow/slice/cts.tcl``) lists each macro's clock net and
 walks back through clock buffers to the root of its branch, which must be
@@ -764,7 +779,14 @@ What stays
   in release 1.3.
 
 Both levels are rebuilt from RTL with release 1.2's layout scripts and the changes
-named here.
+named here. The pin placer placed the pins of the rebuilt netlists elsewhere, so both
+floorplans now read their pins from tables of release 1.2's places, and the
+abstracts stay release 1.3's byte for byte. The new gates and their drivers also
+moved the clock trees, and the trunk ECO then left short pieces below the trunk
+layers beside pairs of trunk pins about 0.3 to 0.6 um apart: a leaf buffer and the
+copy of it that drives its gates. The copy now stands 2 um from its driver, the clock
+stage keeps two pins of one trunk net 1 um apart, and the slice's ECO takes the
+top's remedies (run gates-build-1).
 
 Verification
 ------------
