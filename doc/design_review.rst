@@ -260,8 +260,9 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutants left ten survivors in the draws of signoff-slice-6 and
-signoff-top-4. Seven of them now fail a check of the testbench, and three stay as
-equivalent, each argued below.
+signoff-top-4, and the slice's draw on the gated RTL (signoff-slice-14) added slice 95.
+Seven of them now fail a check of the testbench, and four stay as equivalent, each
+argued below.
 
 The checks that see them reach inside the design, which the sign-off's main bench may
 not do, so they stand in ``tb/isb_probes.sv`` and run as an extra bench of both
@@ -337,7 +338,7 @@ bank 3 granted leaf 3, expected leaf 5``). With the root of every slice held shu
 28``). The checks that every cold tile finds a take of its half, and that every take
 is followed by entries, have not been seen to fail.
 
-Three survivors change nothing that an output, a register or a stated contract can
+Four survivors change nothing that an output, a register or a stated contract can
 show. All twelve runs of the extra bench pass with each of them written into the RTL.
 
 =========  ==============================  ====================================================================================
@@ -359,6 +360,16 @@ Slice 107  Leaf 0's queue slots reset to   A slot reaches an output only through
                                            0, or as a pending leaf, which writes 0 there. A higher slot reaches slot 0 only by
                                            a pop with two or more stored entries, each written by a returned word, so no reset
                                            value is ever shown. The plan asks for a reset, not for its value.
+Slice 95   Leaf 7 loads its next cursor    An advance meets leaf 7's held next cursor only in the cycle after that cursor was
+           only through ``early``          loaded. In any later cycle ``early`` would have taken it first, because an advance
+           (``isb_leaf.sv:71``)            needs the segment given out (the leaf's ``advance_when_drained`` assertion) and the
+                                           tile's last entry leaves the root at least one cycle per node level after the leaf's
+                                           last pop. Leaf 7's cursor is the last one that the tile sequencer reads for a tile,
+                                           and it reads no other cursor before the switch. The cursor table's gated clock stays
+                                           off, so ``cursor_data`` still shows the word in ``next_cursor`` (with ``test_mode``
+                                           at 0, as in functional mode). A count bound into the leaf for the twelve runs found
+                                           12 such advances at leaf 7, all in ``test=shapes`` seed 11, each with both words
+                                           equal. At leaves 0 to 6 the bus often holds the next leaf's cursor by then.
 =========  ==============================  ====================================================================================
 
 A contention test found that three-word leaf queues were not enough. In a tile fed by
