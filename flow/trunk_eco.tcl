@@ -3,7 +3,8 @@
 # cell under a piece moves along its row where its stack can go straight up,
 # the nets that hold the pieces or touch a moved cell lose their wires, the
 # stacks are drawn again and only those nets are routed again, for up to
-# trunk_rounds rounds while pieces remain. With trunk_second_try a pin that
+# trunk_rounds rounds while pieces remain. A cell moves up to
+# trunk_move_sites sites each way. With trunk_second_try a pin that
 # has no stack among the routed wires gets one with the rule's whole step
 # allowance (pin_second_stack in flow/trunk_layers.tcl). With
 # trunk_upper_links a pin that holds a piece again in a later round gets a
@@ -69,8 +70,8 @@ proc pins_straight {inst terms} {
     trunk_pins_clear $inst [lmap term $terms {lrange $term 0 1}] 0
 }
 
-# A cell moves up to 16 sites along its row onto free sites, keeping a site
-# for each padded cell of a pair of neighbours, to the nearest place where
+# A cell moves up to trunk_move_sites sites along its row onto free sites,
+# keeping a site for each padded cell of a pair of neighbours, to the nearest place where
 # every trunk pin of the cell has a straight stack. Cells in the way are
 # pushed on along the row, up to trunk_push_cells of them. A cell off the
 # trunk moves just far enough. With trunk_push_chains a trunk cell (a pad or
@@ -188,7 +189,9 @@ proc move_trunk_cell {inst terms padded_masters trunk {again 0}} {
     $inst setPlacementStatus PLACED
     set ::stack_moving $inst
     set moved {}
-    foreach k {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12 13 -13 14 -14 15 -15 16 -16} {
+    set steps {}
+    for {set step 1} {$step <= $::trunk_move_sites} {incr step} { lappend steps $step [expr {-$step}] }
+    foreach k $steps {
         set x1 [expr {[$box xMin] + $k * $site}]
         set x2 [expr {$x1 + $width}]
         if {$x1 < [$row_box xMin] || $x2 > [$row_box xMax]} continue
@@ -287,7 +290,7 @@ proc stack_crossing_nets {skip} {
 set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
-foreach {name default} {trunk_rounds 3 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0 trunk_clear_crossing 0 trunk_wanted_tracks 0} {
+foreach {name default} {trunk_rounds 3 trunk_move_sites 16 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0 trunk_clear_crossing 0 trunk_wanted_tracks 0} {
     if {![info exists $name]} { set $name $default }
 }
 set trunk_block [ord::get_db_block]

@@ -224,6 +224,31 @@ foreach net [trunk_nets {clk_core pclk} {isb_slice}] {
 }
 puts "trunk cells moved off the west strap: $edge_moves"
 
+# tree roots apart from their taps
+# The trunk's root, the pads and the top tree's tap fill the rows at the
+# south-west corner, and the tree builder put the top tree's own root buffer
+# beside the tap, its input 0.3 um from the tap's output on the same net.
+# Neither pin then had a straight stack, and the trunk ECO left a piece at
+# the root's output (run gates-build-1). A buffer that a tap feeds from
+# within 1 um moves 3 um east of the tap.
+set dbu [$block getDbUnitsPerMicron]
+set root_moves 0
+foreach tap $taps {
+    set tap_pin [$tap findITerm Y]
+    set tap_box [$tap_pin getBBox]
+    foreach iterm [[$tap_pin getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst eq $tap || ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set box [$iterm getBBox]
+        set dx [expr {max([$box xMin] - [$tap_box xMax], [$tap_box xMin] - [$box xMax])}]
+        set dy [expr {max([$box yMin] - [$tap_box yMax], [$tap_box yMin] - [$box yMax])}]
+        if {max($dx, $dy) >= $dbu} continue
+        $inst setLocation [expr {[lindex [$tap getLocation] 0] + 3 * $dbu}] [lindex [$inst getLocation] 1]
+        incr root_moves
+    }
+}
+puts "tree roots moved from their taps: $root_moves"
+
 # The trunk, its pads and the tap drivers keep their places and sizes from
 # here on.
 detailed_placement

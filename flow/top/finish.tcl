@@ -25,6 +25,9 @@ set_propagated_clock [all_clocks]
 # cross a drawn stack are routed again with the round's nets, and the stack
 # of a pin under a piece lands on the M6 track on which the router ran the
 # net past the pin, where its steps reach it (runs/grade-1g-build-3.rst).
+# A cell may move up to 32 sites along its row, and the ECO runs up to six
+# rounds: with the memory clock gates in, 16 sites and three rounds left one
+# to three pieces at the top on every layout tried (run gates-build-1).
 source flow/top/held_tracks.tcl
 source flow/rules.tcl
 set trunk_strict_stacks 1
@@ -34,6 +37,8 @@ set trunk_second_try 1
 set trunk_upper_links 1
 set trunk_clear_crossing 1
 set trunk_wanted_tracks 1
+set trunk_move_sites 32
+set trunk_rounds 6
 source flow/trunk_eco.tcl
 
 # threshold swap by class
