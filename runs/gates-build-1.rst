@@ -100,8 +100,45 @@ Router violations               0           0           0           0
 Abstracts as release 1.3's      no          yes         yes         yes
 ==============================  ==========  ==========  ==========  ==========
 
-The top's worst path at the final stage is release 1.3's, from the core reset
-synchronizer to ``ras3_valid``. The global route's overflow edges are each one track
+The top's worst path at the final stage of build 2 is release 1.3's, from the core
+reset synchronizer to ``ras3_valid``. The global route's overflow edges are each one track
 over the adjusted capacity, at the channel's west end (x = 79 to 83 um) and once at
 x = 139 um, and the router left no violation; release 1.2 had none there. Build 3's top
 was not taken past the finish stage.
+
+Build 5: the release build's top
+--------------------------------
+
+Builds 2 to 4 placed the top with six threads, and the first clean-checkout build of
+commit d73df5b, with the flow's eight, gave another top placement and another trunk.
+Its ECO left three pieces and the run was stopped in the slice's sign-off::
+
+    trunk eco round 3: 36 nets routed again, 3 pieces left
+      clknet_0_clk_core M3 0.058 um at 3.096 9.739
+      clknet_leaf_3_clk_core M5 0.224 um at 41.232 20.020
+      clknet_leaf_3_clk_core M5 0.127 um at 39.072 17.941
+
+The first piece is at the output of the top tree's root buffer, which the tree
+builder had put right beside the tap that feeds it, in the rows at the south-west
+corner that the trunk's root and pads fill. The clock stage had left one cell there
+without a stack (``left without a stack: 1``). On the routed database of build 5,
+six rounds and then six rounds with moves of up to 32 sites left that piece alone;
+the placer's second seed left one piece after three rounds and none after four.
+Commit ac6440f moves a buffer that a tap feeds from within 1 um to 3 um east of the
+tap at the clock stage, and lets the top's ECO move a cell up to 32 sites in up to
+six rounds:
+
+===========================================  ======================  ============
+Top of build 5 (eight threads)               Change                  Pieces left
+===========================================  ======================  ============
+finish stage as built                        none                    3
+finish stage again                           6 rounds                1
+finish stage again                           6 rounds, 32 sites      1
+placer seed 2, from placement                3 rounds                1
+placer seed 2, finish again                  6 rounds, 32 sites      0
+clock stage with the root moved              3 rounds                1
+the same, finish again                       6 rounds, 32 sites      0
+===========================================  ======================  ============
+
+The layouts depend on the thread count of the placer, so a release is built with the
+flow's own eight threads (``THREADS`` in ``tools/tools.mk``), as make gives them.

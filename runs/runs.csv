@@ -124,3 +124,5 @@ gates-build-2,isb_top,finish (build 2),40779,25.1,0.0,12.5,2,0,6800,,gates-build
 gates-build-3,isb_slice,finish (build 3),27570,66.5,0.0,9.5,,0,4352,,gates-build-1.rst
 gates-build-4,isb_slice,finish (build 4),27568,71.3,0.0,9.6,,0,4336,,gates-build-1.rst
 gates-build-4,isb_top,finish (build 4),40781,33.2,0.0,12.2,6,0,6815,,gates-build-1.rst
+gates-build-5,isb_top,finish (build 5 as built),41260,4.2,0.0,13.8,2,0,6864,,gates-build-1.rst
+gates-build-5,isb_top,finish (root moved; 6 rounds and 32 sites),40746,20.5,0.0,13.8,5,0,6820,,gates-build-1.rst
