@@ -237,7 +237,7 @@ macro views, for its limits, errors and mode changes.
     registers' clock pins, which leaves out ``wclk`` of             macro by query and fails unless it counts 32       release-1.4 with all 32
     ``fakeregfile_128x64`` (setup and hold arcs only),                                                                 macro pins, and its
     so release 1.2 counts 28 memory pins where there are                                                               planted fault
-    32. While ``wclk`` shared ``rclk``'s net this lost                                                                 ``macro_pin_left_out``
+    32. While ``wclk`` shared ``rclk``'s net this lost                                                                 ``chunk_wclk_open``
     nothing, but with a gate and branch of its own each
     write clock would go unmeasured.
 ==  ====================================================  ========  =================================================  ==========================
