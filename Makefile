@@ -418,7 +418,7 @@ macro-gate-cells: $(SLICE_FINAL) $(TOP_FINAL)
 		> $(CHECKS)/macro_gate_cells_slice.log 2>&1 || (tail -20 $(CHECKS)/macro_gate_cells_slice.log; false)
 	ODB=$(TOP_FINAL) OUT=$(CHECKS)/macro_gate_cells_top.txt $(PNR) checks/macro_gate_cells.tcl \
 		> $(CHECKS)/macro_gate_cells_top.log 2>&1 || (tail -20 $(CHECKS)/macro_gate_cells_top.log; false)
-	@tail -1 $(CHECKS)/macro_gate_cells_slice.log $(CHECKS)/macro_gate_cells_top.log
+	@tail -q -n 1 $(CHECKS)/macro_gate_cells_slice.log $(CHECKS)/macro_gate_cells_top.log
 
 # Vt mix, utilization and channels
 # Utilization is judged on the placed databases, where the specification's
