@@ -2,17 +2,87 @@ Isbergues-BIN integration notes
 ===============================
 
 Isbergues-BIN is a hard block of 511.002 x 196.29 um (core 508.842 x 194.13 um,
-run signoff-top-10) in ASAP7. It contains the top ``isb_top`` with its four chunk
+run signoff-top-12) in ASAP7. It contains the top ``isb_top`` with its four chunk
 buffers and four copies of the slice ``isb_slice``, and runs at 1 GHz on
 ``clk_core`` (the product's faster grade, release 1.2), with the APB registers on
 ``pclk``. The function and the register map
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
-Every figure names the run that made it. The layout and check figures come from the
-release layout (run release-1.2), and the die size, the static drop and the power
-from its sign-off runs signoff-top-10 (top) and signoff-slice-12 (slice). A few
-figures of the views come from run views-1.
+Every figure names the run that made it. The power, static drop, clock and scan
+figures are release 1.4's (run release-1.4, sign-off runs signoff-top-12 and
+signoff-slice-14). The pins, the abstract and the held tracks are the same in
+releases 1.2 to 1.4, and their figures come from run release-1.2, as do the other
+layout figures that this note names with that run. A few figures of the views come
+from run views-1.
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, ports and register map, and gates the clock
+of every SRAM macro inside the block, so that a macro is clocked only in the cycles
+in which it is accessed (:doc:`plan`, Release 1.4). Both levels were rebuilt from
+RTL on the same outline. For the chip nothing moves: the pins, their order and
+shapes, the supply straps and the held M7 tracks are release 1.3's, and the
+abstract ``isb_top.lef`` is byte-identical to release 1.3's (and release 1.2's),
+because both floorplans place their pins from tables of release 1.2's places. The
+pin table below therefore holds for all three releases.
+
+The GDS, netlists, SPEFs, timing models and mode SDCs are new. The models hold no
+power data, as before, so the chip should take the block's power from this table,
+at TT on the workload testbench, with the macros' fixed power of the limits
+included (3 mW a 256 x 64 macro, 2 mW each other), which makes the figures
+estimates:
+
+=========================  ===========  ===========  ==================
+Power at TT, workload      Release 1.4  Release 1.3  Run (release 1.4)
+=========================  ===========  ===========  ==================
+Block (the top's figure)   115.8 mW     188.7 mW     signoff-top-12
+One slice                  22.10 mW     36.92 mW     signoff-slice-14
+=========================  ===========  ===========  ==================
+
+The static drop falls with the power, to 0.974% at the top and 0.198% in a slice
+against the budgets of 1.6% and 0.4%. The chip's own drop up to the straps is
+outside this budget, as before. The clock tree's insertion delay is 372.3 to
+429.7 ps at SS over every register and all 32 memory clock pins of both levels,
+with 57.4 ps of skew, and the mean arrival at the top's registers is 400.0 ps at SS
+and 236.4 ps at FF (``check-clock-tree`` and the finish report on release-1.4).
+
+The arcs of the new models against release 1.3's, new less old in ps, largest change
+of each interface over its pins and both modes, from ``checks/liberty_arcs.py``:
+
+==========  ====================  =========  =========  =========  ======================
+Interface   Arcs                  SS         TT         FF         Pin of the SS change
+==========  ====================  =========  =========  =========  ======================
+record      clock to output       +64.2      +153.6     +65.6      ``rec_ready``
+record      hold                  -60.7      -38.3      +25.7      ``rec_data[10]``
+record      setup                 +68.4      +43.3      +29.8      ``rec_data[10]``
+raster      clock to output       +188.5     +87.3      -78.6      ``ras3_valid``
+raster      hold                  -19.6      +11.2      +10.3      ``ras2_ready``
+raster      setup                 +40.1      +22.5      +11.8      ``ras2_ready``
+APB         clock to output       +110.3     +54.1      +52.5      ``prdata[9]``
+APB         hold                  +54.6      +42.8      +33.5      ``pwdata[12]``
+APB         setup                 -56.8      -40.4      -35.4      ``pwdata[12]``
+resets      setup                 -89.4      -63.7      -49.0      ``presetn``
+test        clock to output       -180.2     -112.8     -61.3      ``scan_out[0]``
+test        hold                  -76.4      +44.7      +35.7      ``scan_in[15]``
+test        setup                 +85.7      +47.2      -37.8      ``scan_in[15]``
+clocks      clock checks          -63.4      -39.3      -26.2      ``pclk``
+clocks      clock tree            +27.0      +20.3      +15.8      ``pclk``
+==========  ====================  =========  =========  =========  ======================
+
+Each figure is the largest change of any entry of the arc's tables, which lies at the
+tables' largest input slew or output load, so it bounds the change rather than giving
+it at the chip's operating point. The rebuilt top drives and loads its ports through
+other buffers than release 1.3's, and the chip must time the block with the new
+models. The block still meets every port budget of the pin table at every corner
+(the sign-off's port checks, signoff-top-12), and the models agree with flat timing
+within 4.95 ps (``check-models`` on release-1.4, tolerance 5 ps).
+
+The scan chains are release 1.3's in number and length: chains 0 to 2 hold 3,586,
+3,586 and 3,584 flops, chain 3 on ``pclk`` 89, and each slice's four chains 1,635,
+1,635, 1,635 and 1,634, 37,001 scan flops in all (``check-scan-top`` on
+release-1.4).
 
 Release 1.3
 -----------
@@ -102,14 +172,15 @@ budget.
 =================================  ======  ==================  ===============
 Static drop                        Budget  Measured            Run
 =================================  ======  ==================  ===============
-Top, M9 straps to its cells and    1.6%    1.527% (10.7 mV)    signoff-top-10
+Top, M9 straps to its cells and    1.6%    0.974%              signoff-top-12
 the slices' pins
-Slice, its M6 pins to its cells    0.4%    0.337%              signoff-slice-12
+Slice, its M6 pins to its cells    0.4%    0.198%              signoff-slice-14
 =================================  ======  ==================  ===============
 
 The top's analysis loads every slice with the power of the slice's own sign-off run
-(36.92 mW, signoff-slice-12). The whole block draws 189.7 mW at TT on the
-workload testbench (signoff-top-10), against 178.2 mW at 900 MHz. The SRAM macros
+(22.10 mW, signoff-slice-14). The whole block draws 115.8 mW at TT on the
+workload testbench (signoff-top-12), against 188.7 mW in release 1.3 and 189.7 mW in
+release 1.2, whose macros were clocked in every cycle. The SRAM macros
 count with a fixed 3 mW (256 x 64) and 2 mW (the others) in both analyses, so the
 power and drop figures are estimates.
 
@@ -132,16 +203,17 @@ Clock           func period  Uncertainty in the SDC  shift period
 ==============  ===========  ======================  ==============
 
 The insertion delay below runs from the pin to every register and macro clock pin of
-both levels, at SS with derates off (``check-clock-tree`` on release-1.2). The FF
-figures and the mean arrivals come from the finish report of the same layout.
+both levels, at SS with derates off, all 32 memory clock pins included
+(``check-clock-tree`` on release-1.4). The FF figures and the mean arrivals come from
+the finish report of the same layout.
 
 ==============  ======  ==================  =======  ==================  ===========
 Clock           Corner  Insertion           Skew     Mean at the top's   Run
                                                      registers
 ==============  ======  ==================  =======  ==================  ===========
-``clk_core``    SS      381.3 to 437.6 ps   56.2 ps  409.2 ps            release-1.2
-``clk_core``    FF      215.6 to 268.1 ps   52.5 ps  233.5 ps            release-1.2
-``pclk``        SS      81.6 to 98.9 ps     17.2 ps                      release-1.2
+``clk_core``    SS      372.3 to 429.7 ps   57.4 ps  400.0 ps            release-1.4
+``clk_core``    FF      206.7 to 265.6 ps   58.9 ps  236.4 ps            release-1.4
+``pclk``        SS      105.0 to 120.6 ps   15.6 ps                      release-1.4
 ==============  ======  ==================  =======  ==================  ===========
 
 The chip's clock tree should treat ``clk_core`` as one sink whose own delay is the
@@ -155,7 +227,8 @@ insertion delay, which is how ``check-models`` compares them with flat timing.
 The block's own limits are 595 ps of insertion and 100 ps of skew at SS. The skew
 moved between 55 and 100 ps over the six top layouts before release 1.0, and has
 stayed between 49 and 57 ps on every layout since the gate copies and the balance on
-global routes (runs top-clock-1 to trunk-eco-1), and was 56.2 ps on release 1.2.
+global routes (runs top-clock-1 to trunk-eco-1), was 56.2 ps on release 1.2 and is
+57.4 ps on release 1.4 with the memory clock gates in.
 
 Resets
 ------
@@ -218,7 +291,7 @@ top's own chains are 0 to 2 on ``clk_core`` and 3 on ``pclk``, and slice k has c
 top (``u_scan_stage``), which count in its length below. No chain crosses between the
 clock domains, and the shift check drives both clocks from one source.
 
-The lengths come from ``check-scan-top`` on release-1.2, which shifts a pattern
+The lengths come from ``check-scan-top`` on release-1.4, which shifts a pattern
 through every chain of the final netlists. A chain marked inverted returns the
 complement of what went in, because the scan flops have only an inverted output and
 that chain has an odd number of them.
@@ -226,15 +299,15 @@ that chain has an odd number of them.
 ==============  ========  =================  ===========
 Chains          Clock     Length (flops)     Output
 ==============  ========  =================  ===========
-0, 1            clk_core  3,542 each         as shifted
-2               clk_core  3,540              as shifted
+0, 1            clk_core  3,586 each         as shifted
+2               clk_core  3,584              as shifted
 3               pclk      89                 inverted
 4k+4 to 4k+6    clk_core  1,635 each         inverted
 4k+7            clk_core  1,634              as shifted
 ==============  ========  =================  ===========
 
-There are 36,869 scan flops in all. The longest chain takes 3,542 shift cycles, about
-35.4 us at 100 MHz. Capture is not covered. The constraints hold ``scan_en`` at 1 in
+There are 37,001 scan flops in all (36,869 in release 1.2, before the stall
+counters). The longest chain takes 3,586 shift cycles, about 35.9 us at 100 MHz. Capture is not covered. The constraints hold ``scan_en`` at 1 in
 ``shift`` and at 0 in ``func``, so neither the capture cycle nor a change of
 ``scan_en`` at speed is timed, and the shift check does not simulate capture. The
 block writes no scan order file yet.
