@@ -126,3 +126,6 @@ gates-build-4,isb_slice,finish (build 4),27568,71.3,0.0,9.6,,0,4336,,gates-build
 gates-build-4,isb_top,finish (build 4),40781,33.2,0.0,12.2,6,0,6815,,gates-build-1.rst
 gates-build-5,isb_top,finish (build 5 as built),41260,4.2,0.0,13.8,2,0,6864,,gates-build-1.rst
 gates-build-5,isb_top,finish (root moved; 6 rounds and 32 sites),40746,20.5,0.0,13.8,5,0,6820,,gates-build-1.rst
+signoff-slice-14,isb_slice,sign-off,22133,71.0,0.0,9.2,,0,4277,47.0,release-1.4.rst
+signoff-top-12,isb_top,sign-off (first run failed its faults on a full disk),,,,,,,,,release-1.4.rst
+signoff-top-12,isb_top,sign-off,32223,25.2,0.0,14.4,5,0,6739,50.0,release-1.4.rst
