@@ -81,7 +81,7 @@ netlists.
 Own checks
 ----------
 
-::
+``make own-checks`` on the release build, after signoff-top-12::
 
     PASS trunk_layers: 39 trunk nets from clk_core on M5-M6, 384 leaf nets left out, 652 lower pieces in via stacks (step / landing allowance M1 0.042/0.0
     rules: 3 passed, 0 failed
@@ -106,12 +106,50 @@ Own checks
     xprop: PASS, no unknown control output in 600 cycles after reset, 51 entries and 3 APB accesses
     scan shift: PASS, 6531 flops on 4 chains
 
+The twelve runs of the locked bench were also run in the simulator's four states on
+the RTL of commit ac6440f (``+period_ns=1``), and each ended with ``BENCH PASS``, in
+about 5 s a run.
+
 Release bars
 ------------
 
-The release bars ran on the record commit e959c2b after the sign-off; their results are not yet recorded here.
+On the record commit e959c2b, in the same build, ``signoff run --release`` ran on the
+slice and then the top, each into its own ``--out``::
+
+    SIGNOFF PASS isb_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+This is run release-slice-8 (17 min 32 s, beside the two DRC draws of each level); its
+record check passed 17 of 17 figures, and at a release only the main bench counts for
+mutants (86.7% of 30, 80.0% of 20).
 
 DRC draws
 ---------
 
-Two more DRC draws of each level ran beside the release bars; their results are not yet recorded here.
+Each level's sampled DRC ran twice more, with seeds 2 and 3, each into its own
+``--out`` with two workers. Both draws of the slice passed::
+
+    PASS  drc          3 of 3 items passed, 1059 s
+    PASS  drc          3 of 3 items passed, 1037 s
+
+Over the three draws of the slice (signoff-slice-14, seeds 2 and 3) 78 of its 198
+windows were judged, all clean. ``checks/drc_windows.py --shapes`` with
+``build/checks/macro_gate_cells_slice.txt`` (``make macro-gate-cells``) names the
+judged windows that hold the memory clock gates and their branch buffers::
+
+    windows that hold shapes: 3: (23.54, 137.9), (77.84, 137.9), (77.92, 90.36)
+    drawn shapes judged: 6 of 12, not judged: 6
+
+The gates and buffers of banks 1 to 3 lie in judged windows; those of bank 0 and of
+both cursor tables lie in windows that no draw took. At the top, the recorded run (signoff-top-12) judged 208 of the 1,040 windows, clean
+(``PASS  drc  3 of 3 items passed, 2301 s``), and its windows hold the gates and branch
+buffers of both run buffers::
+
+    windows that hold shapes: 2: (5.8, 158.41), (24.92, 158.41)
+    drawn shapes judged: 8 of 16, not judged: 8
+
+The two sorted buffers' gates and buffers, east of the fourth buffer, lie in windows
+that the draw did not take. The top's draws with seeds 2 and 3 were started beside the
+top's sign-off and ran with two workers each on a machine shared with three other
+runs; after 70 minutes they had worked through 94 and 93 of their 208 windows, and
+they were stopped so that the top's release bar had the machine before the session's
+end. They have no verdict, and their windows are not counted as judged here.
