@@ -120,7 +120,14 @@ slice and then the top, each into its own ``--out``::
 
 This is run release-slice-8 (17 min 32 s, beside the two DRC draws of each level); its
 record check passed 17 of 17 figures, and at a release only the main bench counts for
-mutants (86.7% of 30, 80.0% of 20).
+mutants (86.7% of 30, 80.0% of 20). Then the top::
+
+    PASS  faults       13 of 13 items passed, 120 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS isb_top: 31 passed; not applicable: frozen, antenna, rebuilt
+
+This is run release-top-7 (48 min 57 s), on the machine alone but for the CI run
+beside it once the top's extra DRC draws were stopped.
 
 DRC draws
 ---------

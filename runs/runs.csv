@@ -132,3 +132,4 @@ signoff-top-12,isb_top,sign-off,32223,25.2,0.0,14.4,5,0,6739,50.0,release-1.4.rs
 bench-probes-2,isb_slice,function checks with the gate probes,,,,,,,,,bench-probes-2.rst
 bench-probes-2,isb_top,function checks with the gate probes,,,,,,,,,bench-probes-2.rst
 release-slice-8,isb_slice,release,22133,71.0,0.0,9.2,,0,4277,47.0,release-1.4.rst
+release-top-7,isb_top,release,32223,25.2,0.0,14.4,5,0,6739,50.0,release-1.4.rst
