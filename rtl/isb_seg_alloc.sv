@@ -138,6 +138,7 @@ module isb_seg_alloc
   logic [LEAF_W:0]   leaves_after;
   logic              close_after;
   logic              closes_empty;
+  logic              closes_alone;
   logic              chunk_ok;
   logic              empty_ok;
   logic [1:0]        busy;
@@ -157,15 +158,19 @@ module isb_seg_alloc
   assign desc_ready = sum2_valid && (desc_empty ? empty_ok : chunk_ok);
   assign accept = desc_valid && desc_ready;
 
+  // A chunk that overflows the open batch but can't go yet closes that batch
+  // on its own, so the batch drains while the chunk waits for its half.
+  assign closes_alone = desc_valid && sum2_valid && !desc_empty && overflow && !chunk_ok && job_space;
+
   // job to the scatter unit
-  assign job_write = accept && (!desc_empty || closes_empty);
+  assign job_write = (accept && (!desc_empty || closes_empty)) || closes_alone;
   assign job_close_before = desc_empty || overflow;
   assign job_close_before_half = open_half;
   assign job_close_before_leaves = open_leaves;
-  assign job_chunk = !desc_empty;
+  assign job_chunk = !desc_empty && !closes_alone;
   assign job_leaf = leaf;
   assign job_records = desc_records;
-  assign job_close_after = !desc_empty && close_after;
+  assign job_close_after = job_chunk && close_after;
   assign job_half = chunk_half;
   assign job_counts = desc_counts;
 
@@ -191,7 +196,7 @@ module isb_seg_alloc
       for (int s = 0; s < 4; s++) begin
         batch_words[s] <= fresh ? chunk_words[s] : total_words[s][WORDS_W-1:0];
       end
-    end else if (accept && closes_empty) begin
+    end else if ((accept && closes_empty) || closes_alone) begin
       open_leaves <= '0;
       open_half <= !open_half;
     end
