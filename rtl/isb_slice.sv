@@ -90,6 +90,7 @@ module isb_slice
   isb_tile_seq u_tile_seq (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .test_mode      (test_mode),
     .hand_valid     (hand_valid),
     .hand_half      (hand_half),
     .hand_leaves    (hand_leaves),
@@ -266,6 +267,7 @@ module isb_slice
   isb_return_xbar u_return (
     .clk        (clk_core),
     .rst_n      (rst_n),
+    .test_mode  (test_mode),
     .read_valid (bank_read_valid),
     .read_leaf  (bank_read_leaf),
     .bank_rdata (bank_rdata),
@@ -336,20 +338,22 @@ module isb_slice
   );
 
   // checks
-  // They start with the first reset. A gate-level run starts its registers
-  // random, so a reset that comes through registers can read high before it
-  // has ever been low.
+  // They start with the first reset and stop in test mode until the next one.
+  // A gate-level run starts its registers random, and a scan shift leaves
+  // them as arbitrary, so only a reset makes the state worth judging.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
   logic checking;
 
   always @(posedge clk_core) begin
-    if (rst_n === 1'b0) begin
+    if (test_mode !== 1'b0) begin
+      reset_seen <= 1'b0;
+    end else if (rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assign checking = reset_seen && (rst_n === 1'b1);
+  assign checking = reset_seen && (rst_n === 1'b1) && (test_mode === 1'b0);
 
   no_chunk_marks: assert property (@(posedge clk_core) disable iff (!checking)
     tree_valid |-> !tree_end && !tree_parity);

@@ -10,6 +10,8 @@ module isb_tile_seq
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  // read only by the checks
+  input  logic                   test_mode,
 
   // handover from the fill side
   input  logic                   hand_valid,
@@ -343,20 +345,22 @@ module isb_tile_seq
   end
 
   // checks
-  // They start with the first reset. A gate-level run starts its registers
-  // random, so a reset that comes through registers can read high before it
-  // has ever been low.
+  // They start with the first reset and stop in test mode until the next one.
+  // A gate-level run starts its registers random, and a scan shift leaves
+  // them as arbitrary, so only a reset makes the state worth judging.
 `ifndef SYNTHESIS
   logic reset_seen = 1'b0;
   logic checking;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (test_mode !== 1'b0) begin
+      reset_seen <= 1'b0;
+    end else if (rst_n === 1'b0) begin
       reset_seen <= 1'b1;
     end
   end
 
-  assign checking = reset_seen && (rst_n === 1'b1);
+  assign checking = reset_seen && (rst_n === 1'b1) && (test_mode === 1'b0);
 
   queue_room: assert property (@(posedge clk) disable iff (!checking)
     push |-> queue_count != 2'd2);
