@@ -49,11 +49,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # resets
-# Both reset pins assert asynchronously and release through two-flop
-# synchronizers, so their paths into registers are bounded to one core cycle
-# instead of budgeted, and have no hold check. The bound ends at the registers
-# because the port gates that quieten rec_ready, ras*_valid and pready in
-# reset would otherwise be held to the output budgets from an unclocked start.
+# Both reset pins are asynchronous and, outside test mode, reach only the first
+# stages of their two-flop synchronizers, so those paths are bounded to one
+# core cycle instead of budgeted, and have no hold check. Everything after a
+# synchronizer, the port gates on rec_ready, ras*_valid and pready among it,
+# is timed in the synchronizer's own clock.
 set reset_ports [get_ports {rst_core_n presetn}]
 set register_pins [concat [all_registers -data_pins] [all_registers -async_pins]]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to $register_pins

@@ -62,10 +62,9 @@ module isb_apb_regs (
 
   // pin registers
   // They load only while idle, so during an access they also serve as the
-  // request fields that the core samples. An APB reset clears them at the
-  // edge where req falls. The core has executed by then, because req stays
-  // high for a whole pclk cycle and the core needs at most four clk_core
-  // cycles to synchronize and execute.
+  // request fields that the core samples. The fields have no reset, so that
+  // a reset can never change them while req is high or the core may still
+  // see it high. Only psel_q is cleared.
   logic        psel_q;
   logic        pwrite_q;
   logic [11:0] paddr_q;
@@ -74,23 +73,23 @@ module isb_apb_regs (
 
   isb_clock_gate u_pin_gate (
     .clk       (pclk),
-    .enable    ((state == IDLE) || !rst_n),
+    .enable    (state == IDLE),
     .test_mode (test_mode),
     .gclk      (pin_gclk)
   );
 
   always_ff @(posedge pin_gclk) begin
     if (!rst_n) begin
-      psel_q   <= 1'b0;
-      pwrite_q <= 1'b0;
-      paddr_q  <= '0;
-      pwdata_q <= '0;
+      psel_q <= 1'b0;
     end else begin
-      psel_q   <= psel;
-      pwrite_q <= pwrite;
-      paddr_q  <= paddr;
-      pwdata_q <= pwdata;
+      psel_q <= psel;
     end
+  end
+
+  always_ff @(posedge pin_gclk) begin
+    pwrite_q <= pwrite;
+    paddr_q  <= paddr;
+    pwdata_q <= pwdata;
   end
 
   // decode
@@ -226,7 +225,7 @@ module isb_apb_regs (
   end
 
   // outputs
-  // The reset gate keeps pready low from the cycle presetn asserts.
+  // The reset gate keeps pready low from the edge where this side enters reset.
   assign pready    = pready_q && rst_n;
   assign req       = req_q;
   assign req_index = index;

@@ -1,5 +1,6 @@
-// Reset synchronizer: asserts with the pin, releases two edges after it.
-// In test mode the pin drives the reset directly, so scan controls it.
+// Reset synchronizer: the pin is sampled at both edges, so the reset asserts
+// and releases two edges after it. In test mode the pin drives the reset
+// directly, so scan controls it.
 module isb_reset_sync (
   input  logic clk,
   input  logic rst_pin_n,
@@ -10,14 +11,9 @@ module isb_reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_pin_n) begin
-    if (!rst_pin_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  always_ff @(posedge clk) begin
+    stage1 <= rst_pin_n;
+    stage2 <= stage1;
   end
 
   assign rst_sync_n = test_mode ? rst_pin_n : stage2;

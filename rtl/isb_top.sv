@@ -365,7 +365,7 @@ module isb_top
 
   // raster ports
   // The slices see the reset two cycles late, so valid is gated here to
-  // keep the ports quiet from the cycle rst_core_n asserts.
+  // close the ports at the edge where the top's registers enter reset.
   logic [3:0] ras_valid;
   logic [3:0] ras_ready;
   logic [3:0] ras_transfer;

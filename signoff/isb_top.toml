@@ -46,18 +46,16 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # clock and reset crossings
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_core_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
 modes = ["func"]
-reason = "core reset synchronizer, asserted with the pin and released two clk_core edges later"
+reason = "core reset pin, sampled by a two-flop synchronizer in clk_core at both edges, so the core enters and leaves reset two edges after the pin"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
 modes = ["func"]
-reason = "APB reset synchronizer, asserted with the pin and released two pclk edges later"
+reason = "APB reset pin, sampled by a two-flop synchronizer in pclk at both edges, so the APB side enters and leaves reset two edges after the pin"
 
 [[crossing]]
 scheme = "reset"
@@ -73,18 +71,12 @@ reason = "four-phase level handshake between the APB and core register sides, tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.pwdata_q", "u_apb.paddr_q", "u_apb.pwrite_q"]
-reason = "request fields held in the APB pin registers while req is high; the core uses them only behind its req synchronizer"
+reason = "request fields held in the APB pin registers, which have no reset and load only while the APB side is idle, from before req rises until a pclk cycle after it falls; the core uses them only behind its req synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_regs.ack_rdata"]
 reason = "read data held while ack is high; the APB side loads prdata only behind its ack synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "presetn"]
-modes = ["func"]
-reason = "asynchronous assertion through the synchronizers' clear: the synchronized reset falls with the pin, stops the ports at once and holds every register in reset for at least the minimum reset length, so a register that samples it in the assertion cycle is reset at the following edges; release is synchronized"
 
 # The same testbench with the probes that reach inside the design, bound from
 # their own file because the main bench keeps to the ports
