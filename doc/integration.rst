@@ -233,9 +233,11 @@ global routes (runs top-clock-1 to trunk-eco-1), was 56.2 ps on release 1.2 and 
 Resets
 ------
 
-Both resets are active low. They are asserted asynchronously and released through
-two-flop synchronizers in the block, so the chip may drive them from any source
-without timing them to a clock. Both clocks must run while either reset is low.
+Both resets are active low and asynchronous. The block samples each pin in a
+two-flop synchronizer at every edge of its domain's clock, so the chip may drive them
+from any source without timing them to a clock. Both clocks must run while either
+reset is low. Outside a reset either clock may stop at any time, and the block waits
+until it runs again.
 
 ===============  =================  ===============================================
 Reset            Minimum low time   A reset of this domain alone
@@ -253,9 +255,14 @@ Reset            Minimum low time   A reset of this domain alone
                                     effect.
 ===============  =================  ===============================================
 
-From the cycle in which ``rst_core_n`` is asserted no transfer completes on the record
-or raster ports, and from the cycle in which ``presetn`` is asserted ``pready`` stays
-low. After release the slices leave reset two ``clk_core`` cycles after the top. The
+A reset takes effect at the third edge of its domain's clock after the pin falls, or
+at the fourth when the fall meets the setup and hold window of the first. Until then
+the ports work as usual, so a transfer at the first two edges completes, and its
+record or entry is then lost with the rest of the traffic in flight. From the edge
+at which the reset takes effect no transfer completes on the record or raster ports
+(``rst_core_n``), or ``pready`` stays low (``presetn``), until the release.
+``rec_ready``, every ``ras{k}_valid`` and ``pready`` change only just after an edge of
+their own clock, so the chip sees every transfer either completed or not. After release the slices leave reset two ``clk_core`` cycles after the top. The
 block's own start-up is covered by its valid and ready handshakes, so the chip needs
 no wait count of its own. In test mode the synchronizers pass the pins straight
 through, so the tester controls reset.
@@ -276,7 +283,7 @@ Ports that show no budget are the clocks, the resets, the test
 controls (held by case analysis in both modes) and ``penable``, which the block does
 not read because its APB side starts on ``psel`` and always inserts wait states.
 The resets are bounded inside the block to one ``clk_core`` cycle from the pin to the
-block's registers.
+first stage of its synchronizer.
 
 The scan ports keep their ``func`` budgets only so that they are timed. In ``func``
 ``scan_en``, ``test_mode`` and every ``scan_in`` bit must be held at 0.
@@ -376,7 +383,7 @@ The models are written from a copy of ``constraints/isb_top.sdc`` without its
 ``set_driving_cell`` lines. The setup and hold checks at the inputs contain the
 block's 5% derates. The clock-to-output arcs are nominal, so the chip must apply its
 own derate to them, as it does to its own cells. The reset bounds of the SDC end at
-register pins, and the model writer leaves such exceptions out. The reset ports'
+the synchronizers' first stages, and the model writer leaves such exceptions out. The reset ports'
 arcs are therefore tighter than the block needs. The chip need not time the resets
 at all (`Resets`_).
 

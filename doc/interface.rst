@@ -120,7 +120,8 @@ Address  Name        Access  Content
 =======  ==========  ======  ========================================================
 0x000    ID          RO      0x4953_4201
 0x004    STATUS      RO      bit 0: half 0 busy, bit 1: half 1 busy, bit 2: a chunk
-                             is open (it holds at least one record)
+                             is open (it holds at least one record), bits 31:3
+                             read 0
 0x008    SCRATCH     RW      any value, 0 after a core reset
 0x00C    CONTROL     RW      writing 1 to bit 0 clears every counter; reads 0
 0x010    RECORDS     RO      records taken at the record port, valid or not
@@ -143,7 +144,9 @@ at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error. Release
 has release 1.3's ports and register map.
 
 The counters count up by one for each event, wrap at 2^32, and read 0 after a core
-reset or a clear. A counter is sampled when the core executes the read. A STALL
+reset or a clear. A counter is sampled when the core executes the read. DROPPED
+counts an invalid record when it leaves the record port's two-entry buffer, so while
+the port is stalled it can trail RECORDS by up to two records. A STALL
 counter sees ``ras{k}_valid`` and ``ras{k}_ready`` as they are at the top's ports,
 so the cycles in which the port's valid is held low by a core reset count nothing.
 For example, an entry that waits three cycles before its raster core takes it adds
@@ -151,9 +154,12 @@ For example, an entry that waits three cycles before its raster core takes it ad
 
 An access ends with ``pslverr`` = 1 and ``prdata`` = 0 when its address is unmapped
 (0x040 and above from release 1.3, 0x030 and above before) or not a multiple of 4,
-when it writes a read-only register, when
-the core is in reset as the access starts, or when a core reset is seen while the
-access waits for the core. An access that ends with an error has no effect, except
+when it writes a read-only register, when it addresses a core register (any but ID)
+while the core is in reset as the access starts, or when a core reset is seen while
+the access waits for the core. ID is answered also while the core is in reset. The
+core counts as in reset until its release has passed the synchronizers into
+``pclk``, so an access that starts up to three ``pclk`` cycles after ``rst_core_n``
+rises may still end with an error. An access that ends with an error has no effect, except
 that a write caught by a core reset after it reached the core may have been done
 before the reset cleared the register.
 
@@ -200,12 +206,12 @@ clear                                          and that stall cycle is not count
 A raster stall in the cycle in which STALLk    The read returns the count before that
 is read                                        stall cycle, which is counted for the next
                                                read.
-A raster stall when ``rst_core_n`` asserts     No cycle is counted from the one in which
-                                               the pin asserts, because the port's valid
-                                               is 0 from then on. STALLk reads 0 after the
-                                               reset and counts again from the first
-                                               stall cycle after the slice offers an
-                                               entry.
+A raster stall when ``rst_core_n`` asserts     The reset clears STALLk at the edge at
+                                               which it takes effect, and from then the
+                                               port's valid is 0, so no cycle is counted.
+                                               STALLk reads 0 after the reset and counts
+                                               again from the first stall cycle after the
+                                               slice offers an entry.
 =============================================  ===========================================
 
 The four raster ports, and the record port against the raster ports, are independent:

@@ -240,7 +240,8 @@ Throughput
 
 With records offered every cycle, two tiles a footprint and the raster cores always
 ready, every 2,048 consecutive records after the first batch must be accepted within
-2,300 cycles. Every stage of the top runs at one record a cycle across chunk
+2,300 cycles, counted from the cycle that takes the first of them to the cycle that
+takes the last. Every stage of the top runs at one record a cycle across chunk
 boundaries, and the scatter sends each chunk's cursor words through small queues so
 that they cost no buffer read cycles.
 
@@ -261,14 +262,23 @@ Clock           Source                   func            shift      Domain
 ``pclk``        port, west edge          10 ns, async    10 ns      APB registers
 ==============  =======================  ==============  =========  =====================
 
-``rst_core_n`` and ``presetn`` are asserted asynchronously and released through
-two-flop synchronizers. ASAP7's scan flops have no asynchronous reset, so every other
-register resets synchronously from its domain's synchronizer output. The top
-registers the synchronized core reset and sends it to each slice's ``rst_core_n``
-pin, where the slice registers it again, so the slices enter and leave reset two
-cycles after the top. ``rec_ready``, every ``ras{k}_valid`` and ``pready`` are gated
-by their domain's synchronizer output, which falls as soon as the pin is asserted, so
-no transfer completes from the cycle in which a reset pin is asserted.
+``rst_core_n`` and ``presetn`` are asynchronous pins. Each goes through a two-flop
+synchronizer that samples it at every edge of its domain's clock, so a reset asserts
+and releases at an edge of that clock. ASAP7's scan flops have no asynchronous reset,
+and every register resets synchronously from its domain's synchronizer output. The
+top registers the synchronized core reset and sends it to each slice's
+``rst_core_n`` pin, where the slice registers it again, so the slices enter and leave
+reset two cycles after the top. ``rec_ready``, every ``ras{k}_valid`` and ``pready``
+are gated by their domain's synchronizer output, which is a register, so they change
+only just after an edge of their own clock.
+
+When a reset pin falls clear of a clock edge, the first stage samples it at the next
+edge (e1) and the synchronizer's output falls just after the second (e2). Transfers
+at e1 and e2 complete as usual, and what they carry is lost with the rest of the
+traffic in flight. From e3 the domain's registers are in reset and its ports are
+closed (``rec_ready`` and every ``ras{k}_valid`` at 0 for the core, ``pready`` at 0
+for APB) until the release. A fall within the setup and hold window of e1 can delay
+this by one edge. The slices enter reset at e5, after their ports have closed.
 
 ===============  ====================  ==============================================
 Reset            Minimum low time      Effect
@@ -288,12 +298,14 @@ Reset            Minimum low time      Effect
 
 The minimum length covers the two-cycle synchronizers, the slices' reset pipeline,
 and the synchronizer that carries the core's reset state into ``pclk``, which needs
-two ``pclk`` edges to see it. Both clocks must run during a reset.
+two ``pclk`` edges to see it. Both clocks must run during a reset. Outside a reset
+either clock may stop at any time, and the block waits until it runs again.
 
 The APB side reaches the core registers through a four-phase level handshake with a
 two-flop synchronizer on each side. The APB side raises its request only while the
-synchronized acknowledge is low, and holds address, direction and write data until
-the acknowledge. The core executes once when it sees the request high, raises the
+synchronized acknowledge is low, and holds address, direction and write data from
+before the request rises until a ``pclk`` cycle after it falls. These fields have no
+reset, so no reset can change them while the core may still see the request high. The core executes once when it sees the request high, raises the
 acknowledge with the read data and error bit held, and lowers it when it sees the
 request low. Each side's reset clears only its own level, and after a reset the core
 ignores the request until it has seen it low. A reset of either side therefore can
