@@ -16,6 +16,12 @@ module isb_reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_sync_n = test_mode ? rst_pin_n : stage2;
+  // The pin reaches the reset logic only through this gate, so that with
+  // test_mode at 0 no path runs from the pin past the synchronizer. Synthesis
+  // would otherwise merge the bypass into every register's reset logic.
+  (* keep *) logic test_pin_n;
+
+  assign test_pin_n = test_mode & rst_pin_n;
+  assign rst_sync_n = test_pin_n | (!test_mode & stage2);
 
 endmodule
