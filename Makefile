@@ -255,7 +255,7 @@ TOP_CLOCKS := tree
 endif
 FLAT_INPUTS := TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) SLICE_NETLIST=$(SLICE_NETLIST) \
 	SLICE_SPEF=$(SLICE_SPEF) TOP_CLOCKS=$(TOP_CLOCKS)
-LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-cell-mix check-gate-copies
+LAYOUT_CHECKS := check-rules-slice check-rules-top check-clock-tree check-flat-timing check-reset-paths check-cell-mix check-gate-copies
 VIEW_CHECKS := check-abstract check-models
 TOP_ABSTRACT ?= $(VIEWS)/isb_top.lef
 MODEL_VIEWS ?= $(VIEWS)
@@ -313,6 +313,13 @@ check-flat-timing: $(TOP_NETLIST) $(TOP_SPEF) $(SLICE_NETLIST) $(SLICE_SPEF)
 		SIGNOFF_MODE=$$mode $(FLAT_INPUTS) $(PNR) checks/flat_timing.tcl > $(CHECKS)/flat/timing_$$mode.log 2>&1 || status=1; \
 		grep -E $(RESULT_LINES) $(CHECKS)/flat/timing_$$mode.log || { tail -20 $(CHECKS)/flat/timing_$$mode.log; status=1; }; \
 	done; exit $$status
+
+# reset pins into their synchronizers' first stages only, at the top in func
+check-reset-paths: $(TOP_NETLIST) $(TOP_SPEF)
+	@mkdir -p $(CHECKS)/flat
+	SLICE_VIEWS=$(SLICE_VIEWS) $(FLAT_INPUTS) $(PNR) checks/reset_paths.tcl > $(CHECKS)/flat/reset_paths.log 2>&1; status=$$?; \
+		grep -E "^(reset paths|FAIL)" $(CHECKS)/flat/reset_paths.log || tail -20 $(CHECKS)/flat/reset_paths.log; \
+		exit $$status
 
 # worst paths, flat and at the top on the slice's views
 # A report, not a check. Its inputs are not prerequisites, so that it never
