@@ -17,8 +17,9 @@ set netlist $build/synth/isb_top.v
 if {[info exists ::env(TOP_NETLIST)]} { set netlist $::env(TOP_NETLIST) }
 
 # scan
-# The slices' scan pin registers carry their chains as plain flops.
-set scan_plain {u_scan_stage.*}
+# The slices' scan pin registers carry their chains as plain flops, and the
+# reset synchronizers stay off the chains.
+set scan_plain {u_scan_stage.* u_core_reset.* u_apb_reset.*}
 set scan_band 5.4
 
 # slice views
