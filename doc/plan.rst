@@ -212,28 +212,51 @@ of leaves 0 to leaves-1 (at most 8) from the half's cursor table, and it reads t
 tile's cursors while the current tile drains, so that at the switch every leaf starts
 at once. The first tile of a half always starts cold.
 
-Each leaf keeps a four-word (eight-entry) prefetch queue, counting reads in flight, and
-refills it through the bank arbiter and the 64-bit return crossbar. A read word
-reaches the leaf two cycles after its grant, straight from the macro outputs, which
-leaves a leaf at full rate two cycles of slack. Three words would leave one, and that
-is not enough at a tile switch: the leaves of a tile pop into the tree's node slots
-before its first entry leaves the root, and up to three of them can then ask one bank
-for their next word at once. Refill reads win over fill writes at a
-bank, and the arbiter ranks a leaf's first refill of a segment first, then the current
-tile's refills, then prefetches for the next tile, so one leaf can supply a tile at one
-entry a cycle while the other half fills and the next tile is prefetched. A leaf issues its first refill as soon as its
-cursor is read. Until that word returns, the leaf shows its cursor's first key as its
-head, so the tree can settle on the smallest leaf without waiting for the other
-refills. A node pops only entries that have arrived, and the root opens a tile only
-once no leaf shows a key-only head, so that the entries behind the first one are
-already on their way up the tree.
+Each leaf keeps a four-word (eight-entry) prefetch queue, counting reads in flight,
+and asks the bank arbiter for its next word whenever two entries are free. A read
+word comes back through the 64-bit return crossbar two cycles after its grant,
+straight from the macro outputs. When its refills are granted at once, a leaf that
+gives the tree one entry a cycle asks every other cycle and keeps at least four
+entries in hand, and it can lose its bank for three cycles running before it runs
+dry. Refill reads win over fill writes at a bank. Among the reads, the arbiter ranks
+the first refill of each segment of the current tile first, then the tile's other
+refills, then prefetches for the next tile, and the priority rotates within each
+class. A leaf issues its first refill as soon as its cursor is read. Until that word
+returns, the leaf shows its cursor's first key as its head. Such a placeholder takes
+part in the compares but is never popped, so the tree can settle on the smallest leaf
+without waiting for the other refills.
 
-A tile starts when its half is handed to the drain side (first tile of a half) or
-when the previous non-empty tile's last entry leaves the tree root. A tile must show
-its first entry at the raster port at most 28 cycles after it starts, without
-contention, also when all its segments start in the same bank. A cold start costs the
-cursor reads, the smallest leaf's refill, the bank read and return, and the four tree
-levels.
+The root opens a tile only when every cursor of the tile is counted, the tree is at
+rest and no leaf of the tile asks for a word. At rest means that no leaf or node
+shows a placeholder and that every node holds two entries unless its children have
+none left. Every leaf then holds at least seven entries, counting reads in flight, or
+the rest of its segment. From the opening on, a node only refills the slot that its
+parent emptied in the cycle before, so at most one leaf pops a cycle, and a leaf asks
+for a word only in the cycle after one of its own pops. At most one refill of the
+tile is therefore asked per cycle in the whole slice, and it gets its bank at once,
+because the first refills are done and prefetches and fill writes rank below it.
+Every leaf keeps at least four entries in hand until its segment is fetched, no
+placeholder appears, and the tile leaves at one entry a cycle whatever the number of
+leaves and the banks of their segments. None of this uses the queue's three cycles of
+slack. Waiting only for the placeholders to clear would not be enough, because the
+tree can take a leaf's first entries into its node slots while the leaf's next word
+still waits for its bank.
+
+The first tile of a half starts when the drain side takes the half: at its handover,
+or when the previous half's last entry leaves the tree root if that is later. Any
+other tile starts when the previous non-empty tile's last entry leaves the root. A
+tile must show its first entry at the raster port at most 28 cycles after it starts,
+while its raster core is ready, whatever the fill traffic, also when all its segments
+start in the same bank. A cold start costs the
+cursor reads, one a cycle, the last leaf's first refill with its bank read and
+return, and the fill-up of the tree, in which every leaf refills what the tree takes
+from it. The slowest case without bank conflicts has eight leaves and the smallest
+keys in the last one. The tree then takes six entries from that leaf (two in each
+node on its path), its last refill is granted 19 cycles after the take, and the first
+entry reaches the raster port 22 cycles after the take. Conflicts between the leaves'
+refills in one bank add up to four cycles in the worst cases we have found. A warm
+start finds the next tile's cursors read and most of its words prefetched, and costs
+the tree's fill-up and the refills it causes.
 
 Throughput
 ----------

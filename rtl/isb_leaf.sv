@@ -1,10 +1,11 @@
 // One leaf of the slice's merge tree. It fetches its segment of the current
-// tile word by word from the run banks into a six-entry shift FIFO whose first
-// slot is the head, and asks for a word only while the stored and in-flight
-// entries leave room for two more. A head known only by its key (cursor just
-// read, word not yet back, FIFO run dry) shows that key as a lower bound and is
-// not arrived. Once its segment is given out, the leaf loads its next cursor
-// and prefetches it, but hides the head until the tree moves to the next tile.
+// tile word by word from the run banks into an eight-entry shift FIFO whose
+// first slot is the head, and asks for a word only while the stored and
+// in-flight entries leave room for two more. A head known only by its key
+// (cursor just read, word not yet back, FIFO run dry) shows that key as a
+// lower bound and is not arrived. Once its segment is given out, the leaf
+// loads its next cursor and prefetches it, but hides the head until the tree
+// moves to the next tile.
 module isb_leaf
   import isb_pkg::*;
 (

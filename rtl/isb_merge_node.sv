@@ -27,7 +27,8 @@ module isb_merge_node #(
   output logic [DATA_W:0]        out_data,
   output logic                   out_end,
   output logic                   out_parity,
-  input  logic                   out_pop
+  input  logic                   out_pop,
+  output logic                   filling
 );
 
   // Buffer slot contents. The child index bit goes on top of the child's data,
@@ -176,5 +177,8 @@ module isb_merge_node #(
   assign out_data = slot0.data;
   assign out_end = slot0.end_mark;
   assign out_parity = slot0.parity;
+
+  // free slot and a child head to take
+  assign filling = winner_valid & !valid1;
 
 endmodule

@@ -39,6 +39,7 @@ module isb_merge_subtree #(
   logic [1:0]              child_end;
   logic [1:0]              child_parity;
   logic [1:0]              child_pop;
+  logic                    filling;
 
   if (LEAVES == 2) begin : pair
     assign child_valid = head_valid;
@@ -49,7 +50,7 @@ module isb_merge_subtree #(
     assign child_parity = head_parity;
     assign pop = child_pop;
     assign busy = out_valid;
-    assign waiting = (out_valid & !out_arrived) | (|(head_valid & ~head_arrived));
+    assign waiting = (out_valid & !out_arrived) | filling | (|(head_valid & ~head_arrived));
   end else begin : halves
     logic [1:0] child_busy;
     logic [1:0] child_waiting;
@@ -83,7 +84,7 @@ module isb_merge_subtree #(
     end
 
     assign busy = out_valid | (|child_busy);
-    assign waiting = (out_valid & !out_arrived) | (|child_waiting);
+    assign waiting = (out_valid & !out_arrived) | filling | (|child_waiting);
   end
 
   isb_merge_node #(
@@ -106,7 +107,8 @@ module isb_merge_subtree #(
     .out_data      (out_data),
     .out_end       (out_end),
     .out_parity    (out_parity),
-    .out_pop       (out_pop)
+    .out_pop       (out_pop),
+    .filling       (filling)
   );
 
 endmodule

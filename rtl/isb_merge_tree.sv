@@ -71,7 +71,8 @@ module isb_merge_tree #(
 
   // Root port
   // A root placeholder (valid, not arrived) stays in the tree. The tree is
-  // settled when no leaf or node shows a placeholder.
+  // settled when no leaf or node shows a placeholder and no node has a free
+  // slot and a child head to fill it with.
   assign out_valid = root_arrived;
   assign root_pop = root_arrived & out_ready;
   assign out_data = root_data[DATA_W-1:0];

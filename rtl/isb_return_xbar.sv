@@ -2,8 +2,8 @@
 // registered in step with the macro output, and the word runs from the macro
 // pins through the crossbar into the leaf FIFO in that cycle, two cycles after
 // the grant. The macro output is deliberately not registered here, because
-// the extra cycle would leave a leaf that feeds the tree at full rate no slack
-// in its six entries for a grant it loses to another leaf.
+// the extra cycle would lengthen every tile start and take one of the three
+// cycles for which a leaf at full rate can lose its bank.
 module isb_return_xbar
   import isb_pkg::*;
 (

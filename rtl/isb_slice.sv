@@ -80,6 +80,7 @@ module isb_slice
   logic                  drain_half;
   logic                  root_pop;
   logic                  tree_settled;
+  logic                  shown_asking;
   logic                  root_open;
   logic [3:0]            root_tile;
   logic                  root_last;
@@ -105,6 +106,7 @@ module isb_slice
     .drain_half     (drain_half),
     .root_pop       (root_pop),
     .tree_settled   (tree_settled),
+    .shown_asking   (shown_asking),
     .root_open      (root_open),
     .root_tile      (root_tile),
     .root_last      (root_last),
@@ -188,6 +190,9 @@ module isb_slice
       .pop          (pop[i])
     );
   end
+
+  // a leaf of the current tile waits for a grant
+  assign shown_asking = |(req_valid & ~req_hidden);
 
   // Run banks
   logic [3:0]             bank_req;

@@ -2,9 +2,9 @@
 // non-empty mask in ascending order. It reads the cursors of leaves 0 to
 // leaves-1 of a tile, one a cycle, and while a tile is in the tree it already
 // reads the next tile's cursors into the leaves' next-cursor registers. The
-// tree root opens once every cursor of the tile is counted and the tree has
-// settled, and the leaves move to the next tile when the tile's last entry
-// leaves the root.
+// tree root opens once every cursor of the tile is counted, the tree has
+// settled and no leaf of the tile asks for a word, and the leaves move to the
+// next tile when the tile's last entry leaves the root.
 module isb_tile_seq
   import isb_pkg::*;
 (
@@ -34,6 +34,7 @@ module isb_tile_seq
   // tree root
   input  logic                   root_pop,
   input  logic                   tree_settled,
+  input  logic                   shown_asking,
   output logic                   root_open,
   output logic [3:0]             root_tile,
   output logic                   root_last,
@@ -299,9 +300,12 @@ module isb_tile_seq
   end
 
   // Root opening
-  // The root waits until no leaf or node of the tree shows a placeholder, so
-  // that a cold tile whose leaves got their first words at different times
-  // still leaves at one entry a cycle once its first entry is out.
+  // We wait for a tree at rest (no placeholder, every node full or without
+  // child heads) and until no leaf of the tile asks for a word. From then on
+  // a node only refills the slot its parent emptied, so at most one leaf pops
+  // and at most one refill is asked per cycle, and that refill gets its bank
+  // at once. No leaf runs dry and the tile leaves at one entry a cycle,
+  // whatever the banks of its segments.
   logic tile_open;
 
   always_ff @(posedge clk) begin
@@ -309,7 +313,7 @@ module isb_tile_seq
       tile_open <= 1'b0;
     end else if (start_tile || switch_tile || half_end) begin
       tile_open <= 1'b0;
-    end else if (tile_counted && tree_settled) begin
+    end else if (tile_counted && tree_settled && !shown_asking) begin
       tile_open <= 1'b1;
     end
   end
