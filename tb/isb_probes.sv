@@ -46,7 +46,7 @@ module isb_macro_probe #(parameter bit CURSOR_TABLE = 1'b0) (
   // A cursor table word is {local tile, leaf}, so with 8 leaves the leaf's
   // top bit is never set on an access.
   always @(posedge isb_tb.clk_core) begin
-    if (CURSOR_TABLE && enable === 1'b1 && address[3] !== 1'b0) begin
+    if (CURSOR_TABLE && enable === 1'b1 && address[3] !== 1'b0 && !isb_tb.scan_window) begin
       isb_tb.fail($sformatf("%m: cursor table access at %h, a leaf beyond the 8 leaves", address));
     end
   end
@@ -155,7 +155,8 @@ bind isb_top isb_clock_share_report u_share_report ();
 // Slice contracts
 // Bound to the slice's own modules, so they run wherever the slice is
 // simulated as its RTL. A flattened or synthesized slice has no such modules
-// and leaves them out.
+// and leaves them out. A scan shift leaves the state arbitrary, so each
+// contract stops while test_mode is 1 and starts again with the next reset.
 module isb_leaf_probe (
   input logic         clk,
   input logic         rst_n,
@@ -174,9 +175,15 @@ module isb_leaf_probe (
   logic fresh;
   logic given_out;
   logic was_reset = 1'b0;
+  logic judging = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (isb_tb.test_mode === 1'b1) begin
+      judging <= 1'b0;
+    end else if (rst_n !== 1'b1) begin
+      judging <= 1'b1;
+    end
+    if (rst_n !== 1'b1 || !judging) begin
       fresh <= 1'b0;
       given_out <= 1'b0;
       was_reset <= rst_n === 1'b0;
@@ -221,6 +228,7 @@ module isb_arbiter_probe
 );
   int    last_served [4] = '{LEAVES - 1, LEAVES - 1, LEAVES - 1, LEAVES - 1};
   string where;
+  logic  judging = 1'b0;
 
   initial where = $sformatf("%m");
 
@@ -232,7 +240,12 @@ module isb_arbiter_probe
     int best;
     int chosen;
     int leaf;
-    if (rst_n !== 1'b1) begin
+    if (isb_tb.test_mode === 1'b1) begin
+      judging <= 1'b0;
+    end else if (rst_n !== 1'b1) begin
+      judging <= 1'b1;
+    end
+    if (rst_n !== 1'b1 || !judging) begin
       last_served = '{LEAVES - 1, LEAVES - 1, LEAVES - 1, LEAVES - 1};
     end else begin
       for (int b = 0; b < 4; b++) begin
@@ -273,11 +286,17 @@ module isb_tile_seq_probe
   input logic [LEAF_W:0] leaves,
   input logic            tile_counted
 );
-  int tile_counts;
-  int next_counts;
+  int   tile_counts;
+  int   next_counts;
+  logic judging = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n !== 1'b1) begin
+    if (isb_tb.test_mode === 1'b1) begin
+      judging <= 1'b0;
+    end else if (rst_n !== 1'b1) begin
+      judging <= 1'b1;
+    end
+    if (rst_n !== 1'b1 || !judging) begin
       tile_counts <= 0;
       next_counts <= 0;
     end else begin
