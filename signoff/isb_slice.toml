@@ -97,16 +97,16 @@ files = [
 plusargs = [
   "+test=workload +seed=1",
   "+test=latency +seed=2",
-  "+test=frames +seed=3",
+  "+test=frames,overflow_stall +seed=3",
   "+test=frame_ends +seed=4",
   "+test=stalls +seed=5",
-  "+test=single_leaf +seed=6",
+  "+test=single_leaf,cold_tile +seed=6",
   "+test=resets_core +seed=7",
   "+test=resets_apb +seed=8",
-  "+test=resets_both +seed=9",
+  "+test=resets_both,scan_session +seed=9",
   "+test=apb +seed=10",
   "+test=shapes +seed=11",
-  "+test=contention +seed=100"
+  "+test=contention,tile_gaps +seed=100"
 ]
 timescale = "1ns/1ps"
 
