@@ -13,7 +13,9 @@
 # routed wires cross a drawn stack are routed again as well. With
 # trunk_wanted_tracks the stack of a pin under a piece lands, where its steps
 # reach, on a track of the lowest trunk layer on which the router ran the net
-# past the pin (landing_penalty in flow/trunk_layers.tcl).
+# past the pin (landing_penalty in flow/trunk_layers.tcl). With
+# trunk_over_routed a pin that has no stack even so gets one over the routed
+# wires of nets off the trunk, which trunk_clear_crossing then routes again.
 
 source checks/trunk_pieces.tcl
 source flow/trunk_layers.tcl
@@ -290,7 +292,7 @@ proc stack_crossing_nets {skip} {
 set trunk_layer_names [trunk_rule_layers $level]
 set lowest_trunk_layer [lindex $trunk_layer_names 0]
 lassign [split $signal_layers -] bottom_layer top_layer
-foreach {name default} {trunk_rounds 3 trunk_move_sites 16 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0 trunk_clear_crossing 0 trunk_wanted_tracks 0} {
+foreach {name default} {trunk_rounds 3 trunk_move_sites 16 trunk_strict_stacks 0 trunk_push_cells 1 trunk_push_chains 0 trunk_second_try 0 trunk_upper_links 0 trunk_clear_crossing 0 trunk_wanted_tracks 0 trunk_over_routed 0} {
     if {![info exists $name]} { set $name $default }
 }
 set trunk_block [ord::get_db_block]
@@ -401,7 +403,8 @@ for {set round 1} {$round <= $trunk_rounds && [llength $pieces] > 0} {incr round
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer $trunk_second_try
+    draw_trunk_stacks [lmap net $nets {expr {$net in $trunk_all ? $net : [continue]}}] $lowest_trunk_layer $lowest_trunk_layer $trunk_second_try \
+        [expr {$trunk_over_routed && $trunk_clear_crossing}]
     dict for {iterm points} $::trunk_drawn_stacks {
         lassign [lindex $points 0] x y
         lappend drawn_shapes [list stack $round "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y $x $y]

@@ -1,5 +1,10 @@
 # Clock trunk nets and the via stacks at their pins
 
+# stack state shared by the procs below
+set stack_over_routed 0
+set stack_routed_owners [dict create]
+set stack_trunk_nets {}
+
 # trunk nets
 # From each clock port through the tree's buffers and inverters, every net
 # that drives another buffer or inverter, or the clock pin of a hardened
@@ -122,6 +127,8 @@ proc shape_free {layer box gap owner} {
             foreach entry [dict get $stack_blockages "$layer,$i,$j"] {
                 lassign $entry other who wide inst
                 if {$who eq $owner || ($inst ne "" && $inst eq $::stack_moving)} continue
+                if {$::stack_over_routed && $inst eq "" && [dict exists $::stack_routed_owners $who]
+                    && $who ni $::stack_trunk_nets} continue
                 if {$covered ne "" && $inst ne "" && [$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
                     set cell [$inst getBBox]
                     lassign $covered mx1 my1 mx2 my2
@@ -336,6 +343,8 @@ proc stack_setup {nets top_layer} {
     # supplies and blockages
     set stack_blockages [dict create]
     set ::stack_moving {}
+    set ::stack_routed_owners [dict create]
+    set ::stack_over_routed 0
     foreach shape [supply_shapes $top_level] {
         lassign $shape layer box
         block_shape $layer $box supply
@@ -453,8 +462,11 @@ proc pin_second_stack {iterm net pins} {
 
 # On a routed database the routed wires of other nets on routed_layers block
 # the stacks as well. With second_try set, a pin that has no stack then gets
-# the second try of pin_second_stack.
-proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
+# the second try of pin_second_stack. With over_routed set, a pin that still
+# has none gets a last try in which the routed wires of nets off the trunk do
+# not block, and those nets must then be routed again (stack_crossing_nets in
+# flow/trunk_eco.tcl).
+proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0} {over_routed 0}} {
     global stack_layers stack_vias
     stack_setup $nets $top_layer
     if {[llength $routed_layers] > 0} { block_routed_wires $nets $routed_layers }
@@ -465,6 +477,7 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
     set drawn 0
     set missed {}
     set second {}
+    set over {}
     foreach net $nets {
         set pins [net_pins $net]
         set stacks {}
@@ -473,6 +486,13 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
             if {$best eq "" && $second_try} {
                 set best [pin_second_stack $iterm $net $pins]
                 if {$best ne ""} { lappend second "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+            }
+            if {$best eq "" && $over_routed} {
+                set ::stack_trunk_nets [expr {[info exists ::trunk_all] ? $::trunk_all : $nets}]
+                set ::stack_over_routed 1
+                set best [pin_second_stack $iterm $net $pins]
+                set ::stack_over_routed 0
+                if {$best ne ""} { lappend over "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
             }
             if {$best eq "above"} continue
             if {$best eq ""} {
@@ -509,6 +529,7 @@ proc draw_trunk_stacks {nets top_layer {routed_layers {}} {second_try 0}} {
     }
     puts "trunk via stacks drawn up to $top_layer: $drawn, pins left to the router: [llength $missed]"
     if {[llength $second] > 0} { puts "  with the rule's step allowance: [join $second { }]" }
+    if {[llength $over] > 0} { puts "  over routed wires of other nets: [join $over { }]" }
     if {[llength $missed] > 0} { puts "  [join $missed { }]" }
 }
 
@@ -657,7 +678,10 @@ proc block_routed_wires {nets layers} {
                     if {[dict exists $near "$i,$j"]} { set hit 1; break }
                 }
             }
-            if {$hit} { block_shape $layer [list $x1 $y1 $x2 $y2] $other }
+            if {$hit} {
+                block_shape $layer [list $x1 $y1 $x2 $y2] $other
+                dict set ::stack_routed_owners $other 1
+            }
         }
     }
 }

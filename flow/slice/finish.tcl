@@ -13,7 +13,10 @@ set_propagated_clock [all_clocks]
 # six cells along the row, and a pin without a stack among the routed wires
 # gets a second try with the rule's step allowance. With the memory clock
 # gates in, the slice's trunk left one to four pieces under this alone, so it
-# takes every remedy that the top's ECO takes (flow/trunk_eco.tcl).
+# takes every remedy that the top's ECO takes (flow/trunk_eco.tcl). A trunk
+# pin under another clock net's M5 wire, with every M5 track in step reach
+# taken, got no stack in six rounds, so a pin left without one gets it over
+# the routed wires of nets off the trunk, which are then routed again.
 set_dont_use $dont_use
 source flow/rules.tcl
 set trunk_push_cells 6
@@ -23,6 +26,7 @@ set trunk_push_chains 1
 set trunk_upper_links 1
 set trunk_clear_crossing 1
 set trunk_wanted_tracks 1
+set trunk_over_routed 1
 source flow/trunk_eco.tcl
 
 # threshold swap by class

@@ -37,6 +37,7 @@ set trunk_second_try 1
 set trunk_upper_links 1
 set trunk_clear_crossing 1
 set trunk_wanted_tracks 1
+set trunk_over_routed 1
 set trunk_move_sites 32
 set trunk_rounds 6
 source flow/trunk_eco.tcl
