@@ -33,9 +33,9 @@ First review
 6   A frame of 100 records leaves runs 5 and 6 inside     high      At a chunk end the former empties itself without   ``test=frames`` (frames of
     the sliding former, and the frame never completes.              input                                              1, 16, 17, 100 then idle)
 7   Ports still transfer for a few cycles after           medium    ``rec_ready``, ``ras{k}_valid`` and ``pready``     ``test=resets_core``
-    ``rst_core_n`` is asserted, because the ready and               gated by their domain's synchronizer output,       (no transfer from the
-    valid registers and the slices' reset lag.                      which falls with the pin                           cycle a reset pin is
-                                                                                                                       asserted)
+    ``rst_core_n`` is asserted, because the ready and               gated by their domain's synchronizer output.       (ports closed from the
+    valid registers and the slices' reset lag.                      Superseded by row 32                               edge the reset takes
+                                                                                                                       effect)
 8   With a separate cursor channel, a one-record last     medium    Cursor words travel in the fill stream ahead of    ``test=frames``,
     chunk hands the half over before tile 15's cursor               their chunk's entries, one for every tile          conservation checks
     arrives, and a stale cursor is read.
@@ -240,6 +240,37 @@ macro views, for its limits, errors and mode changes.
     32. While ``wclk`` shared ``rclk``'s net this lost                                                                 ``chunk_wclk_open``
     nothing, but with a gate and branch of its own each
     write clock would go unmeasured.
+==  ====================================================  ========  =================================================  ==========================
+
+Defects of release 1.4
+----------------------
+
+Five defects were found in release 1.4's RTL and constraints after its release. Each
+row gives the failing case, the mend and the test or check that fails without the
+mend and passes with it.
+
+==  ====================================================  ========  =================================================  ==========================
+#   Failing case                                          Severity  Fix                                                Covered by
+==  ====================================================  ========  =================================================  ==========================
+30  A batch closed by overflow sent its close word only   high      When the head chunk overflows the open batch and   ``test=overflow_stall``
+    with the overflowing chunk, which waited for its own            can't be taken yet, the allocator writes a         (each raster port held in
+    half. With one raster port stalled, the batch never             close-only job, and the chunk waits for its half   turn)
+    drained on the other three.
+31  A cold tile of four leaves lost a cycle after its     high      The root opens only when the tree is at rest and   ``test=cold_tile``,
+    first four entries: a leaf's second word lost its               no leaf of the tile asks for a word, so at most    ``test=tile_gaps`` and the
+    bank three cycles running while the tree took the               one refill is asked a cycle afterwards             rate check of every run
+    leaf's two entries, and the root had opened.                                                                       that holds it
+32  A reset pin reached ``rec_ready``, ``ras{k}_valid``   high      Both pins are sampled at both edges by plain       ``check-reset-paths``, the
+    and ``pready`` through the synchronizers'                       two-flop synchronizers, the port gates come from   sign-off's crossings and
+    asynchronous clear and the port gates, on a path                a register, and the pin enters the reset logic     slack, the reset runs
+    that nothing bounded, so a port could change inside             only through one kept gate of the test bypass
+    the receiver's setup and hold window.
+33  An APB reset at the edge that started a write could   high      The request fields have no reset and load only     ``check-reset-paths`` (the
+    leave the request high with some address or data                while the APB side is idle, and the APB reset      APB reset reaches only its
+    bits cleared, and the core executed that write.                 reaches the registers from its synchronizer as a   first stage)
+                                                                    timed path
+34  The RTL's checks fired in scan shift, because they    medium    The checks stop while ``test_mode`` is 1 and       ``test=scan_session``
+    stopped only while their reset was low.                         start again with the next reset
 ==  ====================================================  ========  =================================================  ==========================
 
 Later changes
