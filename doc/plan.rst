@@ -823,6 +823,30 @@ copy of it that drives its gates. The copy now stands 2 um from its driver, the 
 stage keeps two pins of one trunk net 1 um apart, and the slice's ECO takes the
 top's remedies (run gates-build-1).
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with five defects mended in its RTL and constraints,
+built again from RTL at both levels. Ports, register map, outline, pins and power
+goals stay.
+
+* A batch that closes by overflow drains at once on every ready port (Batches).
+* The tree root opens a tile only when the tree is at rest and no leaf of the tile
+  asks for a word (Drain and tile start). A tile that has shown its first entry
+  loses no cycle, and tile start rises from 17 to 19 cycles in the sign-off bench,
+  26 at worst in a search of bank conflicts, within the limit of 28.
+* Both reset pins are sampled at both edges, so each domain enters reset at an edge
+  of its own clock and the ports change only just after their clock's edges (Clocks,
+  resets and modes). A transfer at the first two edges after a reset pin falls now
+  completes, where release 1.4 closed the ports at once on an untimed path.
+* The APB request fields have no reset, so no reset changes a request that the core
+  may be executing.
+* The RTL's checks stop in test mode until the next reset.
+
+The trunk ECO of both levels also gives a trunk pin that has no via stack after its
+second try one over the routed wires of nets off the trunk, which are then routed
+again.
+
 Verification
 ------------
 
