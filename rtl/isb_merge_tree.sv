@@ -133,18 +133,27 @@ module isb_merge_tree #(
   end
 
   // checks
-  // They start with the first reset and stop in test mode until the next one.
-  // A gate-level run starts its registers random, and a scan shift leaves
-  // them as arbitrary, so only a reset makes the state worth judging.
+  // They start after a reset of four edges or more and stop in test mode
+  // until the next one. A gate-level run starts its registers random, and a
+  // scan shift leaves them as arbitrary. Either can give a reset that comes
+  // through registers a low level for up to three edges before it has acted.
 `ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  logic checking;
+  logic       reset_seen = 1'b0;
+  logic [1:0] reset_edges = '0;
+  logic       checking;
 
   always @(posedge clk) begin
     if (test_mode !== 1'b0) begin
       reset_seen <= 1'b0;
+      reset_edges <= '0;
     end else if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      if (reset_edges == 2'd3) begin
+        reset_seen <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 2'd1;
+      end
+    end else begin
+      reset_edges <= '0;
     end
   end
 
