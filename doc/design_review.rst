@@ -291,18 +291,22 @@ Mutants that survive
 --------------------
 
 The sign-off command's mutants left ten survivors in the draws of signoff-slice-6 and
-signoff-top-4, and the slice's draw on the gated RTL (signoff-slice-14) added slice 95.
-Seven of them now fail a check of the testbench, and four stay as equivalent, each
-argued below.
+signoff-top-4, the slice's draw on the gated RTL (signoff-slice-14) added slice 95,
+and the top's draw on release 1.5's RTL (signoff-top-13) added top 12. Eight of them
+now fail a check of the testbench, and four stay as equivalent, each argued below.
+Release 1.5's draws left the same slice survivors; the line numbers below are those
+of release 1.5's files, and the runs in the last column were made on the RTL of
+the release named with each survivor's draw.
 
 The checks that see them reach inside the design, which the sign-off's main bench may
 not do, so they stand in ``tb/isb_probes.sv`` and run as an extra bench of both
 levels with the same twelve runs. Probes at the macro pins are bound to the macro
 models, which the sign-off's mutant build keeps as instances, so they catch their
 mutants in its own runs. The probes of the slice's contracts are bound to the leaf,
-the bank arbiter and the tile sequencer. The mutant build flattens the design and
-leaves them out, so we showed them on the RTL with the mutant written into the
-module for the one instance that the sign-off names, under the same testbench and
+the bank arbiter, the tile sequencer and the slice itself (the root opening). The
+mutant build flattens the design and leaves them out, so we showed them on the RTL
+with the mutant written into the module for the one instance that the sign-off
+names (or into every slice, where the table says so), under the same testbench and
 plusargs. Those mutants are still counted as survivors by the sign-off command.
 
 =========  ==============================  ==================================  ==================================================
@@ -320,29 +324,34 @@ Top 24     Slice 3 bank 2's scan gate      No macro is enabled while           b
                                            resets
 Slice 17   Leaf 3 sets ``first`` again     A shown refill is asked as first    RTL, ``test=workload`` seed 1, cycle 1445:
            whenever it loads no cursor     exactly when it is the leaf's       ``u_slice0.leaf[3].u_leaf.u_contract_probe``
-           (``isb_leaf.sv:148``)           first request since its cursor      ``refill asked as first 1 hidden 0``, also 6 other
+           (``isb_leaf.sv:149``)           first request since its cursor      ``refill asked as first 1 hidden 0``, also 6 other
                                            load, and a hidden refill is asked  runs
                                            as hidden
 Slice 23   Leaf 0 asks its first refill    The same check                      RTL, ``test=workload`` seed 1, cycle 1441:
            as first only while hidden                                          ``u_slice0.leaf[0].u_leaf.u_contract_probe``
-           (``isb_leaf.sv:125``)                                               ``refill asked as first 0 hidden 0``, also the 11
+           (``isb_leaf.sv:126``)                                               ``refill asked as first 0 hidden 0``, also the 11
                                                                                other runs
 Top 90     Slice 3 leaf 1 never            A leaf whose segment is given out   RTL, ``test=workload`` seed 1, cycle 1495:
            prefetches                      and whose next cursor is loaded is  ``u_slice3.leaf[1].u_leaf.u_contract_probe``
-           (``isb_leaf.sv:65``)            hidden and prefetching one cycle    ``segment given out and next cursor held, but no
+           (``isb_leaf.sv:66``)            hidden and prefetching one cycle    ``segment given out and next cursor held, but no
                                            later                               prefetch``, also 9 other runs
 Top 108    Slice 2 takes every cursor      The tile counts as counted, which   RTL, ``test=workload`` seed 1, cycle 1445:
            count as the tile's last        lets the root open, only once all   ``u_slice2.u_tile_seq.u_contract_probe`` ``tile
-           (``isb_tile_seq.sv:189``)       its leaves' cursors are counted     counted after 1 of 8 cursors``, also 9 other runs
+           (``isb_tile_seq.sv:192``)       its leaves' cursors are counted     counted after 1 of 8 cursors``, also 9 other runs
 Slice 27   Leaf 1's queue slots lose       The slots are known in the first    RTL in the four-state simulator, ``test=workload``
            their reset                     cycle after reset                   seed 1, cycle 58:
-           (``isb_leaf.sv:266``)                                               ``u_slice0.leaf[1].u_leaf.u_contract_probe``
+           (``isb_leaf.sv:267``)                                               ``u_slice0.leaf[1].u_leaf.u_contract_probe``
                                                                                ``queue slots unknown after reset``, also the 11
                                                                                other runs
+Top 12     Slice 2's leaf 4 never counts   The root opens in the cycle after   RTL with the fault in every slice, ``test=workload``
+           as asking for a word when the   the tile is counted, the tree is    seed 1, cycle 7032:
+           root decides to open            at rest and no leaf of the tile     ``u_slice3.u_root_probe`` ``root opened before the
+           (``isb_slice.sv:195``)          asks, and at no other time          tile was counted, the tree at rest and its leaves
+                                                                               served``, also 3 other runs
 ECO 16     Slice 3's cursor table address  A cursor table is never accessed    RTL with the fault in every slice, ``test=workload``
            bit 3 stuck at 1, which moves   at a leaf beyond the 8 leaves       seed 1, cycle 228:
            every access to leaf + 8                                            ``u_slice1.u_cursor0.u_macro.u_pin_probe``
-           (``isb_slice.sv:126``)                                              ``cursor table access at 38, a leaf beyond the 8
+           (``isb_slice.sv:129``)                                              ``cursor table access at 38, a leaf beyond the 8
                                                                                leaves``
 =========  ==============================  ==================================  ==================================================
 
@@ -377,23 +386,23 @@ Mutant     Change                          Why no check can see it
 =========  ==============================  ====================================================================================
 Slice 16   Leaf 0 writes the high entry    With no word returned, the crossbar drives the word to 0, and the extra write lands
            in every cycle                  in slot ``write_slot`` + 1. Without a pop that is slot ``stored`` + 1, with a pop
-           (``isb_leaf.sv:229``)           slot ``stored``, both at or above the count of stored entries after the cycle. A pop
+           (``isb_leaf.sv:230``)           slot ``stored``, both at or above the count of stored entries after the cycle. A pop
                                            moves such a slot down by one, as the count goes down by one, so it stays above the
                                            count until a word overwrites it. Slot 0 would need ``stored`` = 0 with a pop, and a
                                            pop needs an arrived head.
 Slice 92   Leaf 5 prefetches without       ``ahead`` is set only by ``early``, which clears ``next_valid`` in the same cycle.
            looking at ``ahead``            ``next_valid`` is set again only by a cursor load, and the tile sequencer loads no
-           (``isb_leaf.sv:65``)            cursor into a hidden leaf before ``advance`` clears ``ahead`` (the leaf's
+           (``isb_leaf.sv:66``)            cursor into a hidden leaf before ``advance`` clears ``ahead`` (the leaf's
                                            ``hidden_not_popped`` assertion, which holds in every run). So ``next_valid`` is 0
                                            whenever ``ahead`` is 1.
 Slice 107  Leaf 0's queue slots reset to   A slot reaches an output only through slot 0 while ``head_valid`` is 1.
-           ones (``isb_leaf.sv:266``)      ``head_valid`` rises only with a cursor load, which writes the cursor key into slot
+           ones (``isb_leaf.sv:267``)      ``head_valid`` rises only with a cursor load, which writes the cursor key into slot
                                            0, or as a pending leaf, which writes 0 there. A higher slot reaches slot 0 only by
                                            a pop with two or more stored entries, each written by a returned word, so no reset
                                            value is ever shown. The plan asks for a reset, not for its value.
 Slice 95   Leaf 7 loads its next cursor    An advance meets leaf 7's held next cursor only in the cycle after that cursor was
            only through ``early``          loaded. In any later cycle ``early`` would have taken it first, because an advance
-           (``isb_leaf.sv:71``)            needs the segment given out (the leaf's ``advance_when_drained`` assertion) and the
+           (``isb_leaf.sv:72``)            needs the segment given out (the leaf's ``advance_when_drained`` assertion) and the
                                            tile's last entry leaves the root at least one cycle per node level after the leaf's
                                            last pop. Leaf 7's cursor is the last one that the tile sequencer reads for a tile,
                                            and it reads no other cursor before the switch. The cursor table's gated clock stays
