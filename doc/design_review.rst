@@ -292,8 +292,9 @@ Mutants that survive
 
 The sign-off command's mutants left ten survivors in the draws of signoff-slice-6 and
 signoff-top-4, the slice's draw on the gated RTL (signoff-slice-14) added slice 95,
-and the top's draw on release 1.5's RTL (signoff-top-13) added top 12. Eight of them
-now fail a check of the testbench, and four stay as equivalent, each argued below.
+and the top's draw on release 1.5's RTL (signoff-top-13) added top 12. Seven of them
+now fail a check of the testbench, four stay as equivalent, each argued below, and
+top 12 stays a survivor (below the second table).
 Release 1.5's draws left the same slice survivors; the line numbers below are those
 of release 1.5's files, and the runs in the last column were made on the RTL of
 the release named with each survivor's draw.
@@ -303,10 +304,10 @@ not do, so they stand in ``tb/isb_probes.sv`` and run as an extra bench of both
 levels with the same twelve runs. Probes at the macro pins are bound to the macro
 models, which the sign-off's mutant build keeps as instances, so they catch their
 mutants in its own runs. The probes of the slice's contracts are bound to the leaf,
-the bank arbiter, the tile sequencer and the slice itself (the root opening). The
-mutant build flattens the design and leaves them out, so we showed them on the RTL
-with the mutant written into the module for the one instance that the sign-off
-names (or into every slice, where the table says so), under the same testbench and
+the bank arbiter and the tile sequencer. The mutant build flattens the design and
+leaves them out, so we showed them on the RTL with the mutant written into the
+module for the one instance that the sign-off names (or into every slice, where the
+table says so), under the same testbench and
 plusargs. Those mutants are still counted as survivors by the sign-off command.
 
 =========  ==============================  ==================================  ==================================================
@@ -343,11 +344,6 @@ Slice 27   Leaf 1's queue slots lose       The slots are known in the first    R
            (``isb_leaf.sv:267``)                                               ``u_slice0.leaf[1].u_leaf.u_contract_probe``
                                                                                ``queue slots unknown after reset``, also the 11
                                                                                other runs
-Top 12     Slice 2's leaf 4 never counts   The root opens in the cycle after   RTL with the fault in every slice, ``test=workload``
-           as asking for a word when the   the tile is counted, the tree is    seed 1, cycle 7032:
-           root decides to open            at rest and no leaf of the tile     ``u_slice3.u_root_probe`` ``root opened before the
-           (``isb_slice.sv:195``)          asks, and at no other time          tile was counted, the tree at rest and its leaves
-                                                                               served``, also 3 other runs
 ECO 16     Slice 3's cursor table address  A cursor table is never accessed    RTL with the fault in every slice, ``test=workload``
            bit 3 stuck at 1, which moves   at a leaf beyond the 8 leaves       seed 1, cycle 228:
            every access to leaf + 8                                            ``u_slice1.u_cursor0.u_macro.u_pin_probe``
@@ -411,6 +407,18 @@ Slice 95   Leaf 7 loads its next cursor    An advance meets leaf 7's held next c
                                            12 such advances at leaf 7, all in ``test=shapes`` seed 11, each with both words
                                            equal. At leaves 0 to 6 the bus often holds the next leaf's cursor by then.
 =========  ==============================  ====================================================================================
+
+Top 12 (``isb_slice.sv:195``) keeps slice 2's leaf 4 from counting as a leaf that asks
+for a word when the root decides to open, so the root can open while that leaf's
+refill waits. It changes no entry and no order, and in the twelve runs the tile still
+leaves at one entry a cycle. A probe of the root-opening rule, bound to the slice
+and reading the tile sequencer's registers, caught it in 4 of the 12 runs of the
+extra bench on an RTL copy with the fault in every slice (``test=workload`` seed 1,
+cycle 7032: ``root opened before the tile was counted, the tree at rest and its
+leaves served``) and passed all 12 without it. The sign-off's flattened mutant build
+has no tile sequencer scope inside the slice, so the extra bench did not build there,
+and the probe was taken out. A probe of this rule bound to the tile sequencer alone
+cannot see the leaves' requests, so the mutant stays a listed survivor.
 
 A contention test found that three-word leaf queues were not enough. In a tile fed by
 three leaves, all three start with full queues, each pops into the tree's node slots
