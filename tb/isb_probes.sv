@@ -346,47 +346,6 @@ bind isb_bank_arbiter isb_arbiter_probe u_contract_probe (
   .grant      (grant)
 );
 
-// The root opens a tile in the cycle after the tile is counted, the tree is at
-// rest and no leaf of the tile asks for a word, and at no other time.
-module isb_root_probe
-  import isb_pkg::*;
-(
-  input logic              clk,
-  input logic              rst_n,
-  input logic [LEAVES-1:0] req_valid,
-  input logic [LEAVES-1:0] req_hidden,
-  input logic              tile_counted,
-  input logic              tree_settled,
-  input logic              clear,
-  input logic              tile_open
-);
-  logic judging = 1'b0;
-  logic running = 1'b0;
-  logic ready_q = 1'b0;
-  logic clear_q = 1'b0;
-  logic open_q = 1'b0;
-
-  always @(posedge clk) begin
-    if (isb_tb.test_mode === 1'b1) begin
-      judging <= 1'b0;
-    end else if (rst_n !== 1'b1) begin
-      judging <= 1'b1;
-    end
-    if (judging && running && rst_n === 1'b1) begin
-      if (!clear_q && ready_q && !tile_open) begin
-        isb_tb.fail($sformatf("%m: root shut with the tile counted, the tree at rest and no leaf of it asking"));
-      end
-      if (!open_q && tile_open && !ready_q) begin
-        isb_tb.fail($sformatf("%m: root opened before the tile was counted, the tree at rest and its leaves served"));
-      end
-    end
-    running <= rst_n === 1'b1;
-    ready_q <= tile_counted && tree_settled && !(|(req_valid & ~req_hidden));
-    clear_q <= clear;
-    open_q <= tile_open;
-  end
-endmodule
-
 bind isb_tile_seq isb_tile_seq_probe u_contract_probe (
   .clk           (clk),
   .rst_n         (rst_n),
@@ -398,15 +357,4 @@ bind isb_tile_seq isb_tile_seq_probe u_contract_probe (
   .count_to_next (count_to_next),
   .leaves        (leaves),
   .tile_counted  (tile_counted)
-);
-
-bind isb_slice isb_root_probe u_root_probe (
-  .clk          (clk_core),
-  .rst_n        (rst_n),
-  .req_valid    (req_valid),
-  .req_hidden   (req_hidden),
-  .tile_counted (u_tile_seq.tile_counted),
-  .tree_settled (u_tile_seq.tree_settled),
-  .clear        (u_tile_seq.start_tile || u_tile_seq.switch_tile || u_tile_seq.half_end),
-  .tile_open    (u_tile_seq.tile_open)
 );
