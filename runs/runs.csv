@@ -133,3 +133,9 @@ bench-probes-2,isb_slice,function checks with the gate probes,,,,,,,,,bench-prob
 bench-probes-2,isb_top,function checks with the gate probes,,,,,,,,,bench-probes-2.rst
 release-slice-8,isb_slice,release,22133,71.0,0.0,9.2,,0,4277,47.0,release-1.4.rst
 release-top-7,isb_top,release,32223,25.2,0.0,14.4,5,0,6739,50.0,release-1.4.rst
+mend-build-1,isb_top,partial sign-off (build 1; crossings failed),33047,29.0,0.0,8.9,,,,,mend-build-1.rst
+signoff-slice-15,isb_slice,sign-off (build 3; faults and record failed),22157,58.8,0.0,8.9,,0,4284,,mend-build-1.rst
+signoff-slice-16,isb_slice,sign-off,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.5.rst
+signoff-top-13,isb_top,sign-off (gate-level runs failed),33039,77.0,0.0,15.6,3,0,6679,49.8,release-1.5.rst
+signoff-slice-17,isb_slice,sign-off,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.5.rst
+signoff-top-14,isb_top,sign-off,33039,77.0,0.0,15.6,3,0,6679,49.8,release-1.5.rst

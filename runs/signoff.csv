@@ -1,35 +1,35 @@
 name,figure,value
-isb_slice,bench_max_tile_start_cycles,17
+isb_slice,bench_max_tile_start_cycles,19
 isb_slice,bench_pass_cycles_2048,2128
-isb_slice,bench_tile_start_cycles,17
-isb_slice,cell_area_um2,4276.9
+isb_slice,bench_tile_start_cycles,19
+isb_slice,cell_area_um2,4283.65
 isb_slice,core_area_um2,16793.8
 isb_slice,die_area_um2,17378.2
 isb_slice,excepted_endpoints,0
 isb_slice,exceptions,2
-isb_slice,hold_slack_ns,0.009176
+isb_slice,hold_slack_ns,0.008851
 isb_slice,period_ns,1
-isb_slice,power_mw,22.0995
-isb_slice,setup_slack_ns,0.07099
-isb_slice,synth_cells,22133
+isb_slice,power_mw,22.0088
+isb_slice,setup_slack_ns,0.058889
+isb_slice,synth_cells,22162
 isb_slice,timed_endpoints,27176
-isb_slice,wire_length_um,175503
-isb_top,bench_max_tile_start_cycles,17
+isb_slice,wire_length_um,177536
+isb_top,bench_max_tile_start_cycles,19
 isb_top,bench_pass_cycles_2048,2128
-isb_top,bench_tile_start_cycles,17
-isb_top,cell_area_um2,6738.91
+isb_top,bench_tile_start_cycles,19
+isb_top,cell_area_um2,6678.85
 isb_top,core_area_um2,98781.5
 isb_top,die_area_um2,100305
-isb_top,excepted_endpoints,43908
+isb_top,excepted_endpoints,22064
 isb_top,exceptions,8
-isb_top,hold_slack_ns,0.014402
+isb_top,hold_slack_ns,0.015564
 isb_top,max_delays_ns,1
 isb_top,period_ns,1
-isb_top,power_mw,115.792
-isb_top,setup_slack_ns,0.025225
-isb_top,synth_cells,32223
-isb_top,timed_endpoints,45134
-isb_top,wire_length_um,317520
+isb_top,power_mw,115.248
+isb_top,setup_slack_ns,0.077014
+isb_top,synth_cells,33039
+isb_top,timed_endpoints,45128
+isb_top,wire_length_um,319234
 isb_top_eco1,bench_max_tile_start_cycles,17
 isb_top_eco1,bench_pass_cycles_2048,2128
 isb_top_eco1,bench_tile_start_cycles,17
