@@ -9,12 +9,72 @@ buffers and four copies of the slice ``isb_slice``, and runs at 1 GHz on
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
-Every figure names the run that made it. The power, static drop, clock and scan
-figures are release 1.4's (run release-1.4, sign-off runs signoff-top-12 and
-signoff-slice-14). The pins, the abstract and the held tracks are the same in
-releases 1.2 to 1.4, and their figures come from run release-1.2, as do the other
+Every figure names the run that made it. Release 1.5's power, drop, clock, scan
+and model figures are in its section below (run release-1.5, sign-off runs
+signoff-top-14 and signoff-slice-17); the sections of earlier releases keep their
+own runs' figures. The pins, the abstract and the held tracks are the same in
+releases 1.2 to 1.5, and their figures come from run release-1.2, as do the other
 layout figures that this note names with that run. A few figures of the views come
 from run views-1.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with five defects mended in its RTL and constraints
+(:doc:`plan`, Release 1.5), rebuilt from RTL on the same outline. For the chip
+nothing moves: the abstract ``isb_top.lef`` is byte-identical to release 1.4's, and
+so are the pins, the supply straps and the held M7 tracks. Two changes concern the
+chip. The resets now take effect at the third edge of their clock after the pin
+falls, so a transfer at the first two edges still completes (`Resets`_), and the
+block no longer has a path from a reset pin to ``rec_ready``, ``ras{k}_valid`` or
+``pready``. The GDS, netlists, SPEFs, timing models and mode SDCs are new.
+
+=========================  ===========  ===========  ==================
+Power at TT, workload      Release 1.5  Release 1.4  Run (release 1.5)
+=========================  ===========  ===========  ==================
+Block (the top's figure)   115.2 mW     115.8 mW     signoff-top-14
+One slice                  22.01 mW     22.10 mW     signoff-slice-17
+=========================  ===========  ===========  ==================
+
+The static drop is 0.993% at the top and 0.199% in a slice, against the
+budgets of 1.6% and 0.4%. The clock tree's insertion delay is 370.6 to 431.0 ps at SS
+over every register and all 32 memory clock pins of both levels, with 60.3 ps of
+skew, and the mean arrival at the top's registers is 404.2 ps at SS and 237.5 ps at
+FF (``check-clock-tree`` and signoff-top-14). The scan chains hold 37,001 scan flops
+in all, as in release 1.4 (``check-scan-top``), since the reset synchronizers, now
+plain flops, stay off the chains.
+
+The models of release 1.5 against release 1.4's (both rebuilt here, release 1.4
+from commit 1644dea), new less old in ps, largest change of each interface over its
+pins and both modes, from ``checks/liberty_arcs.py``:
+
+==========  ====================  =========  =========  =========  ======================
+Interface   Arcs                  SS         TT         FF         Pin of the SS change
+==========  ====================  =========  =========  =========  ======================
+record      clock to output       new table  -143.3     -121.1     ``rec_ready``
+record      setup                 -164.8     -111.4     -73.7      ``rec_valid``
+record      hold                  +72.3      +47.0      +29.9      ``rec_valid``
+raster      clock to output       -151.4     -89.7      -58.8      ``ras0_entry[9]``
+raster      setup                 +13.7      +14.1      +14.4      ``ras2_ready``
+raster      hold                  +30.8      -14.7      -14.4      ``ras0_ready``
+APB         clock to output       -193.3     -134.0     -57.2      ``pready``
+APB         setup                 +47.6      +36.1      +28.3      ``psel``
+APB         hold                  -44.3      -34.0      -26.8      ``psel``
+resets      setup                 -724.3     -508.9     -398.0     ``rst_core_n``
+test        clock to output       -57.1      -32.5      -44.0      ``scan_out[3]``
+test        setup                 +82.4      +50.6      +33.7      ``scan_in[16]``
+test        hold                  -73.9      -45.9      -31.2      ``scan_in[16]``
+clocks      minimum period        +65.5      +42.7      +30.2      ``pclk``
+clocks      clock tree            -22.7      -17.2      -13.5      ``pclk``
+==========  ====================  =========  =========  =========  ======================
+
+The ``func`` models no longer hold the combinational arcs from ``rst_core_n`` to
+``rec_ready`` and ``ras0_valid`` to ``ras3_valid``, nor from ``presetn`` to
+``pready``, nor a setup arc of ``rst_core_n`` to ``pclk``; the reset pins' setup arcs
+now end at the synchronizers' first stages. ``rec_ready``'s clock-to-output tables at
+SS have another size, so they are not compared. The block still meets every port
+budget at every corner (signoff-top-14), and the models agree with flat timing
+within 1.05 ps (``check-models`` on release-1.5, tolerance 5 ps).
 
 Release 1.4
 -----------
