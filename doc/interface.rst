@@ -140,8 +140,8 @@ Address  Name        Access  Content
 =======  ==========  ======  ========================================================
 
 This is the map of release 1.3. Releases 1.0 to 1.2 have no STALL registers and end
-at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error. Release 1.4
-has release 1.3's ports and register map.
+at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error. Releases 1.4
+and 1.5 have release 1.3's ports and register map.
 
 The counters count up by one for each event, wrap at 2^32, and read 0 after a core
 reset or a clear. A counter is sampled when the core executes the read. DROPPED
