@@ -1,5 +1,5 @@
 mend-build-1: the mended RTL through layout, three builds and a slice sign-off
-============================================================================
+==============================================================================
 
 The first layouts of the mended RTL were built in the working tree at eight threads,
 each from RTL, to see the new reset structure, the drain side and the flow together
