@@ -327,8 +327,12 @@ either clock may stop at any time, and the block waits until it runs again.
 The APB side reaches the core registers through a four-phase level handshake with a
 two-flop synchronizer on each side. The APB side raises its request only while the
 synchronized acknowledge is low, and holds address, direction and write data from
-before the request rises until a ``pclk`` cycle after it falls. These fields have no
-reset, so no reset can change them while the core may still see the request high. The core executes once when it sees the request high, raises the
+before the request rises until a ``pclk`` cycle after it falls. The fields load from
+the pins only while the APB side is idle, and not at the edge at which it starts an
+access, so the request carries the fields that were decoded even where the master
+left the bus at that edge because its reset fell. These fields have no reset, so no
+reset can change them while the core may still see the request high. The core
+executes once when it sees the request high, raises the
 acknowledge with the read data and error bit held, and lowers it when it sees the
 request low. Each side's reset clears only its own level, and after a reset the core
 ignores the request until it has seen it low. A reset of either side therefore can

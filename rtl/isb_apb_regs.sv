@@ -62,18 +62,21 @@ module isb_apb_regs (
 
   // pin registers
   // They load only while idle, so during an access they also serve as the
-  // request fields that the core samples. The fields have no reset, so that
-  // a reset can never change them while req is high or the core may still
-  // see it high. Only psel_q is cleared.
+  // request fields that the core samples. They hold at the edge at which an
+  // access starts too, because by then the master may have left the bus
+  // after its reset fell. In reset that edge loads, so that psel_q clears.
+  // The fields have no reset, so that a reset can never change them while
+  // req is high or the core may still see it high. Only psel_q is cleared.
   logic        psel_q;
   logic        pwrite_q;
   logic [11:0] paddr_q;
   logic [31:0] pwdata_q;
   logic        pin_gclk;
+  logic        start;
 
   isb_clock_gate u_pin_gate (
     .clk       (pclk),
-    .enable    (state == IDLE),
+    .enable    ((state == IDLE) && !(start && rst_n)),
     .test_mode (test_mode),
     .gclk      (pin_gclk)
   );
@@ -112,7 +115,6 @@ module isb_apb_regs (
   logic req_next;
   logic pready_q;
   logic settle_q;
-  logic start;
   logic respond;
   logic respond_error;
   logic respond_id;

@@ -71,7 +71,7 @@ reason = "four-phase level handshake between the APB and core register sides, tw
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.pwdata_q", "u_apb.paddr_q", "u_apb.pwrite_q"]
-reason = "request fields held in the APB pin registers, which have no reset and load only while the APB side is idle, from before req rises until a pclk cycle after it falls; the core uses them only behind its req synchronizer"
+reason = "request fields held in the APB pin registers, which have no reset and load only while the APB side is idle and not at the edge at which it starts an access, from before req rises until a pclk cycle after it falls; the core uses them only behind its req synchronizer"
 
 [[crossing]]
 scheme = "qualified"
