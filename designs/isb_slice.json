@@ -65,7 +65,7 @@
       "+test=stalls +seed=5",
       "+test=single_leaf,cold_tile +seed=6",
       "+test=resets_core +seed=7",
-      "+test=resets_apb +seed=8",
+      "+test=resets_apb,abandoned_access +seed=8",
       "+test=resets_both,scan_session +seed=9",
       "+test=apb +seed=10",
       "+test=shapes +seed=11",
