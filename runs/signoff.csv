@@ -17,19 +17,19 @@ isb_slice,wire_length_um,177536
 isb_top,bench_max_tile_start_cycles,19
 isb_top,bench_pass_cycles_2048,2128
 isb_top,bench_tile_start_cycles,19
-isb_top,cell_area_um2,6678.85
+isb_top,cell_area_um2,6766.58
 isb_top,core_area_um2,98781.5
 isb_top,die_area_um2,100305
 isb_top,excepted_endpoints,22064
 isb_top,exceptions,8
-isb_top,hold_slack_ns,0.015564
+isb_top,hold_slack_ns,0.016859
 isb_top,max_delays_ns,1
 isb_top,period_ns,1
-isb_top,power_mw,115.248
-isb_top,setup_slack_ns,0.077014
-isb_top,synth_cells,33039
-isb_top,timed_endpoints,45128
-isb_top,wire_length_um,319234
+isb_top,power_mw,115.51
+isb_top,setup_slack_ns,0.080183
+isb_top,synth_cells,32896
+isb_top,timed_endpoints,45130
+isb_top,wire_length_um,322451
 isb_top_eco1,bench_max_tile_start_cycles,17
 isb_top_eco1,bench_pass_cycles_2048,2128
 isb_top_eco1,bench_tile_start_cycles,17
