@@ -311,9 +311,11 @@ signoff-top-4, the slice's draw on the gated RTL (signoff-slice-14) added slice 
 and the top's draw on release 1.5's RTL (signoff-top-13) added top 12. Seven of them
 now fail a check of the testbench, four stay as equivalent, each argued below, and
 top 12 stays a survivor (below the second table).
-Release 1.5's draws left the same slice survivors; the line numbers below are those
-of release 1.5's files, and the runs in the last column were made on the RTL of
-the release named with each survivor's draw.
+Release 1.5's draws left the same slice survivors, and release 1.6's draws
+(signoff-slice-19 and signoff-top-16) left the same survivors as release 1.5's. The
+line numbers below are those of release 1.6's files, which are release 1.5's for every
+file named, and the runs in the last column were made on the RTL of the release named
+with each survivor's draw.
 
 The checks that see them reach inside the design, which the sign-off's main bench may
 not do, so they stand in ``tb/isb_probes.sv`` and run as an extra bench of both

@@ -9,13 +9,69 @@ buffers and four copies of the slice ``isb_slice``, and runs at 1 GHz on
 are in :doc:`plan` and :doc:`interface`. This note gives what the chip needs to place,
 supply, clock, test and time the block.
 
-Every figure names the run that made it. Release 1.5's power, drop, clock, scan
-and model figures are in its section below (run release-1.5, sign-off runs
-signoff-top-14 and signoff-slice-17); the sections of earlier releases keep their
+Every figure names the run that made it. Release 1.6's power, drop, clock, scan
+and model figures are in its section below (run release-1.6, sign-off runs
+signoff-top-16 and signoff-slice-19); the sections of earlier releases keep their
 own runs' figures. The pins, the abstract and the held tracks are the same in
-releases 1.2 to 1.5, and their figures come from run release-1.2, as do the other
+releases 1.2 to 1.6, and their figures come from run release-1.2, as do the other
 layout figures that this note names with that run. A few figures of the views come
 from run views-1.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one defect of its APB side mended (:doc:`plan`,
+Release 1.6). The top is built again from RTL on the same outline, and the slice is
+release 1.5's, with the same netlist, layout and views. For the chip nothing moves:
+the abstract ``isb_top.lef`` is byte-identical to release 1.5's, and so are the pins,
+the supply straps and the held M7 tracks. One change concerns the chip. An APB
+master that is reset with ``presetn`` may leave its access as the pin falls, and the
+block then executes none of the fields that the master leaves on the idle bus. The
+top's GDS, netlist, SPEF, timing models and mode SDCs are new.
+
+=========================  ===========  ===========  ==================
+Power at TT, workload      Release 1.6  Release 1.5  Run (release 1.6)
+=========================  ===========  ===========  ==================
+Block (the top's figure)   115.5 mW     115.2 mW     signoff-top-16
+One slice                  22.01 mW     22.01 mW     signoff-slice-19
+=========================  ===========  ===========  ==================
+
+The static drop is 1.077% at the top and 0.199% in a slice, against the budgets of
+1.6% and 0.4%. The clock tree's insertion delay is 363.8 to 427.5 ps at SS over every
+register and all 32 memory clock pins of both levels, with 63.6 ps of skew, and the
+mean arrival at the top's registers is 395.9 ps at SS and 238.9 ps at FF
+(``check-clock-tree`` and signoff-top-16). The scan chains hold 37,001 scan flops in
+all, as in release 1.5 (``check-scan-top``).
+
+The models of release 1.6 against release 1.5's (run release-1.5's views), new less
+old in ps, largest change of each interface over its pins and both modes, from
+``checks/liberty_arcs.py``:
+
+==========  ====================  =========  =========  =========  ======================
+Interface   Arcs                  SS         TT         FF         Pin of the SS change
+==========  ====================  =========  =========  =========  ======================
+record      clock to output       +49.6      +52.2      +56.4      ``rec_ready``
+record      setup                 +70.2      +50.1      +31.1      ``rec_valid``
+record      hold                  -86.4      -48.4      -29.1      ``rec_valid``
+raster      clock to output       +110.8     +64.2      +39.8      ``ras0_entry[6]``
+raster      setup                 +6.5       +3.6       +2.1       ``ras0_ready``
+raster      hold                  -40.3      -19.9      +4.1       ``ras1_ready``
+APB         clock to output       +78.1      +41.7      +28.9      ``prdata[4]``
+APB         setup                 -33.7      -27.4      -22.1      ``psel``
+APB         hold                  +32.8      +26.2      +21.5      ``psel``
+resets      setup                 +209.7     +161.1     +132.9     ``rst_core_n``
+test        clock to output       +62.5      +44.0      +34.2      ``scan_out[0]``
+test        setup                 +89.5      +38.6      -20.2      ``scan_in[19]``
+test        hold                  -74.1      -28.0      +20.3      ``scan_in[8]``
+clocks      minimum period        +0.4       +1.6       +2.5       ``pclk``
+clocks      clock tree            +22.6      +14.6      +10.7      ``pclk``
+==========  ====================  =========  =========  =========  ======================
+
+Every arc of release 1.5 is there and none is new. Some tables of ``rec_ready``,
+``ras0_valid`` and ``pready`` have another size, so they are not compared. The block
+still meets every port budget at every
+corner (signoff-top-16), and the models agree with flat timing within 0.77 ps
+(``check-models`` on release-1.6, tolerance 5 ps).
 
 Release 1.5
 -----------

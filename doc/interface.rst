@@ -141,7 +141,7 @@ Address  Name        Access  Content
 
 This is the map of release 1.3. Releases 1.0 to 1.2 have no STALL registers and end
 at ENTRIES3, so 0x030 to 0x03C are unmapped there and end with an error. Releases 1.4
-and 1.5 have release 1.3's ports and register map.
+to 1.6 have release 1.3's ports and register map.
 
 The counters count up by one for each event, wrap at 2^32, and read 0 after a core
 reset or a clear. A counter is sampled when the core executes the read. DROPPED
@@ -195,8 +195,10 @@ An APB access and a core reset                 A waiting access ends with ``pslv
                                                executed twice or invented.
 An APB access and an APB reset                 The access is abandoned without a response.
                                                The core completes or ignores the request,
-                                               and the next access waits until the core
-                                               has lowered its acknowledge.
+                                               and nothing that the bus holds while
+                                               ``psel`` is 0 is executed. The next access
+                                               waits until the core has lowered its
+                                               acknowledge.
 A counter event in the cycle of a CONTROL      The clear wins, the event is not counted.
 clear
 A counter event in the cycle in which the      The read returns the value before the

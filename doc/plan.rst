@@ -851,6 +851,16 @@ The trunk ECO of both levels also gives a trunk pin that has no via stack after 
 second try one over the routed wires of nets off the trunk, which are then routed
 again.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with one defect of its RTL mended. The APB pin registers
+also hold at the edge at which an access starts, so the request carries the fields
+that were decoded, and a master that leaves the bus as ``presetn`` falls can no
+longer have its idle fields executed (Clocks, resets and modes). The top is built
+again from RTL. The slice's RTL, netlist and layout are release 1.5's, and ports,
+register map, outline, pins and power goals stay.
+
 Verification
 ------------
 
