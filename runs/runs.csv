@@ -139,3 +139,9 @@ signoff-slice-16,isb_slice,sign-off,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.5.
 signoff-top-13,isb_top,sign-off (gate-level runs failed),33039,77.0,0.0,15.6,3,0,6679,49.8,release-1.5.rst
 signoff-slice-17,isb_slice,sign-off,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.5.rst
 signoff-top-14,isb_top,sign-off,33039,77.0,0.0,15.6,3,0,6679,49.8,release-1.5.rst
+signoff-slice-18,isb_slice,sign-off (bench before the test's drive delay),22162,58.9,0.0,8.9,,0,4284,47.1,release-1.6.rst
+signoff-top-15,isb_top,sign-off (gate-level runs failed),32896,80.2,0.0,16.9,3,0,6767,50.3,release-1.6.rst
+signoff-slice-19,isb_slice,sign-off,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.6.rst
+signoff-top-16,isb_top,sign-off,32896,80.2,0.0,16.9,3,0,6767,50.3,release-1.6.rst
+release-slice-9,isb_slice,release,22162,58.9,0.0,8.9,,0,4284,47.1,release-1.6.rst
+release-top-8,isb_top,release,32896,80.2,0.0,16.9,3,0,6767,50.3,release-1.6.rst
