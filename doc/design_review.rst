@@ -281,7 +281,7 @@ One defect was found in release 1.5's RTL after its release.
 ==  ====================================================  ========  =================================================  ==========================
 #   Failing case                                          Severity  Fix                                                Covered by
 ==  ====================================================  ========  =================================================  ==========================
-35  An APB master that left its access as ``presetn``    high      The pin registers also hold at the edge at which   ``test=abandoned_access``
+35  An APB master that left its access as ``presetn``     high      The pin registers also hold at the edge at which   ``test=abandoned_access``
     fell, before the block's reset took effect, put its             an access starts, except in reset, so the          (fall inside the setup
     idle fields on the bus. The pin registers loaded                request carries the fields that were decoded       cycle and just before it,
     them at the edge that started the access, and the                                                                  SCRATCH and CONTROL)
