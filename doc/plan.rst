@@ -330,7 +330,7 @@ synchronized acknowledge is low, and holds address, direction and write data fro
 before the request rises until a ``pclk`` cycle after it falls. The fields load from
 the pins only while the APB side is idle, and not at the edge at which it starts an
 access, so the request carries the fields that were decoded even where the master
-left the bus at that edge because its reset fell. These fields have no reset, so no
+has left the bus by then because its reset fell. These fields have no reset, so no
 reset can change them while the core may still see the request high. The core
 executes once when it sees the request high, raises the
 acknowledge with the read data and error bit held, and lowers it when it sees the
