@@ -180,3 +180,13 @@ This is run release-slice-9 (10 min 7 s). Then the top::
 This is run release-top-8 (26 min 0 s). At a release only the main bench counts for
 mutants, and both levels kept 86.7% and 93.3%. The DRC draws were the recorded ones,
 and no other draw was run.
+
+Later change
+------------
+
+Commit 2c118e2 drives the test's idle-bus fields from one place after either way of
+leaving the access, in place of the same assignments in both branches, with the same
+stimulus. On the release layout in the working build (byte-identical final DEF and
+netlist), ``signoff run --only bench,gatesim`` passed 16 of 16 and 24 of 24 items, and
+the test still fails 8 of 24 points on release 1.5's RTL (seeds 8 and 21). The whole
+sign-off was not run again on that commit.
